@@ -1,0 +1,521 @@
+==========================================
+Write-acceleration engine: interface
+==========================================
+
+The write-acceleration engine (``wae``) has one clock input, two resets, a MAC-side
+pair of AXI4-Stream interfaces on its west edge, a pair of valid/ready streams toward
+the WAN transport engine on its east edge, and an AXI4-Lite slave on its south edge.
+This document gives what is seen at the ports and in the registers, fully enough to
+verify the block from. The specification gives the internal organisation.
+
+1 Conventions
+=============
+
+1.1 Bytes and bits
+------------------
+
+Byte *k* of a 128-bit beat is ``data[8k+7:8k]``. Byte 0 of a frame or message is byte 0
+of its first beat. Fibre Channel header fields are big-endian inside their words, as
+FC-FS defines them, so the first byte of a field sits at the lowest byte position.
+Message fields toward and from the WAN are given as bit ranges of the 128-bit beat.
+
+1.2 Fibre Channel frames
+------------------------
+
+A frame on ``mac_rx`` or ``mac_tx`` runs from the first byte of its 24-byte header to the
+last byte of its CRC. Start-of-frame and end-of-frame delimiters belong to the MAC. Frames
+are whole 32-bit words, so ``tkeep`` is ``16'h000F``, ``16'h00FF``, ``16'h0FFF`` or
+``16'hFFFF`` on a ``tlast`` beat and ``16'hFFFF`` on every other beat. The shortest frame
+is 28 bytes, so every frame has at least two beats.
+
+The CRC field holds the CRC-32 of every header and payload byte, with the IEEE 802.3
+polynomial ``0x04C11DB7`` in reflected form, an initial value of ``0xFFFFFFFF`` and a
+final inversion, least significant byte first. A frame is good when the CRC taken over
+all its bytes, CRC field included, leaves the residue ``0x2144DF1C``.
+
+The engine reads these header fields. The byte offsets count from the start of the frame.
+
+=========  ======  ==========================================================
+Field      Bytes   Use
+=========  ======  ==========================================================
+R_CTL      0       ``0x06`` FCP_CMND, ``0x01`` FCP_DATA, ``0x05`` XFER_RDY, ``0x07`` FCP_RSP
+D_ID       1-3     destination address
+S_ID       5-7     source address
+TYPE       8       ``0x08`` for FCP
+F_CTL      9-11    passed unchanged
+OX_ID      16-17   originator exchange
+RX_ID      18-19   responder exchange, the context index of an accelerated write
+PARAMETER  20-23   relative offset of a data frame
+=========  ======  ==========================================================
+
+An FCP_CMND payload has 32 bytes: FCP_LUN in bytes 0 to 7, FCP_CNTL in bytes 8 to 11
+(bit 0 of byte 11 is WRDATA), FCP_CDB in bytes 12 to 27 and FCP_DL in bytes 28 to 31.
+A command frame is therefore four beats long. The engine takes the LUN from the first
+level of FCP_LUN, ``{byte0[5:0], byte1}``, so the addressing-method bits are ignored.
+
+2 Ports
+=======
+
+Every input goes straight into a register and every output comes straight from one. The
+ready inputs of output streams (``mac_tx_tready``, ``wan_tx_ready``, ``cfg_bready``,
+``cfg_rready``) are the exception: each drives the enable of its output register and of a
+two-entry skid buffer, because a ready seen one cycle late cannot keep one beat per cycle.
+Table 1 lists the ports.
+
+.. list-table:: Table 1. Ports
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - 1.0 GHz clock of the whole block
+   * - core_rst_n
+     - in
+     - 1
+     - core_clk
+     - synchronous reset of the core domain, active low
+   * - core_cfg_phase
+     - out
+     - 1
+     - core_clk
+     - high in each core_clk cycle that ends on a cfg_clk rising edge
+   * - scan_en, test_mode
+     - in
+     - 1
+     - core_clk
+     - scan shift enable; test mode holds the cfg_clk divider open
+   * - scan_in, scan_out
+     - in/out
+     - 16
+     - core_clk
+     - sixteen scan chains
+   * - mac_rx_tdata, _tkeep, _tlast, _tuser, _tvalid
+     - in
+     - 128, 16, 1, 2, 1
+     - core_clk
+     - frames from the MAC. tuser[0] is the FC port, taken from the first beat. tuser[1]
+       is the MAC's error flag, read on the tlast beat
+   * - mac_rx_tready
+     - out
+     - 1
+     - core_clk
+     - high while the staging ring has room
+   * - mac_tx_tdata, _tkeep, _tlast, _tuser, _tvalid
+     - out
+     - 128, 16, 1, 2, 1
+     - core_clk
+     - frames to the MAC. tuser[0] is the FC port and tuser[1] is always 0
+   * - mac_tx_tready
+     - in
+     - 1
+     - core_clk
+     - MAC ready
+   * - mac_link_up
+     - out
+     - 1
+     - core_clk
+     - low during a core reset and for two cycles after it
+   * - wan_tx_valid, _data, _sop, _eop, _bytes, _kind, _abort
+     - out
+     - 1, 128, 1, 1, 4, 2, 1
+     - core_clk
+     - messages to the transport engine
+   * - wan_tx_ready, wan_tx_credit
+     - in
+     - 1, 1
+     - core_clk
+     - transport engine ready; credit pulse worth one beat
+   * - wan_rx_valid, _data, _sop, _eop, _bytes, _kind
+     - in
+     - 1, 128, 1, 1, 4, 2
+     - core_clk
+     - messages from the transport engine
+   * - wan_rx_ready
+     - out
+     - 1
+     - core_clk
+     - engine ready, a register
+   * - wan_link_up
+     - out
+     - 1
+     - core_clk
+     - low during a core reset and for two cycles after it
+   * - cfg_rst_n
+     - in
+     - 1
+     - cfg_clk
+     - synchronous reset of the control domain, active low
+   * - cfg_aw*, cfg_w*, cfg_b*, cfg_ar*, cfg_r*
+     - in/out
+     -
+     - cfg_clk
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data
+   * - cfg_irq
+     - out
+     - 1
+     - cfg_clk
+     - high while IRQ_STATUS and IRQ_ENABLE share a set bit
+
+3 Handshakes
+============
+
+3.1 MAC streams
+---------------
+
+A beat moves on ``mac_rx`` and ``mac_tx`` in a cycle in which valid and ready are both
+high. ``mac_rx_tready`` falls when the ring has room for fewer than a few beats, so the
+MAC can be held at any beat. ``mac_tx`` never interleaves frames and leaves no idle cycle
+between two frames when a second one is waiting.
+
+3.2 WAN streams
+---------------
+
+A beat moves on ``wan_tx`` when ``wan_tx_valid`` and ``wan_tx_ready`` are both high, and
+the engine raises ``wan_tx_valid`` only while it holds a credit. Every beat, an abort
+beat included, uses one credit. A one-cycle pulse on ``wan_tx_credit`` returns one. The
+credit count is zero after a core reset, and the transport engine grants its full window
+again after ``wan_link_up`` rises.
+
+``sop`` marks the first beat of a message and ``eop`` its last. On an ``eop`` beat,
+``bytes`` gives the valid bytes, with 0 meaning 16. On the ``sop`` beat of a kind-0
+message that is not also its ``eop`` beat, ``bytes[0]`` carries the FC port. ``abort`` is
+read with ``eop`` and voids the message. ``wan_rx`` follows the same rules, without
+credits, and ``wan_rx_ready`` is a register.
+
+4 WAN messages
+==============
+
+4.1 Eastbound
+-------------
+
+Table 2 lists the messages that the engine sends on ``wan_tx``.
+
+.. list-table:: Table 2. Eastbound message kinds
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Kind
+     - Name
+     - Content
+   * - 0
+     - FRAME
+     - a Fibre Channel frame passed unchanged, header to CRC
+   * - 1
+     - COMMAND
+     - a header beat, then the FCP_CMND frame of an accelerated write unchanged
+   * - 2
+     - DATA
+     - a header beat, then the payload of one FCP_DATA frame in 16-byte beats, with the FC
+       header and CRC removed. ``abort`` is set on the ``eop`` beat when the frame failed
+       its CRC or carried the MAC's error flag. A frame with no payload leaves as the header
+       beat alone
+   * - 3
+     - CONTROL
+     - one beat, ``sop`` and ``eop`` together, ``bytes`` 0
+
+The header beats and the control beat carry these fields.
+
+==============  ================  ==========================================
+Message         Bits              Field
+==============  ================  ==========================================
+COMMAND         [7:0]             context index
+COMMAND         [15:8]            session
+COMMAND         [20:16]           login index
+COMMAND         [21]              FC port
+COMMAND         [40:32]           volume index
+COMMAND         [90:64]           remote volume ID
+DATA            [7:0]             context index
+DATA            [15:8]            session
+DATA            [21:16]           group
+DATA            [22]              first: the write's first data frame
+DATA            [63:32]           relative offset, the frame's PARAMETER
+DATA            [127:64]          sequence number, zero when first is 0
+CONTROL         [7:0]             context index
+CONTROL         [15:8]            session
+CONTROL         [19:16]           code, 1 = CANCEL
+==============  ================  ==========================================
+
+Every bit that the table leaves out is zero.
+
+4.2 Westbound
+-------------
+
+Table 3 lists the messages that the engine accepts on ``wan_rx``.
+
+.. list-table:: Table 3. Westbound message kinds
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Kind
+     - Name
+     - Content and action
+   * - 0
+     - FRAME
+     - a Fibre Channel frame, passed to ``mac_tx`` unchanged on the FC port that
+       ``bytes[0]`` gives on its ``sop`` beat
+   * - 1
+     - GRANT
+     - one beat: ``[7:0]`` context, ``[15:8]`` session, ``[63:32]`` relative offset,
+       ``[95:64]`` burst length in bytes. The engine sends the host an XFER_RDY with these
+   * - 2
+     - STATUS
+     - one beat: ``[7:0]`` context, ``[15:8]`` session, ``[21:16]`` group, ``[23:22]``
+       code (0 APPLIED, 1 FAILED, 2 CANCELLED), ``[127:64]`` sequence number
+   * - 3
+     -
+     - reserved: dropped and counted in UNKNOWN
+
+A GRANT or STATUS is dropped and counted in STRAY when its session differs from SESSION,
+or when its context is not waiting for one. A GRANT is waited for from the COMMAND until
+the context's response. A STATUS is waited for from the cycle in which the COMMAND message
+leaves ``wan_tx`` until the first STATUS for that context is taken.
+
+5 Exchanges
+===========
+
+5.1 Accelerated writes
+----------------------
+
+An FCP_CMND with WRDATA set is accelerated when CONTROL.enable is 1, a valid login entry
+matches its FC port, S_ID and D_ID, its LUN is below the entry's LUN count, and the volume
+entry at the entry's base plus the LUN is valid with a group below GROUPS (32). The lowest
+matching login entry wins. A command that fails any of these passes east as a FRAME.
+
+An accelerated command takes a context. It leaves east as a COMMAND message, and the
+engine answers the host at once with an XFER_RDY for relative offset 0 and a burst of
+FCP_DL or BURST bytes, whichever is smaller. Later XFER_RDY frames come from GRANT
+messages. Each FCP_DATA frame whose RX_ID names an open context with the same login entry
+and OX_ID leaves as a DATA message. The first one is stamped with the group's next
+sequence number. A STATUS then ends the exchange, and the engine sends the host an FCP_RSP.
+
+A command is refused with an FCP_RSP when its group is not active or the engine is
+stopped (CHECK CONDITION), or when no context is free (TASK SET FULL). A refused command
+does not leave east. Its response carries the command's addresses swapped, its OX_ID and
+RX_ID ``0xFFFF``.
+
+5.2 Frames the engine sends to the host
+---------------------------------------
+
+The engine builds XFER_RDY and FCP_RSP frames with D_ID set to the host's S_ID, S_ID set to
+the target's D_ID from the login entry, CS_CTL, SEQ_ID, DF_CTL, SEQ_CNT and PARAMETER zero,
+TYPE ``0x08``, OX_ID from the command and RX_ID set to the context index. Table 4 gives the
+rest.
+
+.. list-table:: Table 4. Generated frames
+   :header-rows: 1
+   :widths: 14 10 12 64
+
+   * - Frame
+     - R_CTL
+     - F_CTL
+     - Payload
+   * - XFER_RDY
+     - ``0x05``
+     - ``0x890000``
+     - 12 bytes: DATA_RO, BURST_LEN, 4 bytes zero. 40 bytes, 3 beats
+   * - FCP_RSP
+     - ``0x07``
+     - ``0x990000``
+     - 24 bytes, all zero but byte 11, the SCSI status: ``0x00`` GOOD, ``0x02`` CHECK
+       CONDITION, ``0x28`` TASK SET FULL. 52 bytes, 4 beats
+
+A STATUS with code APPLIED whose group and the low 25 bits of whose sequence number match
+the write's stamp gives GOOD. A STATUS with code FAILED or CANCELLED gives CHECK CONDITION.
+A mismatched APPLIED gives CHECK CONDITION and raises the failure.
+
+5.3 Failure and resume
+----------------------
+
+A STATUS with code FAILED, or a mismatched APPLIED, sets ENGINE.stop. From the next cycle
+no write is stamped and ``wan_tx`` sends no new beat. A message in flight ends with a beat
+that has ``eop`` and ``abort`` set. The last valid beat leaves at most four cycles after
+the failing STATUS is accepted at ``wan_rx``. The engine then answers every open exchange
+with CHECK CONDITION, discards the COMMAND and DATA frames left in the ring, and refuses
+new writes. FRAME traffic continues. A context whose COMMAND never left is freed at once.
+Every other one stays closed and gets one CANCEL message, and it is freed without a
+response when its STATUS arrives.
+
+Every group in the active mode becomes draining, and a draining group becomes suspended
+when its outstanding count reaches zero. Software resumes by writing each group's next
+sequence number from the remote's last applied one, clearing ENGINE.stop with a write of
+ENGINE.resume, and setting each group's mode to active. ENGINE.resume is refused while any
+context is closed.
+
+5.4 Outcome where requests meet
+-------------------------------
+
+Table 5 gives the outcome where two requests meet on one resource in one cycle.
+
+.. list-table:: Table 5. Requests on one resource
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - a stamp and a STATUS on one group
+     - both take effect: the outstanding count changes by one stamp less one acknowledgement
+   * - a failure and a stamp
+     - a stamp made before ENGINE.stop reads high keeps its number, and its data message is
+       discarded with the ring. No stamp is made while ENGINE.stop is high
+   * - two first data frames of one group, back to back
+     - numbered in frame order with consecutive numbers
+   * - a software table write and a volume lookup on one volume macro
+     - the lookup goes first and the write follows a cycle later. Where both name the same
+       entry, the lookup may return either value (the order is free)
+   * - a software write to a group's number or mode while the group is active
+     - ignored, SLVERR
+   * - local frames and relayed frames at ``mac_tx``
+     - sources alternate at frame boundaries while both wait. The order is free otherwise
+   * - a CONTROL message and a frame at ``wan_tx``
+     - the CONTROL message goes out between frames, ahead of the next frame
+   * - an AXI4-Lite read and write in one cycle
+     - the write is served first
+
+6 Registers
+===========
+
+The AXI4-Lite slave decodes a 16-bit byte address. A write must have every ``wstrb`` bit
+set, or it writes nothing and gets SLVERR. An unmapped address reads 0 and gets SLVERR.
+Registers from 0x0100 up are held in core_clk registers and are reached through the
+configuration bridge, so an access to them takes a few more cycles. While the core domain
+is in reset, such an access is held until two cycles after the reset ends. Table 6 lists
+the registers.
+
+.. list-table:: Table 6. Registers
+   :header-rows: 1
+   :widths: 16 16 8 60
+
+   * - Address
+     - Name
+     - Access
+     - Fields and reset value
+   * - 0x0000
+     - ID
+     - RO
+     - ``0x57414501``
+   * - 0x0004
+     - IRQ_STATUS
+     - W1C
+     - [0] failure, set when ENGINE.stop rises. [1] stray, set when a STATUS or GRANT is
+       dropped as stray. Reset 0
+   * - 0x0008
+     - IRQ_ENABLE
+     - RW
+     - [1:0], reset 0
+   * - 0x000C
+     - SCRATCH
+     - RW
+     - [31:0], reset 0
+   * - 0x0100
+     - CONTROL
+     - RW
+     - [0] enable acceleration, reset 0
+   * - 0x0104
+     - SESSION
+     - RW
+     - [7:0] session number, reset 0
+   * - 0x0108
+     - BURST
+     - RW
+     - [23:0] length of the first XFER_RDY in bytes, reset ``0x010000``
+   * - 0x0200
+     - ENGINE
+     - RW
+     - read: [0] stop, [1] a context is closed. Write [0] = 1: resume, refused with SLVERR
+       while a context is closed
+   * - 0x0204
+     - STRAY
+     - RO
+     - [15:0] dropped GRANT and STATUS messages, saturating
+   * - 0x0208
+     - MISMATCH
+     - RO
+     - [15:0] mismatched APPLIED statuses, saturating
+   * - 0x020C
+     - UNKNOWN
+     - RO
+     - [15:0] messages of kind 3, saturating
+   * - 0x0300
+     - FRAMES
+     - RO
+     - [31:0] frames accepted at ``mac_rx``, wrapping
+   * - 0x0304
+     - CRC_ERRORS
+     - RO
+     - [15:0] frames with a bad CRC or the MAC's error flag, saturating
+   * - 0x1000 + 16 *i*
+     - LOGIN\_\ *i* word 0
+     - RW
+     - [23:0] host S_ID, [24] FC port, [31] valid. *i* from 0 to 31, reset 0
+   * - 0x1004 + 16 *i*
+     - LOGIN\_\ *i* word 1
+     - RW
+     - [23:0] target D_ID
+   * - 0x1008 + 16 *i*
+     - LOGIN\_\ *i* word 2
+     - RW
+     - [8:0] volume base, [24:16] LUN count
+   * - 0x1200
+     - CONTEXTS
+     - RO
+     - [8:0] free contexts, [24:16] closed contexts
+   * - 0x2000 + 16 *g*
+     - SEQ_LO\_\ *g*
+     - RW
+     - low word of the group's next sequence number. A write commits the staged high word
+       with it. *g* below GROUPS, reset 0
+   * - 0x2004 + 16 *g*
+     - SEQ_HI\_\ *g*
+     - RW
+     - high word. A write stages it
+   * - 0x2008 + 16 *g*
+     - MODE\_\ *g*
+     - RW
+     - [1:0] 0 suspended, 1 active, 2 draining. Only 0 and 1 may be written, and 1 only
+       while ENGINE.stop is 0. Reset 0
+   * - 0x200C + 16 *g*
+     - OUTSTANDING\_\ *g*
+     - RO
+     - [8:0] stamped writes waiting for their STATUS
+   * - 0x4000 + 8 *v*
+     - VOLUME\_\ *v* low
+     - RW
+     - entry bits [31:0]. A write commits the staged high bits with it. *v* from 0 to 511
+   * - 0x4004 + 8 *v*
+     - VOLUME\_\ *v* high
+     - RW
+     - [1:0] entry bits [33:32]. A write stages them
+
+A volume entry holds a valid bit in bit 33, the group in bits [32:27] and the remote volume
+ID in bits [26:0]. The table is a memory and has no reset value.
+
+7 Resets
+========
+
+Both resets are synchronous and active low. core_rst_n must be held for at least 8
+core_clk cycles and cfg_rst_n for at least 4 cfg_clk cycles. At power-up both must be held
+together for at least 8 core_clk cycles, because the cfg_clk divider takes its phase only
+then.
+
+A reset of the core domain alone returns every core-side unit to its reset state: all
+contexts are free, every group is suspended with its next number 0, the ring is empty, the
+credit count is zero, ENGINE.stop is clear, the login table is invalid, and CONTROL,
+SESSION and BURST hold their reset values. ``mac_rx_tready`` and ``wan_rx_ready`` stay low,
+and ``mac_link_up`` and ``wan_link_up`` stay low until two cycles after the reset ends. The
+cfg_clk phase is kept. Software must configure the core again and write a new SESSION.
+
+A reset of the control domain alone returns the AXI4-Lite slave and the registers below
+0x0100 to their reset values. While it lasts, the slave accepts nothing and gives no
+response. Core-side registers keep their values and traffic runs on. A core-side access in
+flight when the reset arrives may or may not take effect, and gets no response.
+
+After ``mac_link_up`` rises, the MAC's first beat is the first beat of a frame, and the
+engine takes it as one. The westbound path takes a ``wan_rx`` beat with ``sop`` as the
+start of a message.

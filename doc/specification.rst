@@ -1,0 +1,535 @@
+==============================================
+Write-acceleration engine: specification
+==============================================
+
+1 Design
+========
+
+The write-acceleration engine (``wae``) sits in a storage-array replication extender that
+mirrors writes synchronously over two WAN links. The extender carries two engines, one a
+WAN link, and each engine serves two 64GFC ports through one FC MAC. The engine is inline
+in both directions.
+
+Eastbound, it takes Fibre Channel frames from the MAC, answers the first transfer-ready
+of each accelerated write locally, stamps the write with the next sequence number of its
+consistency group, holds the data until the WAN credit window releases it, and passes all
+other frames through. Westbound, it matches the remote's statuses and returns the
+response to the host, turns remote grants into transfer-ready frames, and relays the
+remote's other frames to the MAC. When any remote write fails, every group is suspended
+and the engine drains.
+
+The block is one flat level on ASAP7 with twelve SRAM macros and about 50,000 instances.
+Its main clock, core_clk, runs at 1.0 GHz at the SS corner (0.63 V, 100 C) with the
+long-life aging derate. The engine moves one 128-bit beat a cycle in each direction, or
+16 GB/s of bus rate, which covers two 64GFC ports at line rate (2 x 6.4 GB/s of payload).
+The interface document gives the ports, messages and registers.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has one clock input. Table 1 lists the clocks that the constraints define.
+
+.. list-table:: Table 1. Clocks
+   :header-rows: 1
+   :widths: 12 34 10 18 14 12
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup / hold
+     - Insertion delay
+     - Domain
+   * - core_clk
+     - port core_clk
+     - 1.0 ns
+     - 30 / 10 ps
+     - 350 ps at most
+     - all units but u_control
+   * - cfg_clk
+     - output of the divider's clock gate ``u_clocks/u_cfg_gate``
+     - 2.0 ns
+     - 60 / 10 ps
+     - 420 ps at most
+     - u_control, cfg side of u_cfg_bridge
+
+cfg_clk is core_clk passed through a clock gate whose enable is a toggle register, so it
+rises on every second rising edge of core_clk. It is a generated clock with edges
+``{1 2 5}`` of core_clk on the gate's output pin. The toggle takes its phase only while
+both resets are asserted and runs freely otherwise, so a reset of one domain never
+shortens or stretches a cfg_clk cycle. The registered output ``core_cfg_phase`` is high
+in each core_clk cycle that ends on a cfg_clk rising edge, and the chip's AXI4-Lite
+master takes its phase from it. No clock is asynchronous to another, so no path needs a
+synchronizer. The configuration bridge still moves requests by a level-toggle handshake,
+because a one-cycle core_clk pulse is missed or seen twice by cfg_clk.
+
+2.2 Resets
+----------
+
+Both resets are active low and synchronous. core_rst_n belongs to core_clk and cfg_rst_n
+to cfg_clk. ``u_clocks`` registers core_rst_n once and each unit registers it once more,
+so the reset net carries no long path. Table 2 gives the minimum lengths.
+
+.. list-table:: Table 2. Reset lengths
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Minimum length
+     - What it must clear
+   * - core_rst_n
+     - 8 core_clk cycles
+     - two register stages on the reset path, the ingress and egress port pipelines (4
+       stages) and the bridge's core-side handshake, with two cycles to spare
+   * - cfg_rst_n
+     - 4 cfg_clk cycles
+     - two register stages on the reset path and the AXI4-Lite slave's one outstanding
+       access
+   * - both together at power-up
+     - 8 core_clk cycles
+     - the cfg_clk divider, which takes its phase only while both are asserted
+
+While a domain is in reset none of its ports accepts a transfer and none of its outputs is
+valid. ``mac_link_up`` and ``wan_link_up`` are low during a core reset and for two cycles
+after it. While they are low, the MAC and the transport engine discard any frame or message
+left open and send no credits, and once ``wan_link_up`` rises the transport engine grants
+the full credit window again. The configuration that the core uses is held in core_clk
+registers, so a reset of cfg_clk alone leaves traffic running on the last configuration.
+While the core is in reset, the AXI4-Lite slave holds any access to core-side registers
+and tables until two cycles after the reset ends. The interface document, section 7, gives
+what each reset alone does.
+
+2.3 Modes
+---------
+
+Two modes are signed off. Table 3 lists them.
+
+.. list-table:: Table 3. Modes
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - func
+     - constraints/wae_func.sdc
+     - core_clk 1.0 ns, cfg_clk 2.0 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - constraints/wae_shift.sdc
+     - core_clk 10.0 ns (scan shift, 100 MHz)
+     - scan_en = 1, test_mode = 1
+
+In shift mode the divider's clock gate is held open through its test enable, so the
+cfg_clk registers shift on core_clk and no cfg_clk is created. The layout flow reads one
+constraint set with scan_en and test_mode left free, because a clock gate whose test
+enable is held at 1 passes no edge in the timer and the shift paths behind it would get
+no hold repair. Every register is a scan register. The registers form 16 chains
+(``scan_in[15:0]`` to ``scan_out[15:0]``), balanced to within one register and stitched by
+placement. Functional clock gates sit behind ``wae_clock_gate`` and take scan_en on their
+test enable.
+
+3 Units
+=======
+
+3.1 Organisation
+----------------
+
+Table 4 lists the units in data-flow order. Each is one module under the top ``wae`` and
+has one clock, except the configuration bridge.
+
+.. list-table:: Table 4. Units
+   :header-rows: 1
+   :widths: 18 16 14 22 30
+
+   * - Unit
+     - Module
+     - Instance
+     - Memories
+     - Function
+   * - Ingress classifier
+     - wae_ingress
+     - u_ingress
+     -
+     - registers mac_rx, checks CRC-32 at 16 bytes a cycle, parses the FC header and FCP
+       command fields
+   * - Write splitter
+     - wae_splitter
+     - u_splitter
+     - context 256x64 (u_ctx_ram)
+     - login table, 256 contexts and their free list, frame classes, XFER_RDY and FCP_RSP
+       framing with CRC, failure walk
+   * - Staging buffer
+     - wae_staging
+     - u_staging
+     - eight 256x128 (u_bank_0 to u_bank_7)
+     - 2048-beat ring with a descriptor queue of frame boundaries
+   * - Egress
+     - wae_egress
+     - u_egress
+     -
+     - merges header beats with the ring's frames, counts credits, registers wan_tx
+   * - Sequencer
+     - wae_sequencer
+     - u_sequencer
+     - volume table 2 x 256x34 (u_vol_ram_0, u_vol_ram_1)
+     - maps each write's volume to its group and stamps the write; group states in flops
+   * - Status handler
+     - wae_status
+     - u_status
+     - scoreboard 256x32 (u_sb_ram)
+     - registers wan_rx, matches statuses, passes grants and relayed frames west, raises
+       the failure
+   * - Westbound merge
+     - wae_mac_tx
+     - u_mac_tx
+     -
+     - merges local and relayed frames on mac_tx at frame boundaries
+   * - Control
+     - wae_control
+     - u_control
+     -
+     - AXI4-Lite slave and cfg-side registers on cfg_clk
+   * - Configuration bridge
+     - wae_cfg_bridge
+     - u_cfg_bridge
+     -
+     - level-toggle handshake between cfg_clk and core_clk, core-side register decode
+   * - Clocks and resets
+     - wae_clocks
+     - u_clocks
+     -
+     - cfg_clk divider and reset registers
+
+The SRAMs sit behind ``wae_sram_256x128``, ``wae_sram_256x64``, ``wae_sram_256x34`` and
+``wae_sram_256x32``, and the clock gates behind ``wae_clock_gate``. These are the only
+modules that name a kit cell or macro. An SRAM's read data is valid only in the cycle
+after a read, so every unit registers it there.
+
+3.2 Exchanges
+-------------
+
+A login table of 32 entries in flops holds each host-target pair (FC port, host S_ID,
+target D_ID) with its volume base and LUN count, written by software. The volume index is
+the base plus the LUN, below the entry's LUN count. Each context holds one open exchange.
+Its 64-bit entry in ``u_ctx_ram`` holds the fields that the responses need, and flops hold
+its state, so that a reset frees every context at once. Table 5 gives the entry.
+
+=========  =====================================
+Bits       Field
+=========  =====================================
+[4:0]      login index
+[20:5]     OX_ID
+[29:21]    volume index
+[35:30]    group
+[59:36]    FCP_DL, low 24 bits
+[60]       FC port
+=========  =====================================
+
+A context is free, open, closed or responding. It is open from its command until its
+status. It responds while the framer builds its FCP_RSP, and it returns to the free list
+only after the framer has read it. It is closed after a failure has answered its host
+while the remote still owes a status. Two flags per context record whether its first data
+frame was stamped and whether its COMMAND message has left ``wan_tx``.
+
+The group of each write is read from the volume table when its command arrives and kept
+in the context, so a data frame needs only the context read. A data frame is the
+engine's when its RX_ID names an open context whose login index and OX_ID match the
+frame, which keeps data frames of passed-through exchanges that reuse a small RX_ID from
+being taken.
+
+First burst is not used, so a host must not send data before its first transfer-ready.
+Data for an accelerated exchange that arrives with an RX_ID of ``0xFFFF`` names no context
+and passes east, where the remote rejects it.
+
+3.3 Sequencer
+-------------
+
+The sequencer keeps a state for each of GROUPS consistency groups (32, and 16 to 48
+accepted). Each state holds a 64-bit next sequence number, a 9-bit count of outstanding
+writes and a mode (active, suspended or draining). A write is stamped when its first data
+frame is classified, so an exchange that ends before its data uses no number. The stamp
+reads, increments and writes back the next number in one cycle, so back-to-back first
+data frames of one group need no bypass. The outstanding count changes in place each
+cycle by the stamps less the acknowledgements. The failure takes the mode over every other
+writer. Software writes a group's number and mode only while the group is not active.
+
+3.4 Staging and egress
+----------------------
+
+The ring interleaves the eight banks by address bits [2:0], with one write and one read a
+cycle. The write has priority when both address one bank. The read then waits one cycle,
+which moves it off the write's bank for the rest of the frame, and a four-entry queue after
+the 8:1 read mux hides the slip and is bypassed when empty. Beats are admitted while the
+ring and the descriptor queue have room, and ``mac_rx`` stalls only when one is full. Space
+is not reserved at the transfer-ready, because the ring drains to the transport engine
+whatever the ingress does, so a full ring cannot deadlock.
+
+The splitter gives each frame a class, in frame order: FRAME passes unchanged, COMMAND
+and DATA leave behind a header beat, and DROP is discarded. The egress reads the ring in
+frame order and may start a frame before its last beat is written, so a data frame's first
+beat leaves well within the latency bound. A data frame's payload is realigned to 16
+bytes: its 24-byte header leaves its first payload byte at byte 8 of the frame's second
+beat.
+
+3.5 Status and failure
+----------------------
+
+A STATUS names context, session, group and sequence number. A scoreboard entry per
+context in ``u_sb_ram`` holds the stamp's group and the low 25 bits of its number, and a
+flop vector records which contexts wait for a status. A good match asks the splitter for
+an FCP_RSP. A STATUS that matches no waiting context, or carries an older session, is
+counted and dropped, so late statuses never fail the engine again. A mismatch on a waiting
+context raises the failure.
+
+A failure status decoded at the ``wan_rx`` register sets the stop register. From the next
+cycle the egress sends no new beat and ends a message in flight with abort, and no write
+is stamped. The engine then answers every open exchange with CHECK CONDITION, discards the
+COMMAND and DATA frames in the ring, and refuses new writes, while passed frames keep
+flowing. A context whose COMMAND never left is freed at once. Every other closed context
+gets a CANCEL message, which the remote answers with a status that frees it. Software
+resumes only when no context is closed, after it has written each group's next sequence
+number from the remote's last applied one, so a number stamped but never sent leaves no
+gap.
+
+4 Latency
+=========
+
+4.1 First data beat
+-------------------
+
+The plan bounds a write's first data beat to 14 cycles from the west port to the east port,
+with credit and no contention. Table 6 gives the budget, counted from the cycle in which
+the data frame's first beat is accepted at ``mac_rx``. The data beat and the header run
+side by side, and the header must leave first. RX_ID arrives in the second beat, so the
+context read starts a cycle after the frame.
+
+.. list-table:: Table 6. Latency budget of a write's first data beat
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Step
+     - Unit
+     - Header path
+     - Data path
+   * - West port register, beats 0 to 2
+     - ingress
+     - 2
+     - 3
+   * - Context read
+     - splitter
+     - 2
+     -
+   * - Ownership check, stamp and header build
+     - splitter, sequencer
+     - 2
+     -
+   * - Carry to the bank row
+     - staging
+     -
+     - 1
+   * - Bank write, bank read, mux register
+     - staging
+     -
+     - 3
+   * - Carry to the egress
+     - egress
+     - 2
+     - 1
+   * - Realign, behind the header beat
+     - egress
+     -
+     - 2
+   * - East port register
+     - egress
+     - 1
+     - 1
+   * - Beat at wan_tx
+     -
+     - cycle 9
+     - cycle 11 of 14
+
+The volume table is not read on the data path, because the group is kept in the context.
+That frees the two cycles the plan gave to the volume read, and leaves three cycles of
+margin on the bound.
+
+4.2 Failure stop
+----------------
+
+A failure status at the east port must stop egress within 4 cycles. The status is accepted
+at ``wan_rx`` in cycle 0, held in the port register in cycle 1 and decoded into the stop
+register in cycle 2. The east port register then sends the abort beat or drops valid in
+cycle 3, so no beat leaves after cycle 3.
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The twelve macros take 13,040 um2. About 50,000 instances at 0.13 um2 each, with 15% more
+for the tree, hold and repair buffers, take about 7,500 um2. At 52% utilization, counted
+as cells, taps and macros over the core, the core is about 39,500 um2, which gives a first
+outline of 280 x 140 um (2:1, west and east the short edges). The outline is fixed at RTL
+freeze from the measured area.
+
+5.2 Macro row
+-------------
+
+Every macro has its pins on its left edge, with the clock, address and enables at the top.
+All macros stand in one row along the north edge and are flipped about x, MX where the pins
+face west and R180 where they face east, so that the clock and control pins lie next to the
+logic band below. Table 7 gives the row from west to east.
+
+.. list-table:: Table 7. Macro row
+   :header-rows: 1
+   :widths: 30 20 30 20
+
+   * - Macro
+     - Size (um)
+     - Pins face
+     - Width with channel (um)
+   * - Context 256x64
+     - 16.72 x 42
+     - east, 12 um channel
+     - 28.7
+   * - Banks 0 to 7, 256x128
+     - 16.72 x 84
+     - each pair faces a shared 12 um channel
+     - 181.8
+   * - Volume table 2 x 256x34
+     - 8.93 x 42
+     - a shared 12 um channel
+     - 29.9
+   * - Scoreboard 256x32
+     - 8.36 x 42
+     - east, 12 um channel
+     - 20.4
+
+The row is about 267 um long with 2 um between groups. The data flow runs west to east.
+The ingress and splitter sit in the west region, the staging control, write registers and
+read mux in the 56 um band under the banks, and the sequencer, status handler, egress and
+westbound merge in the east region. The control unit sits near the south pins.
+
+5.3 Pins
+--------
+
+Each interface forms one group in bit order next to the unit that registers it, and no pin
+lies on the north edge. Table 8 places the pins.
+
+=====  ==================================================================  =====
+Edge   Interfaces                                                          Layer
+=====  ==================================================================  =====
+West   mac_rx, mac_tx, mac_link_up, below the macro row                    M4
+East   wan_tx, wan_rx, wan_link_up, below the macro row                    M4
+South  cfg, core_clk at the centre, core_rst_n, core_cfg_phase, scan,      M5
+       test_mode
+=====  ==================================================================  =====
+
+5.4 Power grid and routing
+--------------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails,
+M5 straps, and M8 and M9 straps, with no supply straps on M6 or M7, which the clock trunks
+use. M5 straps cross each macro to reach its M4 supply pins. The block is fed at bump sites
+on its M9 straps, 50 um apart for each rail, and the static drop must stay within 3% of the
+supply on each rail at the workload's power. The SRAMs count 3.0 mW for each 256x128,
+2.0 mW for the 256x64 and 1.2 mW for each 256x34 and 256x32.
+
+5.5 Clock tree
+--------------
+
+Every clock net above the leaf buffers is routed on M6 and M7, apart from pin access, from
+a root at the south-centre clock pin through an H-tree. The SRAM clock pins are joined to
+the register tree after the tree is built, so that the macros are clocked with their
+registers and not on a tree of their own. The tree is sized at SS_aged, where the 70 ps
+limit binds (a leaf carries about 48 fF), and that also meets the 60 ps that sign-off holds
+clock pins to at TT. The skew target is 80 ps within core_clk.
+
+6 Grade and corners
+===================
+
+The long-life grade is applied by the grade scripts to the installed kit at build time,
+and no kit file is changed. Table 9 lists the corners.
+
+.. list-table:: Table 9. Corners
+   :header-rows: 1
+   :widths: 14 12 54 20
+
+   * - Corner
+     - Role
+     - Liberty
+     - Main checks
+   * - SS_aged
+     - slow
+     - SS cells and SRAMs, every cell delay raised 5%
+     - setup
+   * - TT
+     - typical
+     - the kit's TT
+     - power
+   * - FF
+     - fast
+     - the kit's FF
+     - hold, fresh
+   * - FF_aged
+     - fast
+     - FF with every cell delay raised 5%
+     - hold, aged
+
+The constraints add 5% OCV early and late on cells and nets, and 10% on the SRAMs, whose
+timing views are typical only. Figures that rest on those views are estimates. The
+transition limit is 100 ps on data nets and 70 ps on clock nets, at every corner and in
+both modes. SLVT cells make up at most 32% of the cells, and LVT and RVT are free.
+
+7 Verification
+==============
+
+7.1 Models
+----------
+
+The exchange protocol and the sequencer pipeline are each checked in a Murphi model at the
+smallest size at which requests collide (see the model record). The reference model in
+``model/`` predicts every frame at ``mac_tx`` and every message at ``wan_tx`` from the
+traffic and register writes at the inputs, and the testbench checks each one byte for
+byte.
+
+7.2 Testbench figures
+---------------------
+
+The testbench is written from this specification and the interface document. Its
+workload run prints these figures, which the limits bind.
+
+.. list-table:: Table 10. Testbench figures
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Figure
+     - Bound
+     - Meaning
+   * - bus_rate_west_east_gbs
+     - 16.0 or more
+     - 16 bytes times the beats accepted at mac_rx a ns, over at least 2,000 cycles with
+       back-to-back frames and credit, every frame checked at wan_tx
+   * - bus_rate_east_west_gbs
+     - 16.0 or more
+     - 16 bytes times the beats sent on mac_tx a ns, over such a window while relayed and
+       local frames are queued
+   * - latency_write_cycles
+     - 14 or less
+     - worst first data beat of a write, west port to east port, with credit and no
+       contention
+   * - latency_fail_stop_cycles
+     - 4 or less
+     - cycles from a failure status accepted at wan_rx to the last valid beat at wan_tx
+
+7.3 Sign-off
+------------
+
+Sign-off is the ``signoff`` command with ``signoff/wae.toml``, which includes the locked
+limits. The project's own scripts measure utilization, skew, insertion delay, the clock
+layers and clock transition, the SLVT share, the scan chains and the four-state reset
+check.
