@@ -44,9 +44,12 @@ master runs on a clock of twice the core_clk period and takes its phase from
 ``core_cfg_phase``: its rising edges fall at the end of each core_clk cycle in which
 ``core_cfg_phase`` is high.
 
-At power-up both resets are asserted together for at least 8 core_clk cycles. Afterwards
-each may be asserted alone, core_rst_n for at least 8 core_clk cycles and cfg_rst_n for at
-least 4 cfg_clk cycles.
+At power-up both resets are asserted together for at least 8 core_clk cycles, and
+cfg_rst_n is released no earlier than core_rst_n. While both are asserted the divider's
+gate is held open, so cfg_clk runs at the core_clk rate and ``core_cfg_phase`` is high in
+every cycle. The 2 ns phase starts in the first cycle after either reset ends. Afterwards
+each reset may be asserted alone, core_rst_n for at least 8 core_clk cycles and cfg_rst_n
+for at least 4 cfg_clk cycles, and neither moves a cfg_clk edge.
 
 2.2 Power
 ---------

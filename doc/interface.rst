@@ -345,7 +345,7 @@ response when its STATUS arrives.
 Every group in the active mode becomes draining, and a draining group becomes suspended
 when its outstanding count reaches zero. Software resumes by writing each group's next
 sequence number from the remote's last applied one, clearing ENGINE.stop with a write of
-ENGINE.resume, and setting each group's mode to active. ENGINE.resume is refused while any
+ENGINE.resume, and setting each group's mode to active. ENGINE.resume is ignored while any
 context is closed.
 
 5.4 Outcome where requests meet
@@ -370,7 +370,7 @@ Table 5 gives the outcome where two requests meet on one resource in one cycle.
      - the lookup goes first and the write follows a cycle later. Where both name the same
        entry, the lookup may return either value (the order is free)
    * - a software write to a group's number or mode while the group is active
-     - ignored, SLVERR
+     - ignored, with an OKAY response
    * - local frames and relayed frames at ``mac_tx``
      - sources alternate at frame boundaries while both wait. The order is free otherwise
    * - a CONTROL message and a frame at ``wan_tx``
@@ -382,7 +382,10 @@ Table 5 gives the outcome where two requests meet on one resource in one cycle.
 ===========
 
 The AXI4-Lite slave decodes a 16-bit byte address. A write must have every ``wstrb`` bit
-set, or it writes nothing and gets SLVERR. An unmapped address reads 0 and gets SLVERR.
+set, or it writes nothing and gets SLVERR. An unmapped address, an unaligned one, or one in
+a gap of a unit's range (a group at or above GROUPS, for example) reads 0 and gets SLVERR.
+A write that a register ignores still gets OKAY. A write to a read-only register is
+ignored.
 Registers from 0x0100 up are held in core_clk registers and are reached through the
 configuration bridge, so an access to them takes a few more cycles. While the core domain
 is in reset, such an access is held until two cycles after the reset ends. Table 6 lists
@@ -403,12 +406,11 @@ the registers.
    * - 0x0004
      - IRQ_STATUS
      - W1C
-     - [0] failure, set when ENGINE.stop rises. [1] stray, set when a STATUS or GRANT is
-       dropped as stray. Reset 0
+     - [0] failure, set when ENGINE.stop rises. Reset 0
    * - 0x0008
      - IRQ_ENABLE
      - RW
-     - [1:0], reset 0
+     - [0], reset 0
    * - 0x000C
      - SCRATCH
      - RW
@@ -428,8 +430,8 @@ the registers.
    * - 0x0200
      - ENGINE
      - RW
-     - read: [0] stop, [1] a context is closed. Write [0] = 1: resume, refused with SLVERR
-       while a context is closed
+     - read: [0] stop, [1] a context is closed. Write [0] = 1: resume, ignored while a
+       context is closed
    * - 0x0204
      - STRAY
      - RO
@@ -478,8 +480,9 @@ the registers.
    * - 0x2008 + 16 *g*
      - MODE\_\ *g*
      - RW
-     - [1:0] 0 suspended, 1 active, 2 draining. Only 0 and 1 may be written, and 1 only
-       while ENGINE.stop is 0. Reset 0
+     - [1:0] 0 suspended, 1 active, 2 draining. Written only while the group is not
+       active, with 0 or 1, and with 1 only while ENGINE.stop is 0; any other write is
+       ignored. Reset 0
    * - 0x200C + 16 *g*
      - OUTSTANDING\_\ *g*
      - RO
