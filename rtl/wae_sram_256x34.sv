@@ -1,0 +1,23 @@
+// =============================================================
+// wae_sram_256x34.sv    256x34 single-port SRAM wrapper
+// =============================================================
+
+module wae_sram_256x34 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [33:0] wdata,
+  output logic [33:0] rdata
+);
+
+  fakeram7_256x34 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (write),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule

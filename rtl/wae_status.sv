@@ -1,0 +1,554 @@
+// =============================================================
+// wae_status.sv    WAN receive, acknowledgement match and stop
+// =============================================================
+
+module wae_status
+  import wae_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [7:0]            cfg_session,
+
+  // WAN receive
+  input  logic                  wan_rx_valid,
+  output logic                  wan_rx_ready,
+  input  logic [127:0]          wan_rx_data,
+  input  logic                  wan_rx_sop,
+  input  logic                  wan_rx_eop,
+  input  logic [3:0]            wan_rx_bytes,
+  input  logic [1:0]            wan_rx_kind,
+
+  // Commands sent and writes stamped
+  input  logic                  egr_cmd_sent,
+  input  logic [7:0]            egr_cmd_ctx,
+  input  logic                  seq_stamp_valid,
+  input  logic                  seq_stamp_ok,
+  input  logic [7:0]            seq_stamp_ctx,
+  input  logic [GROUP_BITS-1:0] seq_stamp_group,
+  input  logic [63:0]           seq_stamp_number,
+
+  // Sequencer and engine state
+  output logic                  sts_ack_valid,
+  output logic [GROUP_BITS-1:0] sts_ack_group,
+  output logic                  sts_stop,
+  input  logic                  spl_closed_none,
+
+  // Events to the splitter
+  output logic                  sts_grant_valid,
+  output logic [7:0]            sts_grant_ctx,
+  output logic [31:0]           sts_grant_offset,
+  output logic [31:0]           sts_grant_length,
+  output logic                  sts_result_valid,
+  output logic [7:0]            sts_result_ctx,
+  output logic [1:0]            sts_result_code,
+  input  logic                  spl_event_ready,
+
+  // Relayed frames to the westbound merge
+  output logic                  sts_tx_valid,
+  output logic [127:0]          sts_tx_data,
+  output logic [15:0]           sts_tx_keep,
+  output logic                  sts_tx_last,
+  output logic                  sts_tx_port,
+  input  logic                  mtx_sts_ready,
+
+  // Configuration bus
+  input  logic                  cbus_valid,
+  input  logic                  cbus_write,
+  input  logic [15:0]           cbus_addr,
+  input  logic [31:0]           cbus_wdata,
+  output logic                  cbus_ack,
+  output logic [31:0]           cbus_rdata
+);
+
+  // -----------------------------------------------------------
+  // Declarations
+  // -----------------------------------------------------------
+
+  // Beat layout: {kind, bytes, eop, sop, data}
+  localparam int BEAT = 136;
+  localparam int SOP  = 128;
+  localparam int EOP  = 129;
+
+  // Event layout: {grant, result, code, ctx, length, offset}
+  localparam int EVENT = 76;
+
+  logic                  reset_q;
+
+  // Port register and skid
+  logic                  ready_q;
+  logic                  port_valid_q;
+  logic [BEAT-1:0]       port_beat_q;
+  logic [1:0]            skid_count_q;
+  logic [1:0]            skid_count_next;
+  logic [BEAT-1:0]       skid0_q;
+  logic [BEAT-1:0]       skid1_q;
+  logic                  skid_empty;
+  logic                  skid_pop;
+  logic                  skid_push;
+
+  // Decode of the head beat
+  logic                  head_valid;
+  logic [BEAT-1:0]       head_beat;
+  logic [127:0]          head_data;
+  logic                  head_sop;
+  logic                  head_eop;
+  logic [3:0]            head_bytes;
+  logic [1:0]            head_kind;
+  logic [7:0]            head_ctx;
+  logic                  head_expect;
+  logic                  open_q;
+  logic [1:0]            open_kind_q;
+  logic                  frame_port_q;
+  logic [1:0]            kind;
+  logic                  in_message;
+  logic                  frame_beat;
+  logic                  event_beat;
+  logic                  stray;
+  logic                  live_status;
+  logic                  live_grant;
+  logic                  unknown;
+  logic                  fail_status;
+  logic                  consume;
+  logic                  issue;
+
+  // Context state
+  logic [255:0]          expect_q;
+  logic [255:0]          stamped_q;
+  logic                  stamp_write;
+
+  // Scoreboard
+  logic                  sb_enable;
+  logic [7:0]            sb_addr;
+  logic [31:0]           sb_wdata;
+  logic [31:0]           sb_rdata;
+
+  // Match stage
+  logic                  match_valid_q;
+  logic                  match_status_q;
+  logic [7:0]            match_ctx_q;
+  logic [7:0]            match_field_q;
+  logic [63:0]           match_wide_q;
+  logic [GROUP_BITS-1:0] match_group;
+  logic [1:0]            match_code;
+  logic                  match_taken;
+  logic                  stamp_late;
+  logic                  match_stamped;
+  logic                  match_equal;
+  logic                  mismatch;
+  logic [EVENT-1:0]      match_event;
+
+  // Event queue
+  logic [1:0]            event_count_q;
+  logic [EVENT-1:0]      event0_q;
+  logic [EVENT-1:0]      event1_q;
+  logic                  event_pop;
+  logic                  event_room;
+
+  // Relay register
+  logic                  tx_valid_q;
+  logic [127:0]          tx_data_q;
+  logic [15:0]           tx_keep_q;
+  logic                  tx_last_q;
+  logic                  tx_port_q;
+  logic                  tx_free;
+
+  // Stop, counters and registers
+  logic                  stop_q;
+  logic                  stop_set;
+  logic                  resume;
+  logic                  stray_q;
+  logic                  mismatch_q;
+  logic                  unknown_q;
+  logic [15:0]           stray_count_q;
+  logic [15:0]           mismatch_count_q;
+  logic [15:0]           unknown_count_q;
+  logic                  ack_valid_q;
+  logic [GROUP_BITS-1:0] ack_group_q;
+  logic                  cbus_ack_q;
+  logic [31:0]           cbus_rdata_q;
+  logic                  register_hit;
+
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  // -----------------------------------------------------------
+  // Port register and two-entry skid
+  // -----------------------------------------------------------
+
+  // The ready register counts a beat that may arrive this cycle as already
+  // held, so it needs no look at wan_rx_valid. It also looks at rst_n
+  // itself, so that it is low from the first cycle of the unit's reset.
+  assign skid_empty      = skid_count_q == 2'd0;
+  assign skid_pop        = consume && !skid_empty;
+  assign skid_push       = port_valid_q && !(consume && skid_empty);
+  assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      ready_q      <= 1'b0;
+      port_valid_q <= 1'b0;
+      skid_count_q <= 2'd0;
+    end else begin
+      ready_q      <= rst_n && ({1'b0, skid_count_next} + {2'b00, ready_q}) <= 3'd1;
+      port_valid_q <= wan_rx_valid && ready_q;
+      skid_count_q <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wan_rx_valid && ready_q) begin
+      port_beat_q <= {wan_rx_kind, wan_rx_bytes, wan_rx_eop, wan_rx_sop, wan_rx_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_push && (skid_count_q == 2'd0 || (skid_count_q == 2'd1 && skid_pop))) begin
+      skid0_q <= port_beat_q;
+    end else if (skid_pop && skid_count_q == 2'd2) begin
+      skid0_q <= skid1_q;
+    end
+
+    if (skid_push && ((skid_count_q == 2'd1 && !skid_pop) || (skid_count_q == 2'd2 && skid_pop))) begin
+      skid1_q <= port_beat_q;
+    end
+  end
+
+  assign wan_rx_ready = ready_q;
+
+  // -----------------------------------------------------------
+  // Head decode
+  // -----------------------------------------------------------
+
+  assign head_valid = !skid_empty || port_valid_q;
+  assign head_beat  = skid_empty ? port_beat_q : skid0_q;
+  assign head_data  = head_beat[127:0];
+  assign head_sop   = head_beat[SOP];
+  assign head_eop   = head_beat[EOP];
+  assign head_bytes = head_beat[133:130];
+  assign head_kind  = head_beat[135:134];
+  assign head_ctx   = head_data[7:0];
+
+  // Both candidate heads look up their expect bit in parallel, so the
+  // 256:1 mux is indexed straight from registers.
+  assign head_expect = skid_empty ? expect_q[port_beat_q[7:0]] : expect_q[skid0_q[7:0]];
+
+  // Beats before the first sop after reset are dropped
+  assign kind        = head_sop ? head_kind : open_kind_q;
+  assign in_message  = head_valid && (head_sop || open_q);
+  assign frame_beat  = in_message && kind == RX_KIND_FRAME;
+  assign event_beat  = in_message && head_sop && (kind == RX_KIND_GRANT || kind == RX_KIND_STATUS);
+  assign stray       = event_beat && !(head_data[15:8] == cfg_session && head_expect);
+  assign live_status = event_beat && !stray && kind == RX_KIND_STATUS;
+  assign live_grant  = event_beat && !stray && kind == RX_KIND_GRANT;
+  assign unknown     = in_message && head_sop && kind == 2'd3;
+  assign fail_status = live_status && head_data[23:22] == STATUS_FAILED;
+
+  assign stamp_write = seq_stamp_valid && seq_stamp_ok;
+
+  // A grant or status waits for room even when it turns out stray, so that
+  // the expect lookup stays off the skid and ready paths.
+  always_comb begin
+    consume = head_valid;
+    if (frame_beat) begin
+      consume = tx_free;
+    end else if (event_beat) begin
+      consume = event_room && !(kind == RX_KIND_STATUS && stamp_write);
+    end
+  end
+
+  assign issue = consume && (live_status || live_grant);
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      open_q       <= 1'b0;
+      open_kind_q  <= RX_KIND_FRAME;
+      frame_port_q <= 1'b0;
+    end else if (consume) begin
+      if (head_sop) begin
+        open_q       <= !head_eop;
+        open_kind_q  <= head_kind;
+        frame_port_q <= head_bytes[0];
+      end else if (head_eop) begin
+        open_q <= 1'b0;
+      end
+    end
+  end
+
+  // -----------------------------------------------------------
+  // Context state
+  // -----------------------------------------------------------
+
+  // A command sent wins over a status clear in the same cycle. A stamp that
+  // meets the status of its context is returned by that status.
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      expect_q  <= '0;
+      stamped_q <= '0;
+    end else begin
+      for (int c = 0; c < 256; c++) begin
+        if (egr_cmd_sent && egr_cmd_ctx == c[7:0]) begin
+          expect_q[c] <= 1'b1;
+        end else if (live_status && consume && head_ctx == c[7:0]) begin
+          expect_q[c] <= 1'b0;
+        end
+
+        if (match_taken && match_ctx_q == c[7:0]) begin
+          stamped_q[c] <= 1'b0;
+        end else if (stamp_write && seq_stamp_ctx == c[7:0]) begin
+          stamped_q[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // -----------------------------------------------------------
+  // Scoreboard
+  // -----------------------------------------------------------
+
+  // A status head reads its entry whether or not it issues, so the enable
+  // does not wait for the stray and room checks. A stamp write wins.
+  assign sb_enable = stamp_write || (head_valid && head_sop && head_kind == RX_KIND_STATUS);
+  assign sb_addr   = stamp_write ? seq_stamp_ctx : head_ctx;
+  assign sb_wdata  = {1'b1, seq_stamp_group, seq_stamp_number[24:0]};
+
+  wae_sram_256x32 u_sb_ram (
+    .clk    (clk),
+    .enable (sb_enable),
+    .write  (stamp_write),
+    .addr   (sb_addr),
+    .wdata  (sb_wdata),
+    .rdata  (sb_rdata)
+  );
+
+  // -----------------------------------------------------------
+  // Match stage
+  // -----------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      match_valid_q  <= 1'b0;
+      match_status_q <= 1'b0;
+    end else begin
+      match_valid_q  <= issue;
+      match_status_q <= live_status;
+    end
+  end
+
+  // Context, then group and code, then offset and length or the number
+  always_ff @(posedge clk) begin
+    if (consume) begin
+      match_ctx_q   <= head_ctx;
+      match_field_q <= head_data[23:16];
+      match_wide_q  <= head_data[95:32];
+    end
+  end
+
+  assign match_group   = match_field_q[5:0];
+  assign match_code    = match_field_q[7:6];
+  assign match_taken   = match_valid_q && match_status_q;
+  assign stamp_late    = stamp_write && seq_stamp_ctx == match_ctx_q;
+  assign match_stamped = stamped_q[match_ctx_q];
+
+  // Compare straight on the macro output, so that a mismatch stops the
+  // engine one cycle after a failed status would.
+  assign match_equal = match_stamped && sb_rdata[30:25] == match_group && sb_rdata[24:0] == match_wide_q[56:32];
+  assign mismatch    = match_taken && match_code == STATUS_APPLIED && !match_equal;
+
+  always_comb begin
+    match_event = '0;
+    match_event[71:64] = match_ctx_q;
+    if (match_status_q) begin
+      match_event[74] = 1'b1;
+      if (match_code == STATUS_APPLIED && match_equal) begin
+        match_event[73:72] = RESULT_GOOD;
+      end else begin
+        match_event[73:72] = RESULT_ERROR;
+      end
+    end else begin
+      match_event[75]    = 1'b1;
+      match_event[63:0]  = match_wide_q;
+    end
+  end
+
+  // The acknowledgement returns the stamp of the context, also one that is
+  // written in the cycle of its status and so missed the scoreboard read.
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      ack_valid_q <= 1'b0;
+      ack_group_q <= '0;
+    end else begin
+      ack_valid_q <= match_taken && (match_stamped || stamp_late);
+      if (match_taken && match_stamped) begin
+        ack_group_q <= sb_rdata[30:25];
+      end else if (match_taken && stamp_late) begin
+        ack_group_q <= seq_stamp_group;
+      end
+    end
+  end
+
+  assign sts_ack_valid = ack_valid_q;
+  assign sts_ack_group = ack_group_q;
+
+  // -----------------------------------------------------------
+  // Event queue to the splitter
+  // -----------------------------------------------------------
+
+  // The match stage cannot stall, because the macro output lasts one
+  // cycle, so a beat issues only while the queue has room for it.
+  assign event_pop  = (event0_q[75] || event0_q[74]) && spl_event_ready;
+  assign event_room = ({1'b0, event_count_q} + {2'b00, match_valid_q} - {2'b00, event_pop}) <= 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      event_count_q <= 2'd0;
+      event0_q      <= '0;
+      event1_q      <= '0;
+    end else begin
+      event_count_q <= event_count_q + {1'b0, match_valid_q} - {1'b0, event_pop};
+      case (event_count_q)
+        2'd0: begin
+          event0_q <= match_valid_q ? match_event : '0;
+        end
+        2'd1: begin
+          if (event_pop) begin
+            event0_q <= match_valid_q ? match_event : '0;
+          end else if (match_valid_q) begin
+            event1_q <= match_event;
+          end
+        end
+        default: begin
+          if (event_pop) begin
+            event0_q <= event1_q;
+            event1_q <= match_valid_q ? match_event : '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign sts_grant_valid  = event0_q[75];
+  assign sts_result_valid = event0_q[74];
+  assign sts_result_code  = event0_q[73:72];
+  assign sts_grant_ctx    = event0_q[71:64];
+  assign sts_result_ctx   = event0_q[71:64];
+  assign sts_grant_length = event0_q[63:32];
+  assign sts_grant_offset = event0_q[31:0];
+
+  // -----------------------------------------------------------
+  // Relayed frames
+  // -----------------------------------------------------------
+
+  assign tx_free = !tx_valid_q || mtx_sts_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      tx_valid_q <= 1'b0;
+      tx_keep_q  <= '0;
+      tx_last_q  <= 1'b0;
+      tx_port_q  <= 1'b0;
+    end else if (frame_beat && consume) begin
+      tx_valid_q <= 1'b1;
+      tx_last_q  <= head_eop;
+      tx_port_q  <= head_sop ? head_bytes[0] : frame_port_q;
+      if (head_eop && head_bytes != 4'd0) begin
+        tx_keep_q <= ~(16'hFFFF << head_bytes);
+      end else begin
+        tx_keep_q <= 16'hFFFF;
+      end
+    end else if (mtx_sts_ready) begin
+      tx_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_beat && consume) begin
+      tx_data_q <= head_data;
+    end
+  end
+
+  assign sts_tx_valid = tx_valid_q;
+  assign sts_tx_data  = tx_data_q;
+  assign sts_tx_keep  = tx_keep_q;
+  assign sts_tx_last  = tx_last_q;
+  assign sts_tx_port  = tx_port_q;
+
+  // -----------------------------------------------------------
+  // Stop register
+  // -----------------------------------------------------------
+
+  // A failed status sets the stop from the head decode and a mismatch from
+  // the match stage. A new failure wins over a resume in the same cycle.
+  assign stop_set = fail_status || mismatch;
+  assign resume   = cbus_valid && cbus_write && register_hit && cbus_addr[3:2] == 2'd0 && cbus_wdata[0] && spl_closed_none;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      stop_q <= 1'b0;
+    end else if (stop_set) begin
+      stop_q <= 1'b1;
+    end else if (resume) begin
+      stop_q <= 1'b0;
+    end
+  end
+
+  assign sts_stop = stop_q;
+
+  // -----------------------------------------------------------
+  // Counters
+  // -----------------------------------------------------------
+
+  // Each count is taken a cycle after its event, off the decode paths
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      stray_q          <= 1'b0;
+      mismatch_q       <= 1'b0;
+      unknown_q        <= 1'b0;
+      stray_count_q    <= '0;
+      mismatch_count_q <= '0;
+      unknown_count_q  <= '0;
+    end else begin
+      stray_q    <= stray && consume;
+      mismatch_q <= mismatch;
+      unknown_q  <= unknown && consume;
+      if (stray_q && stray_count_q != 16'hFFFF) begin
+        stray_count_q <= stray_count_q + 16'd1;
+      end
+      if (mismatch_q && mismatch_count_q != 16'hFFFF) begin
+        mismatch_count_q <= mismatch_count_q + 16'd1;
+      end
+      if (unknown_q && unknown_count_q != 16'hFFFF) begin
+        unknown_count_q <= unknown_count_q + 16'd1;
+      end
+    end
+  end
+
+  // -----------------------------------------------------------
+  // Register access
+  // -----------------------------------------------------------
+
+  // ENGINE, STRAY, MISMATCH and UNKNOWN at 0x0200 to 0x020C
+  assign register_hit = cbus_addr[15:4] == 12'h020 && cbus_addr[1:0] == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      cbus_ack_q   <= 1'b0;
+      cbus_rdata_q <= '0;
+    end else begin
+      cbus_ack_q   <= cbus_valid;
+      cbus_rdata_q <= '0;
+      if (cbus_valid && !cbus_write && register_hit) begin
+        case (cbus_addr[3:2])
+          2'd0:    cbus_rdata_q <= {30'd0, !spl_closed_none, stop_q};
+          2'd1:    cbus_rdata_q <= {16'd0, stray_count_q};
+          2'd2:    cbus_rdata_q <= {16'd0, mismatch_count_q};
+          default: cbus_rdata_q <= {16'd0, unknown_count_q};
+        endcase
+      end
+    end
+  end
+
+  assign cbus_ack   = cbus_ack_q;
+  assign cbus_rdata = cbus_rdata_q;
+
+endmodule
