@@ -273,9 +273,10 @@ Table 3 lists the messages that the engine accepts on ``wan_rx``.
      - reserved: dropped and counted in UNKNOWN
 
 A GRANT or STATUS is dropped and counted in STRAY when its session differs from SESSION,
-or when its context is not waiting for one. A GRANT is waited for from the COMMAND until
-the context's response. A STATUS is waited for from the cycle in which the COMMAND message
-leaves ``wan_tx`` until the first STATUS for that context is taken.
+or when its context is not waiting for a status. A context waits for a status from the
+cycle in which its COMMAND message leaves ``wan_tx`` until its first STATUS is taken. A
+GRANT for a context that is not open (closed after a failure, for example) is dropped
+without being counted. A STATUS with the reserved code 3 is taken as CANCELLED.
 
 5 Exchanges
 ===========
@@ -336,7 +337,9 @@ A mismatched APPLIED gives CHECK CONDITION and raises the failure.
 A STATUS with code FAILED, or a mismatched APPLIED, sets ENGINE.stop. From the next cycle
 no write is stamped and ``wan_tx`` sends no new beat. A message in flight ends with a beat
 that has ``eop`` and ``abort`` set. The last valid beat leaves at most four cycles after
-the failing STATUS is accepted at ``wan_rx``. The engine then answers every open exchange
+the failing STATUS is accepted at ``wan_rx``. A FAILED status sets ENGINE.stop two cycles
+after it is accepted. A mismatch is found only after the scoreboard read and sets it one
+cycle later, which still meets the bound. The engine then answers every open exchange
 with CHECK CONDITION, discards the COMMAND and DATA frames left in the ring, and refuses
 new writes. FRAME traffic continues. A context whose COMMAND never left is freed at once.
 Every other one stays closed and gets one CANCEL message, and it is freed without a
@@ -507,7 +510,10 @@ core_clk cycles and cfg_rst_n for at least 4 cfg_clk cycles. At power-up both mu
 together for at least 8 core_clk cycles, because the cfg_clk divider takes its phase only
 then.
 
-A reset of the core domain alone returns every core-side unit to its reset state: all
+A reset reaches the units two cycles after it is asserted at its pin, because it is
+registered twice on its way, and it ends there two cycles after it is released. A transfer
+accepted in the first two cycles is lost with the rest of the state. A reset of the core
+domain alone returns every core-side unit to its reset state: all
 contexts are free, every group is suspended with its next number 0, the ring is empty, the
 credit count is zero, ENGINE.stop is clear, the login table is invalid, and CONTROL,
 SESSION and BURST hold their reset values. ``mac_rx_tready`` and ``wan_rx_ready`` stay low,
