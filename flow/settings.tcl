@@ -1,0 +1,254 @@
+# ==============================================================
+# settings.tcl    layout settings of the wae block by stage
+# ==============================================================
+
+# ==============================================================
+# Inputs
+# ==============================================================
+
+set design_name            wae
+set platform_dir           $::env(FLOW_HOME)/platforms/asap7
+set build_dir              $::env(FLOW_BUILD)
+set netlist_file           $::env(FLOW_NETLIST)
+set sdc_file               $::env(FLOW_SDC)
+set slow_libs              $::env(FLOW_SLOW_LIBS)
+set fast_libs              $::env(FLOW_FAST_LIBS)
+set fast_aged_libs         $::env(FLOW_FAST_AGED_LIBS)
+set thread_count           8
+
+set tech_lef               $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_list                {R L SL}
+set macro_masters          {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32}
+
+# ==============================================================
+# Floorplan
+# ==============================================================
+
+# Outline
+set core_utilization       0.52
+set core_aspect            2.0
+set core_margin            1.08
+set core_size              {}
+set site_name              asap7sc7p5t
+
+# Macro row, west to east
+set macro_row {
+    {fakeram_256x64   single}
+    {fakeram_256x128  pairs}
+    {fakeram7_256x34  pairs}
+    {fakeram7_256x32  single}
+}
+set channel_width          12.0
+set group_gap              2.0
+set macro_halo             {1.08 1.08}
+set macro_pin_layer        M4
+
+# Pins, west and east edges from north to south, south edge from west to east
+set pins_west              {mac_rx_* mac_link_up mac_tx_*}
+set pins_east              {wan_tx_* wan_link_up wan_rx_*}
+set pins_south_west        {cfg_*}
+set pins_south_east        {core_rst_n core_cfg_phase test_mode scan_en scan_in* scan_out*}
+set clock_port             core_clk
+set side_pin_layer         M4
+set south_pin_layer        M5
+set south_pin_pitch        0.48
+set interface_gap          2.0
+set corner_keepout         5.0
+
+# Routing layers
+set signal_layers          M2-M7
+set clock_trunk_layers     M6-M7
+set top_signal_layer       M7
+
+# ==============================================================
+# Taps
+# ==============================================================
+
+set tap_master             TAPCELL_ASAP7_75t_R
+set tap_distance           25
+
+# ==============================================================
+# Power grid
+# ==============================================================
+
+set supply_pin_layer       M9
+set rail_width             0.018
+set m5_strap_width         0.12
+set m5_strap_spacing       0.072
+set m5_strap_pitch         5.4
+set m5_strap_offset        0.3
+set m8_strap_width         1.6
+set m8_strap_spacing       3.4
+set m8_strap_pitch         10.0
+set m8_strap_offset        2.0
+set m9_strap_width         1.6
+set m9_strap_spacing       3.4
+set m9_strap_pitch         10.0
+set m9_vdd_centre          15.0
+set m5_m8_cut_pitch        0.078
+set m5_m8_cut_rows         2
+set m8_m9_cut_pitch        0.114
+set macro_grid_halo        1.0
+
+# ==============================================================
+# Scan
+# ==============================================================
+
+set scan_chains            16
+set scan_enable_port       scan_en
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+set scan_out_buffer        BUFx2_ASAP7_75t_R
+set scan_twins {
+    DFFHQNx1  SDFHx1
+    DFFHQNx2  SDFHx2
+    DFFHQNx3  SDFHx3
+    DFFLQNx1  SDFLx1
+    DFFLQNx2  SDFLx2
+    DFFLQNx3  SDFLx3
+}
+
+# ==============================================================
+# Placement
+# ==============================================================
+
+set place_density          0.60
+set max_slew_data          100
+set max_slew_clock         70
+set max_fanout             24
+set dont_use_cells {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFFHQx4_*
+    DFFLQx4_*
+    DFFASRHQNx1_*
+}
+
+# ==============================================================
+# Clock tree
+# ==============================================================
+
+# A leaf may drive about 48 fF at SS_aged for a 70 ps edge. The fanout
+# limit of 24 binds first: 24 clock pins of 0.45 fF with about 1 fF of
+# wire each come to 35 fF.
+set cts_buffers            {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer        BUFx16f_ASAP7_75t_R
+set cts_cluster_size       24
+set cts_cluster_diameter   20
+set cts_macro_buffer       BUFx6f_ASAP7_75t_R
+set cts_wire_layers        {M6 M7}
+set cts_tool_options       {}
+set setup_margin           0
+set hold_margin            10
+
+# ==============================================================
+# Routing
+# ==============================================================
+
+set route_adjustment       0.25
+set fill_masters           {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set fill_cells             {}
+foreach vt $vt_list {
+    foreach fill $fill_masters {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
+set m8_resistance          8.4e-3
+set m9_resistance          8.9e-3
+
+# Options that only one router takes are kept with the tools
+if {[info exists ::env(FLOW_TOOL_SETTINGS)] && $::env(FLOW_TOOL_SETTINGS) ne ""} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
+
+# ==============================================================
+# Loading
+# ==============================================================
+
+proc read_libraries {} {
+    read_lef $::tech_lef
+    foreach vt $::vt_list {
+        read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $::macro_masters {
+        read_lef $::platform_dir/lef/$master.lef
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+# Placement reads the slow corner alone; the tree and routing also read
+# the fast ones for hold.
+proc read_stage {odb {corners slow}} {
+    if {$corners eq "slow"} {
+        foreach lib $::slow_libs {
+            read_liberty $lib
+        }
+    } else {
+        define_corners SS_aged FF FF_aged
+        foreach corner {SS_aged FF FF_aged} libs [list $::slow_libs $::fast_libs $::fast_aged_libs] {
+            foreach lib $libs {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+    read_db $odb
+    read_sdc $::sdc_file
+    set_thread_count $::thread_count
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+}
+
+proc dont_use_list {} {
+    set cells {}
+    foreach pattern $::dont_use_cells {
+        lappend cells {*}[get_lib_cells -quiet */$pattern]
+    }
+    return $cells
+}
+
+# ==============================================================
+# Reports
+# ==============================================================
+
+proc report_stage_figures {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set counts [dict create cells 0 flops 0 buffers 0 taps 0 macros 0 slvt 0]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            continue
+        }
+        if {[$master getType] eq "CORE_WELLTAP" || $name eq $::tap_master} {
+            dict incr counts taps
+            continue
+        }
+        if {[$master getType] eq "CORE_SPACER" || [string match DECAP* $name] || [string match FILLER* $name]} {
+            continue
+        }
+        dict incr counts cells
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master findMTerm SI] ne "NULL"} {
+            dict incr counts flops
+        }
+        if {[string match BUF* $name]} {
+            dict incr counts buffers
+        }
+        if {[string match *_SL $name]} {
+            dict incr counts slvt
+        }
+    }
+    puts [format "%s: %d cells (%d flops, %d buffers), %d taps, %d macros, cell area %.0f um2" $stage \
+        [dict get $counts cells] [dict get $counts flops] [dict get $counts buffers] \
+        [dict get $counts taps] [dict get $counts macros] $cell_area]
+    puts [format "%s: SLVT %.1f%% of cells" $stage \
+        [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]]
+    puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps" $stage \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    report_design_area
+}
