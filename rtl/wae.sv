@@ -90,7 +90,7 @@ module wae
   wae_clocks u_clocks (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .cfg_rst_n      (cfg_rst_n),
+    .cfg_reset_n    (cfg_reset_n),
     .test_mode      (test_mode),
     .cfg_clk        (cfg_clk),
     .core_reset_n   (core_reset_n),
@@ -146,21 +146,25 @@ module wae
   logic         ing_port;
   logic         stg_room;
 
-  // Parsed header, one record a frame
+  // Header fields, loaded as beats 0, 1 and 3 arrive
   logic         ing_hdr_valid;
+  logic         ing_hdr_last;
   logic [7:0]   ing_hdr_rctl;
   logic [23:0]  ing_hdr_did;
   logic [23:0]  ing_hdr_sid;
   logic [7:0]   ing_hdr_type;
-  logic [23:0]  ing_hdr_fctl;
-  logic [15:0]  ing_hdr_oxid;
-  logic [15:0]  ing_hdr_rxid;
-  logic [31:0]  ing_hdr_param;
-  logic [63:0]  ing_hdr_lun;
-  logic         ing_hdr_short;
+  logic         ing_hdr_port;
+  logic         ing_ids_valid;
+  logic         ing_ids_last;
+  logic [15:0]  ing_ids_oxid;
+  logic [15:0]  ing_ids_rxid;
+  logic [31:0]  ing_ids_param;
+  logic [13:0]  ing_ids_lun;
 
   // FCP command fields
   logic         ing_cmd_valid;
+  logic         ing_cmd_full;
+  logic         ing_cmd_last;
   logic         ing_cmd_write;
   logic [31:0]  ing_cmd_dl;
 
@@ -181,14 +185,19 @@ module wae
   // Staging ring to egress
   logic         stg_rd_valid;
   logic [127:0] stg_rd_data;
-  logic         stg_rd_sop;
   logic         stg_rd_eop;
   logic [1:0]   stg_rd_words;
   logic         stg_rd_bad;
+  logic         stg_rd_port;
   logic [1:0]   stg_rd_kind;
   logic [127:0] stg_rd_header;
+  logic         stg_rd_next_valid;
+  logic [63:0]  stg_rd_next_upper;
+  logic         stg_rd_next_eop;
+  logic [1:0]   stg_rd_next_words;
+  logic         stg_rd_next_bad;
   logic         egr_rd_ready;
-  logic         egr_discard;
+  logic         egr_rd_next;
 
   // -----------------------------------------------------------
   // Sequencer requests
@@ -265,17 +274,21 @@ module wae
     .ing_bad        (ing_bad),
     .ing_port       (ing_port),
     .ing_hdr_valid  (ing_hdr_valid),
+    .ing_hdr_last   (ing_hdr_last),
     .ing_hdr_rctl   (ing_hdr_rctl),
     .ing_hdr_did    (ing_hdr_did),
     .ing_hdr_sid    (ing_hdr_sid),
     .ing_hdr_type   (ing_hdr_type),
-    .ing_hdr_fctl   (ing_hdr_fctl),
-    .ing_hdr_oxid   (ing_hdr_oxid),
-    .ing_hdr_rxid   (ing_hdr_rxid),
-    .ing_hdr_param  (ing_hdr_param),
-    .ing_hdr_lun    (ing_hdr_lun),
-    .ing_hdr_short  (ing_hdr_short),
+    .ing_hdr_port   (ing_hdr_port),
+    .ing_ids_valid  (ing_ids_valid),
+    .ing_ids_last   (ing_ids_last),
+    .ing_ids_oxid   (ing_ids_oxid),
+    .ing_ids_rxid   (ing_ids_rxid),
+    .ing_ids_param  (ing_ids_param),
+    .ing_ids_lun    (ing_ids_lun),
     .ing_cmd_valid  (ing_cmd_valid),
+    .ing_cmd_full   (ing_cmd_full),
+    .ing_cmd_last   (ing_cmd_last),
     .ing_cmd_write  (ing_cmd_write),
     .ing_cmd_dl     (ing_cmd_dl),
     .cbus_valid     (cbus_valid_ingress),
@@ -293,22 +306,24 @@ module wae
     .cfg_enable       (cfg_enable),
     .cfg_session      (cfg_session),
     .cfg_burst        (cfg_burst),
-    .ing_valid        (ing_valid),
-    .ing_eop          (ing_eop),
+    .ing_words        (ing_words),
     .ing_bad          (ing_bad),
-    .ing_port         (ing_port),
     .ing_hdr_valid    (ing_hdr_valid),
+    .ing_hdr_last     (ing_hdr_last),
     .ing_hdr_rctl     (ing_hdr_rctl),
     .ing_hdr_did      (ing_hdr_did),
     .ing_hdr_sid      (ing_hdr_sid),
     .ing_hdr_type     (ing_hdr_type),
-    .ing_hdr_fctl     (ing_hdr_fctl),
-    .ing_hdr_oxid     (ing_hdr_oxid),
-    .ing_hdr_rxid     (ing_hdr_rxid),
-    .ing_hdr_param    (ing_hdr_param),
-    .ing_hdr_lun      (ing_hdr_lun),
-    .ing_hdr_short    (ing_hdr_short),
+    .ing_hdr_port     (ing_hdr_port),
+    .ing_ids_valid    (ing_ids_valid),
+    .ing_ids_last     (ing_ids_last),
+    .ing_ids_oxid     (ing_ids_oxid),
+    .ing_ids_rxid     (ing_ids_rxid),
+    .ing_ids_param    (ing_ids_param),
+    .ing_ids_lun      (ing_ids_lun),
     .ing_cmd_valid    (ing_cmd_valid),
+    .ing_cmd_full     (ing_cmd_full),
+    .ing_cmd_last     (ing_cmd_last),
     .ing_cmd_write    (ing_cmd_write),
     .ing_cmd_dl       (ing_cmd_dl),
     .spl_cls_valid    (spl_cls_valid),
@@ -371,16 +386,21 @@ module wae
     .spl_cls_valid  (spl_cls_valid),
     .spl_cls_kind   (spl_cls_kind),
     .spl_cls_header (spl_cls_header),
-    .stg_rd_valid   (stg_rd_valid),
-    .stg_rd_data    (stg_rd_data),
-    .stg_rd_sop     (stg_rd_sop),
-    .stg_rd_eop     (stg_rd_eop),
-    .stg_rd_words   (stg_rd_words),
-    .stg_rd_bad     (stg_rd_bad),
-    .stg_rd_kind    (stg_rd_kind),
-    .stg_rd_header  (stg_rd_header),
-    .egr_rd_ready   (egr_rd_ready),
-    .egr_discard    (egr_discard)
+    .stg_rd_valid      (stg_rd_valid),
+    .stg_rd_data       (stg_rd_data),
+    .stg_rd_eop        (stg_rd_eop),
+    .stg_rd_words      (stg_rd_words),
+    .stg_rd_bad        (stg_rd_bad),
+    .stg_rd_port       (stg_rd_port),
+    .stg_rd_kind       (stg_rd_kind),
+    .stg_rd_header     (stg_rd_header),
+    .stg_rd_next_valid (stg_rd_next_valid),
+    .stg_rd_next_upper (stg_rd_next_upper),
+    .stg_rd_next_eop   (stg_rd_next_eop),
+    .stg_rd_next_words (stg_rd_next_words),
+    .stg_rd_next_bad   (stg_rd_next_bad),
+    .egr_rd_ready      (egr_rd_ready),
+    .egr_rd_next       (egr_rd_next)
   );
 
   wae_sequencer u_sequencer (
@@ -414,16 +434,21 @@ module wae
   wae_egress u_egress (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
-    .stg_rd_valid   (stg_rd_valid),
-    .stg_rd_data    (stg_rd_data),
-    .stg_rd_sop     (stg_rd_sop),
-    .stg_rd_eop     (stg_rd_eop),
-    .stg_rd_words   (stg_rd_words),
-    .stg_rd_bad     (stg_rd_bad),
-    .stg_rd_kind    (stg_rd_kind),
-    .stg_rd_header  (stg_rd_header),
-    .egr_rd_ready   (egr_rd_ready),
-    .egr_discard    (egr_discard),
+    .stg_rd_valid      (stg_rd_valid),
+    .stg_rd_data       (stg_rd_data),
+    .stg_rd_eop        (stg_rd_eop),
+    .stg_rd_words      (stg_rd_words),
+    .stg_rd_bad        (stg_rd_bad),
+    .stg_rd_port       (stg_rd_port),
+    .stg_rd_kind       (stg_rd_kind),
+    .stg_rd_header     (stg_rd_header),
+    .stg_rd_next_valid (stg_rd_next_valid),
+    .stg_rd_next_upper (stg_rd_next_upper),
+    .stg_rd_next_eop   (stg_rd_next_eop),
+    .stg_rd_next_words (stg_rd_next_words),
+    .stg_rd_next_bad   (stg_rd_next_bad),
+    .egr_rd_ready      (egr_rd_ready),
+    .egr_rd_next       (egr_rd_next),
     .sts_stop       (sts_stop),
     .spl_msg_valid  (spl_msg_valid),
     .spl_msg_data   (spl_msg_data),

@@ -224,7 +224,7 @@ module wae_control (
   // ===========================================================
 
   logic        irq_failure;
-  logic [1:0]  irq_enable;
+  logic        irq_enable;
   logic [31:0] scratch;
   logic        failure_q;
   logic        failure_rise;
@@ -237,12 +237,12 @@ module wae_control (
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       irq_failure <= 1'b0;
-      irq_enable  <= 2'b00;
+      irq_enable  <= 1'b0;
       failure_q   <= 1'b0;
       irq_q       <= 1'b0;
     end else begin
       failure_q <= brg_failure;
-      irq_q     <= irq_failure && irq_enable[0];
+      irq_q     <= irq_failure && irq_enable;
 
       // A new failure wins over a clear in the same cycle
       if (failure_rise)
@@ -251,7 +251,7 @@ module wae_control (
         irq_failure <= 1'b0;
 
       if (local_write && (start_addr[3:2] == REG_IRQ_ENABLE))
-        irq_enable <= w_data[1:0];
+        irq_enable <= w_data[0];
     end
   end
 
@@ -276,7 +276,7 @@ module wae_control (
     case (start_addr[3:2])
       REG_ID:         local_rdata = ID_VALUE;
       REG_IRQ_STATUS: local_rdata = {31'b0, irq_failure};
-      REG_IRQ_ENABLE: local_rdata = {30'b0, irq_enable};
+      REG_IRQ_ENABLE: local_rdata = {31'b0, irq_enable};
       default:        local_rdata = scratch;
     endcase
   end

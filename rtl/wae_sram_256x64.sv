@@ -1,0 +1,23 @@
+// =============================================================
+// wae_sram_256x64.sv    256x64 single-port SRAM wrapper
+// =============================================================
+
+module wae_sram_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (write),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule

@@ -1,0 +1,82 @@
+#!/bin/sh
+# =============================================================
+# run_bench.sh    build the testbench and run its runs
+# =============================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+mkdir -p "$build"
+
+runs="test=workload
+test=traffic,seed=1
+test=traffic,seed=2
+test=errors
+test=failure
+test=fail_offsets
+test=contexts
+test=ring_full
+test=core_reset
+test=cfg_reset
+test=reset_min
+test=registers"
+
+# Runs named on the command line, as "test=traffic,seed=2", replace the list
+if [ $# -gt 0 ]; then
+  runs=$(printf '%s\n' "$@")
+fi
+
+# Sources: the package first, then the units, the macro models and the bench
+{
+  echo rtl/wae_pkg.sv
+  ls rtl/*.sv | grep -v '^rtl/wae_pkg.sv$'
+  ls sim/models/*.sv
+  echo model/wae_model.sv
+  echo tb/wae_agents.sv
+  echo tb/wae_bench.sv
+  echo tb/wae_tb.sv
+} > "$build/files.f"
+
+verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module wae_tb -Mdir "$build/obj" -f "$build/files.f" > "$build/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$build/obj/Vwae_tb" ]; then
+  tail -30 "$build/build.log"
+  echo "bench build failed"
+  exit 1
+fi
+
+status=0
+for run in $runs; do
+  args=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
+  log="$build/$(echo "$run" | tr '=,' '__').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/Vwae_tb" $args +period_ns=1 > "$log" 2>&1
+  end=$(date +%s.%N)
+  last=$(grep -v '^- \|^$' "$log" | tail -1)
+  seconds=$(echo "$end - $start" | bc)
+  if [ "$last" = "BENCH PASS" ]; then
+    echo "pass  $run  ${seconds}s"
+  else
+    echo "FAIL  $run  ${seconds}s"
+    grep -m 3 'BENCH MISS\|%Error' "$log" | sed 's/^/      /'
+    status=1
+  fi
+  grep '^FIGURE' "$log" | sed 's/^/      /'
+
+  # The four-state simulator runs too when its command is given in FOUR_STATE_SIM
+  if [ -n "${FOUR_STATE_SIM:-}" ]; then
+    # shellcheck disable=SC2086
+    $FOUR_STATE_SIM -f "$build/files.f" --top wae_tb $args +period_ns=1 > "$log.4state" 2>&1
+    last=$(grep -v '^$' "$log.4state" | grep 'BENCH' | tail -1)
+    if [ "$last" = "BENCH PASS" ]; then
+      echo "pass  $run  four-state"
+    else
+      echo "FAIL  $run  four-state"
+      grep -m 3 'BENCH MISS\|rror' "$log.4state" | sed 's/^/      /'
+      status=1
+    fi
+  fi
+done
+exit $status
