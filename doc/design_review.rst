@@ -1,0 +1,207 @@
+Design review
+=============
+
+The architecture was reviewed before design work, with only the requirements
+and the plan to hand. The review worked concrete cases through the plan and
+reported only the faults that it could show, and the plan was then fixed. A second review of the
+exchange protocol followed, and the engineering contract carries its fixes.
+Findings of the protocol models are listed in doc/model.rst.
+
+1 First review
+--------------
+
+Table 1 gives each finding of the first review with its fix and the run that
+covers it. Testbench runs are named by their plusarg.
+
+.. list-table:: Table 1. First review
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Nothing carried traffic westward. A write needing a second
+       transfer-ready waited for ever, replies to passed frames were lost,
+       and the two locally built frame types alone cannot fill mac_tx.
+     - serious
+     - wan_rx carries a kind. Grants become XFER_RDY frames, and relayed
+       frames reach mac_tx through the westbound merge at one beat a cycle.
+     - +test=multi_grant, +test=workload (bus_rate_east_west_gbs)
+   * - R2
+     - First-burst data (RX_ID FFFFh) hit context 255, and with ring space
+       reserved at each transfer-ready such a frame blocked the granted data
+       behind it for ever.
+     - serious
+     - First burst is off. Unsolicited data is not ours. The ring admits
+       beats while it has room and drains whatever the ingress does.
+     - +test=unsolicited, +test=ring_full
+   * - R3
+     - A good status freed its context before the framer read it, so a new
+       command's D_ID and OX_ID went out in a GOOD response for a write not
+       yet mirrored.
+     - serious
+     - The framer returns the context to the free list after reading it.
+     - +test=workload (header fields of every response checked)
+   * - R4
+     - A 64-bit context entry cannot hold S_ID, D_ID and OX_ID as well as
+       state, volume and burst progress.
+     - serious
+     - A 32-entry login table in flops holds each host-target pair, and the
+       context keeps its 5-bit index.
+     - +test=workload (several pairs on both ports)
+   * - R5
+     - A stop that reached the groups a stage late let a write be stamped
+       and then discarded, and a read-modify-write of the group state could
+       restore the active mode or lose a decrement.
+     - serious
+     - No stamp from the cycle after the stop sets. The count changes in
+       place by stamps less returns, and the failure takes the mode over
+       every other writer.
+     - Murphi sequencer model, +test=failure_offsets
+   * - R6
+     - After a failure, late statuses for writes already answered with an
+       error raised the failure again or produced a second, GOOD response.
+     - serious
+     - A context answered with an error stays closed until its status
+       arrives. A status that matches no waiting context is counted and
+       dropped. Resume needs no closed context.
+     - Murphi exchange model, +test=stray_status, +test=cancel
+   * - R7
+     - A core reset alone cut a WAN message without abort and lost credit
+       pulses, and the AXI4-Lite slave still accepted core-side accesses.
+     - serious
+     - mac_link_up and wan_link_up fall with the core reset and the credit
+       window restarts. Core-side accesses are held during the reset.
+     - +test=resets, +test=reset_lengths
+   * - R8
+     - Forcing the divider's phase at every core reset gave cfg_clk a 1.0 ns
+       cycle and moved its edges away from the AXI4-Lite master's.
+     - serious
+     - The divider takes its phase only while both resets are asserted.
+       core_cfg_phase gives the phase at the boundary.
+     - +test=resets, +test=reset_lengths (edge spacing assertion)
+   * - R9
+     - In shift mode the case analysis blocks the divider gate, so the flow
+       did no hold repair on the shift paths behind it.
+     - serious
+     - The layout flow reads one constraint set with scan_en and test_mode
+       free. The sign-off modes set them by case analysis.
+     - Sign-off timing, shift mode at FF and FF_aged
+   * - R10
+     - A ready input taken into a register is seen a cycle late, so the
+       output repeats a beat or runs at half rate.
+     - medium
+     - A ready input drives the output register's enable and a two-entry
+       skid buffer.
+     - +test=ready_gaps
+   * - R11
+     - The ring held only data, so frame ends, valid bytes and abort were
+       lost, and a relayed frame would cost an extra beat.
+     - medium
+     - A descriptor queue holds frame boundaries. bytes and kind travel in
+       sideband on both WAN links.
+     - +test=workload (every length modulo 16, byte for byte)
+   * - R12
+     - Throughput counted in frame bytes cannot reach 16.0 GB/s.
+     - serious
+     - The figures count bus beats at 16 bytes each.
+     - +test=workload (bus_rate figures)
+   * - R13
+     - Clock transition was checked at TT only. A leaf that meets 70 ps at
+       TT is about 108 ps at SS.
+     - serious
+     - The tree is sized at SS_aged and checked at every corner and mode.
+     - Clock transition script, sign-off clock checks
+   * - R14
+     - Unflipped macros put each bank's clock pin 84 um from the logic
+       band, which gives too much slew on the wire alone.
+     - serious
+     - Every macro is flipped about x (MX facing west, R180 facing east).
+     - Floorplan conformance script, clock transition script
+   * - R15
+     - The volume macros needed R90 to face south, and the north-east
+       group had no stated pin access.
+     - minor
+     - The row order and channels are fixed, with the volume pair on a
+       shared channel and the scoreboard facing east.
+     - Floorplan conformance script
+   * - R16
+     - The latency table counted from the wrong beat and gave the bank
+       write and read too few edges.
+     - minor
+     - Recounted: header in cycle 10, first data beat in cycle 11 of 14.
+     - +test=workload (latency_write_cycles)
+   * - R17
+     - The volume index was a bit slice of the LUN, so two targets shared
+       an entry.
+     - minor
+     - The volume index is the login entry's base plus the LUN, below its
+       LUN count.
+     - +test=workload (equal LUNs on two targets)
+   * - R18
+     - A one-cycle pulse between core_clk and cfg_clk is missed or acts
+       twice.
+     - medium
+     - The configuration bridge uses a level-toggle handshake.
+     - +test=workload (accesses at both cfg_clk phases)
+
+2 Second review
+---------------
+
+Table 2 gives the cases of the second review and their disposition.
+
+.. list-table:: Table 2. Second review
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - S1
+     - After a failure a context could stay closed for ever, when its
+       command was still in the ring or its data was discarded.
+     - serious
+     - Fixed. A context whose command never left is freed at once, a
+       CANCEL goes out for each closed context, and the remote answers each
+       with a status. The models refine it (E1, E4, P2, P7).
+     - +test=cancel, Murphi exchange model
+   * - S2
+     - The remote was never told which command a context index belongs to.
+     - serious
+     - Fixed. A COMMAND message starts with a header beat carrying context,
+       login index, volume index and remote volume ID.
+     - +test=workload (COMMAND header checked)
+   * - S3
+     - A bad CRC after stamping left a gap in the group's numbers.
+     - serious
+     - Fixed for bad frames: the DATA message ends with abort, and the
+       remote voids the write's number and answers CANCELLED (see E3). A
+       host abort (ABTS) after the first data frame is not handled and
+       stays open.
+     - +test=crc_errors, Murphi exchange model
+   * - S4
+     - After a core reset an old status could complete a new write.
+     - serious
+     - Fixed. A session number is carried in every header, grant and
+       status, and software changes it after each core reset. Older ones
+       are dropped and counted (see E2, E6).
+     - +test=session, Murphi exchange model
+   * - S5
+     - A failure silently discarded frames of exchanges that are not
+       replicated.
+     - serious
+     - Fixed. Only COMMAND and DATA frames are discarded at a failure.
+       Passed frames still leave, and a frame in flight at the stop is
+       aborted.
+     - +test=failure_offsets
+   * - S6
+     - The first complete frame after every core reset was lost.
+     - serious
+     - Fixed. The ingress does not discard after a reset, and the MAC sends
+       a frame's first beat first after mac_link_up rises.
+     - +test=resets
