@@ -347,9 +347,13 @@ response when its STATUS arrives.
 
 Every group in the active mode becomes draining, and a draining group becomes suspended
 when its outstanding count reaches zero. Software resumes by writing each group's next
-sequence number from the remote's last applied one, clearing ENGINE.stop with a write of
-ENGINE.resume, and setting each group's mode to active. ENGINE.resume is ignored while any
-context is closed.
+sequence number from the remote's next expected one, clearing ENGINE.stop with a write of
+ENGINE.resume, and setting each group's mode to active. ENGINE.resume is ignored until the
+engine has drained: no context is closed, the failure walk has ended, the message cut at
+the stop has had its abort beat, and no COMMAND or DATA frame from before the stop is left
+in the ring. A resume written in the first cycle of the stop is ignored too. Draining can
+wait for WAN credit, because the abort beat and any frames ahead of the discarded ones need
+credit to leave.
 
 5.4 Outcome where requests meet
 -------------------------------

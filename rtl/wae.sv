@@ -182,6 +182,10 @@ module wae
   logic         egr_cmd_sent;
   logic [7:0]   egr_cmd_ctx;
 
+  // No COMMAND or DATA frame left to send or discard
+  logic         stg_accel_none;
+  logic         egr_drained;
+
   // Staging ring to egress
   logic         stg_rd_valid;
   logic [127:0] stg_rd_data;
@@ -227,6 +231,10 @@ module wae
 
   logic         sts_stop;
   logic         spl_closed_none;
+
+  // Stamps returned by the failure walk
+  logic         spl_release_valid;
+  logic [7:0]   spl_release_ctx;
 
   logic         sts_grant_valid;
   logic [7:0]   sts_grant_ctx;
@@ -357,6 +365,8 @@ module wae
     .spl_msg_data     (spl_msg_data),
     .egr_msg_ready    (egr_msg_ready),
     .spl_closed_none  (spl_closed_none),
+    .spl_release_valid (spl_release_valid),
+    .spl_release_ctx  (spl_release_ctx),
     .spl_tx_valid     (spl_tx_valid),
     .spl_tx_data      (spl_tx_data),
     .spl_tx_keep      (spl_tx_keep),
@@ -400,7 +410,8 @@ module wae
     .stg_rd_next_words (stg_rd_next_words),
     .stg_rd_next_bad   (stg_rd_next_bad),
     .egr_rd_ready      (egr_rd_ready),
-    .egr_rd_next       (egr_rd_next)
+    .egr_rd_next       (egr_rd_next),
+    .stg_accel_none    (stg_accel_none)
   );
 
   wae_sequencer u_sequencer (
@@ -449,6 +460,8 @@ module wae
     .stg_rd_next_bad   (stg_rd_next_bad),
     .egr_rd_ready      (egr_rd_ready),
     .egr_rd_next       (egr_rd_next),
+    .stg_accel_none    (stg_accel_none),
+    .egr_drained       (egr_drained),
     .sts_stop       (sts_stop),
     .spl_msg_valid  (spl_msg_valid),
     .spl_msg_data   (spl_msg_data),
@@ -489,6 +502,9 @@ module wae
     .sts_ack_group    (sts_ack_group),
     .sts_stop         (sts_stop),
     .spl_closed_none  (spl_closed_none),
+    .egr_drained      (egr_drained),
+    .spl_release_valid (spl_release_valid),
+    .spl_release_ctx  (spl_release_ctx),
     .sts_grant_valid  (sts_grant_valid),
     .sts_grant_ctx    (sts_grant_ctx),
     .sts_grant_offset (sts_grant_offset),

@@ -24,9 +24,11 @@ module wae_egress
   input  logic         stg_rd_next_bad,
   output logic         egr_rd_ready,
   output logic         egr_rd_next,
+  input  logic         stg_accel_none,
 
   // Engine failure
   input  logic         sts_stop,
+  output logic         egr_drained,
 
   // Control messages
   input  logic         spl_msg_valid,
@@ -325,6 +327,9 @@ module wae_egress
 
   assign beat = '{beat_data, beat_sop, beat_eop, beat_bytes, beat_kind, beat_abort};
 
+  // Drained once the cut message has its abort beat and the ring holds
+  // no COMMAND or DATA frame. A resume waits for it, because COMMAND and
+  // DATA frames are discarded only while stopped.
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       state         <= FRAME_IDLE;
@@ -332,12 +337,14 @@ module wae_egress
       abort_pending <= 1'b0;
       stop_q        <= 1'b0;
       egr_cmd_sent  <= 1'b0;
+      egr_drained   <= 1'b0;
     end else begin
       state         <= state_next;
       kind          <= kind_next;
       abort_pending <= abort_next;
       stop_q        <= sts_stop;
       egr_cmd_sent  <= command_done;
+      egr_drained   <= stg_accel_none && !abort_next;
     end
     save      <= save_next;
     flush_bad <= flush_bad_next;

@@ -78,6 +78,10 @@ module wae_splitter
   input  logic                  egr_msg_ready,
   output logic                  spl_closed_none,
 
+  // Stamps returned by the failure walk
+  output logic                  spl_release_valid,
+  output logic [7:0]            spl_release_ctx,
+
   // Westbound merge
   output logic                  spl_tx_valid,
   output logic [127:0]          spl_tx_data,
@@ -1069,13 +1073,42 @@ module wae_splitter
 
   assign spl_closed_none = closed_none_q;
 
-  // CANCEL control messages
+  // A context that the walk frees returns its stamp through the status
+  // handler, which holds the stamped bit. A context freed after its own
+  // status has none left, so its release changes nothing.
+  logic       release_valid_q;
+  logic [7:0] release_ctx_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      release_valid_q <= 1'b0;
+    end else begin
+      release_valid_q <= e2_change & (e2_kind_q == EVENT_DONE) & (e2_next_state == CTX_FREE) & (walk_phase_q != WALK_IDLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e2_valid_q) begin
+      release_ctx_q <= e2_ctx_q;
+    end
+  end
+
+  assign spl_release_valid = release_valid_q;
+  assign spl_release_ctx   = release_ctx_q;
+
+  // CANCEL control messages. A request that the egress has not taken is
+  // withdrawn when the status frees its context, so that it cannot reach
+  // the remote behind the context's next COMMAND.
+  logic msg_withdraw;
+
+  assign msg_withdraw = e2_valid_q & (e2_kind_q == EVENT_RESULT) & (e2_state_q == CTX_CLOSED) & (e2_ctx_q == msg_ctx_q);
+
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       msg_valid_q <= 1'b0;
     end else if (msg_load) begin
       msg_valid_q <= 1'b1;
-    end else if (egr_msg_ready) begin
+    end else if (egr_msg_ready | msg_withdraw) begin
       msg_valid_q <= 1'b0;
     end
   end

@@ -39,7 +39,8 @@ module wae_staging
   output logic [1:0]   stg_rd_next_words,
   output logic         stg_rd_next_bad,
   input  logic         egr_rd_ready,
-  input  logic         egr_rd_next
+  input  logic         egr_rd_next,
+  output logic         stg_accel_none
 );
 
   // -----------------------------------------------------------
@@ -440,6 +441,37 @@ module wae_staging
       egress_frame <= egress_frame + (FRAME_BITS + 1)'(head_taken_first);
     end
   end
+
+  // -----------------------------------------------------------
+  // COMMAND and DATA frames not yet taken by the egress
+  // -----------------------------------------------------------
+
+  // Both events are registered ahead of the count, off the egress's ready
+  // path. The lag is harmless, because no COMMAND or DATA class is made
+  // once the failure walk has answered every context.
+  logic                accel_added_q;
+  logic                accel_taken_q;
+  logic [FRAME_BITS:0] accel_count_q;
+  logic [FRAME_BITS:0] accel_count_next;
+  logic                accel_none_q;
+
+  assign accel_count_next = accel_count_q + (FRAME_BITS + 1)'(accel_added_q) - (FRAME_BITS + 1)'(accel_taken_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      accel_added_q <= 1'b0;
+      accel_taken_q <= 1'b0;
+      accel_count_q <= '0;
+      accel_none_q  <= 1'b0;
+    end else begin
+      accel_added_q <= spl_cls_valid && (spl_cls_kind == CLASS_COMMAND || spl_cls_kind == CLASS_DATA);
+      accel_taken_q <= head_taken_first && (stg_rd_kind == CLASS_COMMAND || stg_rd_kind == CLASS_DATA);
+      accel_count_q <= accel_count_next;
+      accel_none_q  <= accel_count_next == '0;
+    end
+  end
+
+  assign stg_accel_none = accel_none_q;
 
   // -----------------------------------------------------------
   // Room toward the ingress

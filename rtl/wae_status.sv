@@ -32,6 +32,11 @@ module wae_status
   output logic [GROUP_BITS-1:0] sts_ack_group,
   output logic                  sts_stop,
   input  logic                  spl_closed_none,
+  input  logic                  egr_drained,
+
+  // Stamps returned by the failure walk
+  input  logic                  spl_release_valid,
+  input  logic [7:0]            spl_release_ctx,
 
   // Events to the splitter
   output logic                  sts_grant_valid,
@@ -115,6 +120,8 @@ module wae_status
   logic [255:0]          expect_q;
   logic [255:0]          stamped_q;
   logic                  stamp_write;
+  logic                  release_valid_q;
+  logic [7:0]            release_ctx_q;
 
   // Scoreboard
   logic                  sb_enable;
@@ -125,12 +132,14 @@ module wae_status
   // Match stage
   logic                  match_valid_q;
   logic                  match_status_q;
+  logic                  match_release_q;
   logic [7:0]            match_ctx_q;
   logic [7:0]            match_field_q;
   logic [63:0]           match_wide_q;
   logic [GROUP_BITS-1:0] match_group;
   logic [1:0]            match_code;
   logic                  match_taken;
+  logic                  match_return;
   logic                  stamp_late;
   logic                  match_stamped;
   logic                  match_equal;
@@ -154,6 +163,7 @@ module wae_status
 
   // Stop, counters and registers
   logic                  stop_q;
+  logic                  stop_seen_q;
   logic                  stop_set;
   logic                  resume;
   logic                  stray_q;
@@ -247,13 +257,14 @@ module wae_status
   assign stamp_write = seq_stamp_valid && seq_stamp_ok;
 
   // A grant or status waits for room even when it turns out stray, so that
-  // the expect lookup stays off the skid and ready paths.
+  // the expect lookup stays off the skid and ready paths. It also waits
+  // while a walk release holds the scoreboard and the match stage.
   always_comb begin
     consume = head_valid;
     if (frame_beat) begin
       consume = tx_free;
     end else if (event_beat) begin
-      consume = event_room && !(kind == RX_KIND_STATUS && stamp_write);
+      consume = event_room && !release_valid_q && !(kind == RX_KIND_STATUS && stamp_write);
     end
   end
 
@@ -293,7 +304,7 @@ module wae_status
           expect_q[c] <= 1'b0;
         end
 
-        if (match_taken && match_ctx_q == c[7:0]) begin
+        if (match_return && match_ctx_q == c[7:0]) begin
           stamped_q[c] <= 1'b0;
         end else if (stamp_write && seq_stamp_ctx == c[7:0]) begin
           stamped_q[c] <= 1'b1;
@@ -306,10 +317,37 @@ module wae_status
   // Scoreboard
   // -----------------------------------------------------------
 
+  // Walk releases, registered at the port
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      release_valid_q <= 1'b0;
+    end else begin
+      release_valid_q <= spl_release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spl_release_valid) begin
+      release_ctx_q <= spl_release_ctx;
+    end
+  end
+
   // A status head reads its entry whether or not it issues, so the enable
-  // does not wait for the stray and room checks. A stamp write wins.
-  assign sb_enable = stamp_write || (head_valid && head_sop && head_kind == RX_KIND_STATUS);
-  assign sb_addr   = stamp_write ? seq_stamp_ctx : head_ctx;
+  // does not wait for the stray and room checks. A stamp write wins, then
+  // a release. Releases come only during the failure walk, long after the
+  // last stamp that the stop lets through, so a release is never held.
+  assign sb_enable = stamp_write || release_valid_q || (head_valid && head_sop && head_kind == RX_KIND_STATUS);
+
+  always_comb begin
+    if (stamp_write) begin
+      sb_addr = seq_stamp_ctx;
+    end else if (release_valid_q) begin
+      sb_addr = release_ctx_q;
+    end else begin
+      sb_addr = head_ctx;
+    end
+  end
+
   assign sb_wdata  = {1'b1, seq_stamp_group, seq_stamp_number[24:0]};
 
   wae_sram_256x32 u_sb_ram (
@@ -327,18 +365,25 @@ module wae_status
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      match_valid_q  <= 1'b0;
-      match_status_q <= 1'b0;
+      match_valid_q   <= 1'b0;
+      match_status_q  <= 1'b0;
+      match_release_q <= 1'b0;
     end else begin
-      match_valid_q  <= issue;
-      match_status_q <= live_status;
+      match_valid_q   <= issue;
+      match_status_q  <= live_status;
+      match_release_q <= release_valid_q;
     end
   end
 
   // Context, then group and code, then offset and length or the number
   always_ff @(posedge clk) begin
+    if (release_valid_q) begin
+      match_ctx_q <= release_ctx_q;
+    end else if (consume) begin
+      match_ctx_q <= head_ctx;
+    end
+
     if (consume) begin
-      match_ctx_q   <= head_ctx;
       match_field_q <= head_data[23:16];
       match_wide_q  <= head_data[95:32];
     end
@@ -347,6 +392,7 @@ module wae_status
   assign match_group   = match_field_q[5:0];
   assign match_code    = match_field_q[7:6];
   assign match_taken   = match_valid_q && match_status_q;
+  assign match_return  = match_taken || match_release_q;
   assign stamp_late    = stamp_write && seq_stamp_ctx == match_ctx_q;
   assign match_stamped = stamped_q[match_ctx_q];
 
@@ -371,17 +417,17 @@ module wae_status
     end
   end
 
-  // The acknowledgement returns the stamp of the context, also one that is
-  // written in the cycle of its status and so missed the scoreboard read.
+  // A status or a walk release returns the stamp of the context, also one
+  // that is written in its match cycle and so missed the scoreboard read.
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       ack_valid_q <= 1'b0;
       ack_group_q <= '0;
     end else begin
-      ack_valid_q <= match_taken && (match_stamped || stamp_late);
-      if (match_taken && match_stamped) begin
+      ack_valid_q <= match_return && (match_stamped || stamp_late);
+      if (match_return && match_stamped) begin
         ack_group_q <= sb_rdata[30:25];
-      end else if (match_taken && stamp_late) begin
+      end else if (match_return && stamp_late) begin
         ack_group_q <= seq_stamp_group;
       end
     end
@@ -479,16 +525,22 @@ module wae_status
 
   // A failed status sets the stop from the head decode and a mismatch from
   // the match stage. A new failure wins over a resume in the same cycle.
+  // The closed and drained flags are registers and still show the state
+  // before the stop in its first cycle, so a resume then is ignored.
   assign stop_set = fail_status || mismatch;
-  assign resume   = cbus_valid && cbus_write && register_hit && cbus_addr[3:2] == 2'd0 && cbus_wdata[0] && spl_closed_none;
+  assign resume   = cbus_valid && cbus_write && register_hit && cbus_addr[3:2] == 2'd0 && cbus_wdata[0] && stop_seen_q && spl_closed_none && egr_drained;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      stop_q <= 1'b0;
-    end else if (stop_set) begin
-      stop_q <= 1'b1;
-    end else if (resume) begin
-      stop_q <= 1'b0;
+      stop_q      <= 1'b0;
+      stop_seen_q <= 1'b0;
+    end else begin
+      stop_seen_q <= stop_q;
+      if (stop_set) begin
+        stop_q <= 1'b1;
+      end else if (resume) begin
+        stop_q <= 1'b0;
+      end
     end
   end
 
