@@ -1,0 +1,70 @@
+# ==============================================================
+# tools.mk    tool commands for each step of the flow
+# ==============================================================
+#
+# Included by the project's Makefile after grade/grade.mk, from the
+# project's root.
+
+TOOLS_THREADS ?= 4
+DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR     ?= build/synth
+
+# --------------------------------------------------------------
+# Synthesis (gatesyn)
+# --------------------------------------------------------------
+
+GATESYN       ?= gatesyn
+SYNTH_NETLIST := $(SYNTH_DIR)/wae.v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): design.json $(DESIGN_FILES) tools/synth.tcl constraints/wae_flow.sdc \
+                  constraints/wae_electrical.sdc $(GRADE_SS_AGED)
+	@mkdir -p $(SYNTH_DIR)
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	    $(SYNTH_DIR) $(GRADE_DIR) $(TOOLS_THREADS) $(DESIGN_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/flavours.txt
+
+# --------------------------------------------------------------
+# Place and route (laypnr)
+# --------------------------------------------------------------
+
+# The layout stages of flow/flow.mk run on laypnr through OPENROAD_EXE
+LAYPNR        ?= laypnr
+OPENROAD_EXE  ?= $(shell command -v $(LAYPNR))
+
+# --------------------------------------------------------------
+# Simulation (poppy)
+# --------------------------------------------------------------
+
+POPPY         ?= poppy
+
+# --------------------------------------------------------------
+# Equivalence (eqcheck)
+# --------------------------------------------------------------
+
+# eqcheck refuses paths through links (build/ is one) and inputs in its
+# own folder, so it runs in the real folder with the inputs one level down.
+EQCHECK       ?= eqcheck
+EQ_NETLIST    ?= $(SYNTH_NETLIST)
+EQ_STAGES     ?= $(SYNTH_DIR)/stages
+EQ_DIR        ?= $(SYNTH_DIR)/equiv
+EQ_OUTPUTS    := scan_out
+EQ_LIBERTY     = $(GRADE_SS_AGED)
+
+.PHONY: equiv
+equiv: $(EQ_NETLIST) $(GRADE_SS_AGED)
+	rm -rf $(EQ_DIR)
+	@mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top wae $(addprefix --lib ,$(EQ_LIBERTY)) $(addprefix --remove-port ,$(EQ_OUTPUTS)) \
+	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(DESIGN_FILES) > $(EQ_DIR)/ref.log 2>&1
+	tclsh tools/strip_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/wae.v $(EQ_OUTPUTS)
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found && x=dont_care; \
+	sed -e 's|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),"$(realpath $(lib))",)|; s|,\]|]|' \
+	    -e "s|@GOLDEN_X@|$$x|" -e 's|@THREADS@|$(TOOLS_THREADS)|' tools/equiv.yaml > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
+	    status=$$?; grep "Verdict" equiv.log; exit $$status
