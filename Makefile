@@ -1,0 +1,82 @@
+# ==============================================================
+# Makefile    build, check and hand-off targets of wae
+# ==============================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+# Sources keep the date at which their content last changed, so a fresh
+# checkout over a kept build folder redoes only what really changed.
+DATED := $(shell python3 scripts/keep_mtimes.py build/mtimes.json >&2)
+
+# --------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------
+
+include grade/grade.mk
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+-include scripts/checks.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/wae.toml
+SIGNOFF_JOBS   ?= 8
+PLACED_DEF     := $(FLOW_BUILD)/3_place.def
+PLACED_NETLIST := $(FLOW_BUILD)/3_place.v
+
+.PHONY: help bench ci ci-function ci-flow ci-equiv ci-early ci-floorplan signoff
+
+help:
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make ci         the checks of every landing (the README's test command)"
+	@echo "make place      synthesis, floorplan, grid and placement"
+	@echo "make model      the Murphi protocol models (outside CI)"
+	@echo "make signoff    every level from a clean build to GDS, then sign-off"
+
+bench:
+	sh tb/run_bench.sh
+
+# --------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, and the summary
+# line counts them.
+CI_STEPS := ci-function ci-flow ci-equiv ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	    --out build/signoff/ci-function
+
+ci-flow: $(FLOW_BUILD)/3_place.odb
+
+ci-equiv: $(FLOW_BUILD)/3_place.odb
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(PLACED_NETLIST) EQ_DIR=$(FLOW_BUILD)/equiv
+
+ci-early: $(FLOW_BUILD)/3_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) \
+	    --out build/signoff/ci-early
+
+ci-floorplan: flow-check
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+
+signoff:
+	@echo "signoff: the routed flow is not in place yet"
+	@exit 1

@@ -1,0 +1,58 @@
+==============
+Runs of wae
+==============
+
+Each run that decided something has a record beside this table. Slack is at
+SS_aged for setup and at FF and FF_aged for hold, with 5% OCV and the
+uncertainties in. Overflow is the global router's count of short gcell edges.
+A dash marks a figure that the run did not produce.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+   :widths: 12 16 10 10 10 10 10 10 12
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - synthesis, GROUPS 32
+     - -169
+     - -66,247
+     - -
+     - -
+     - -
+     - 22,197
+     - synthesis_groups.rst
+   * - S2
+     - synthesis, GROUPS 32
+     - +4
+     - 0
+     - -
+     - -
+     - -
+     - 21,880
+     - synthesis_groups.rst
+   * - S3
+     - synthesis, GROUPS 16
+     - -142
+     - -25,971
+     - -
+     - -
+     - -
+     - 21,046
+     - synthesis_groups.rst
+   * - P1
+     - placement, GROUPS 32
+     - +20.2
+     - 0
+     - -
+     - 14
+     - -
+     - 12,474 cells
+     - placement_first.rst
