@@ -29,7 +29,7 @@ covers it. Testbench runs are named by their plusarg.
      - serious
      - wan_rx carries a kind. Grants become XFER_RDY frames, and relayed
        frames reach mac_tx through the westbound merge at one beat a cycle.
-     - +test=multi_grant, +test=workload (bus_rate_east_west_gbs)
+     - +test=workload (a write of three grants, bus_rate_east_west_gbs)
    * - R2
      - First-burst data (RX_ID FFFFh) hit context 255, and with ring space
        reserved at each transfer-ready such a frame blocked the granted data
@@ -37,14 +37,15 @@ covers it. Testbench runs are named by their plusarg.
      - serious
      - First burst is off. Unsolicited data is not ours. The ring admits
        beats while it has room and drains whatever the ingress does.
-     - +test=unsolicited, +test=ring_full
+     - +test=errors (unsolicited data), +test=ring_full
    * - R3
      - A good status freed its context before the framer read it, so a new
        command's D_ID and OX_ID went out in a GOOD response for a write not
        yet mirrored.
      - serious
      - The framer returns the context to the free list after reading it.
-     - +test=workload (header fields of every response checked)
+     - +test=contexts (responses held on mac_tx while new commands take
+       contexts), +test=workload (header fields of every response checked)
    * - R4
      - A 64-bit context entry cannot hold S_ID, D_ID and OX_ID as well as
        state, volume and burst progress.
@@ -68,7 +69,7 @@ covers it. Testbench runs are named by their plusarg.
      - A context answered with an error stays closed until its status
        arrives. A status that matches no waiting context is counted and
        dropped. Resume needs no closed context.
-     - Murphi exchange model, +test=stray_status, +test=cancel
+     - Murphi exchange model, +test=failure
    * - R7
      - A core reset alone cut a WAN message without abort and lost credit
        pulses, and the AXI4-Lite slave still accepted core-side accesses.
@@ -96,14 +97,14 @@ covers it. Testbench runs are named by their plusarg.
      - medium
      - A ready input drives the output register's enable and a two-entry
        skid buffer.
-     - +test=ready_gaps
+     - +test=traffic +seed=1, +test=traffic +seed=2
    * - R11
      - The ring held only data, so frame ends, valid bytes and abort were
        lost, and a relayed frame would cost an extra beat.
      - medium
      - A descriptor queue holds frame boundaries. bytes and kind travel in
        sideband on both WAN links.
-     - +test=workload (every length modulo 16, byte for byte)
+     - +test=traffic (every length modulo 16, byte for byte)
    * - R12
      - Throughput counted in frame bytes cannot reach 16.0 GB/s.
      - serious
@@ -146,7 +147,8 @@ covers it. Testbench runs are named by their plusarg.
        twice.
      - medium
      - The configuration bridge uses a level-toggle handshake.
-     - +test=workload (accesses at both cfg_clk phases)
+     - +test=registers (accesses while traffic runs), +test=reset_lengths
+       (accesses held across a reset at every offset)
 
 2 Second review
 ---------------
@@ -169,7 +171,7 @@ Table 2 gives the cases of the second review and their disposition.
      - Fixed. A context whose command never left is freed at once, a
        CANCEL goes out for each closed context, and the remote answers each
        with a status. The models refine it (E1, E4, P2, P7).
-     - +test=cancel, Murphi exchange model
+     - +test=failure, +test=cancel, Murphi exchange model
    * - S2
      - The remote was never told which command a context index belongs to.
      - serious
@@ -183,14 +185,15 @@ Table 2 gives the cases of the second review and their disposition.
        remote voids the write's number and answers CANCELLED (see E3). A
        host abort (ABTS) after the first data frame is not handled and
        stays open.
-     - +test=crc_errors, Murphi exchange model
+     - +test=errors, Murphi exchange model
    * - S4
      - After a core reset an old status could complete a new write.
      - serious
      - Fixed. A session number is carried in every header, grant and
        status, and software changes it after each core reset. Older ones
        are dropped and counted (see E2, E6).
-     - +test=session, Murphi exchange model
+     - +test=errors (older session), +test=resets (statuses held across a
+       core reset), Murphi exchange model
    * - S5
      - A failure silently discarded frames of exchanges that are not
        replicated.

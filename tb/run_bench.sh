@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 runs="test=workload
@@ -14,12 +14,12 @@ test=traffic,seed=1
 test=traffic,seed=2
 test=errors
 test=failure
-test=fail_offsets
+test=failure_offsets
+test=cancel
 test=contexts
 test=ring_full
-test=core_reset
-test=cfg_reset
-test=reset_min
+test=resets
+test=reset_lengths
 test=registers"
 
 # Runs named on the command line, as "test=traffic,seed=2", replace the list
@@ -38,7 +38,7 @@ fi
   echo tb/wae_tb.sv
 } > "$build/files.f"
 
-verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module wae_tb -Mdir "$build/obj" -f "$build/files.f" > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/Vwae_tb" ]; then
   tail -30 "$build/build.log"
