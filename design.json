@@ -61,14 +61,15 @@
       "+test=traffic +seed=2",
       "+test=errors",
       "+test=failure",
-      "+test=fail_offsets",
+      "+test=failure_offsets",
+      "+test=cancel",
       "+test=contexts",
       "+test=ring_full",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=reset_min",
+      "+test=resets",
+      "+test=reset_lengths",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wae_model.sv",

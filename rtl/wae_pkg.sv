@@ -5,7 +5,7 @@
 package wae_pkg;
 
   // Sizes
-  localparam int GROUPS       = 32;
+  localparam int GROUPS       = 16;
   localparam int GROUP_BITS   = 6;
   localparam int CONTEXTS     = 256;
   localparam int LOGINS       = 32;
