@@ -89,27 +89,36 @@ full window after ``wan_link_up`` rises, and discards any message left open when
 3.3 Remote site
 ---------------
 
-The remote extender must keep these rules, which the specification relies on:
+The remote extender must keep these rules, which the specification relies on. The
+protocol models (see the model record) were run with them.
 
-- it answers every COMMAND that it received with exactly one STATUS, and never sends a
-  STATUS for a context twice;
-- it treats an aborted DATA message as voiding its write: if the message carried the
-  write's sequence number, it counts that number as applied with no data, and it answers
-  the context with CANCELLED;
-- it answers each CANCEL with a STATUS, CANCELLED where the write was not applied;
-- it sends grants only for contexts whose COMMAND it received;
-- it applies the writes of one group in sequence-number order, and drops messages whose
-  session is older than the newest that it has seen, after finishing or discarding every
-  write of the older session.
+- It answers every COMMAND that it received with exactly one STATUS, and never sends a
+  STATUS for a context twice.
+- It sends a context's grants before its STATUS and none after it.
+- It treats an aborted DATA message as voiding its write. It counts the write's sequence
+  number as applied with no data whenever it knows that number, whichever of the write's
+  messages was aborted, and it answers the context with CANCELLED.
+- A write that it fails or cancels releases its number, which is then not counted.
+- It answers each CANCEL with a STATUS, CANCELLED where the write was not applied, and
+  answers a CANCEL only for a write that it still holds.
+- It applies the writes of one group in sequence-number order.
+- When the engine's software opens a new session, it voids every unapplied write of an
+  older session without a status, and from then on drops messages of any other session.
 
 4 Software
 ==========
 
-After a core reset the driver writes a new SESSION (one more than the last, modulo 256),
-the login table, the volume table, BURST, each group's next sequence number from the
-remote's last applied one, each group's mode, and then CONTROL.enable. After a failure
-interrupt it waits until ENGINE shows no closed context, writes each group's next number
-from the remote's last applied one, writes ENGINE.resume, and sets each group active again.
+After a core reset the driver writes a new SESSION, opens that session at the remote, and
+only then reads the remote's next expected number for each group. A session number must
+not be reused while a message of it can still be in the WAN. The driver then writes the
+login table, the volume table, BURST, each group's next sequence number, each group's
+mode, and CONTROL.enable.
+
+After a failure interrupt the driver waits until ENGINE shows no closed context, writes
+ENGINE.resume until ENGINE.stop reads 0 (the engine ignores it until it has drained),
+reads each group's next expected number from the remote, which then drops every void mark
+at or above it, writes that number to the group, and sets the group active again. Every
+group's OUTSTANDING count is 0 at that point.
 
 A host abort (ABTS) of an accelerated write after its first data frame is passed east as
 an ordinary frame, and the engine keeps the exchange open until the remote's status
