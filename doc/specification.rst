@@ -292,8 +292,23 @@ COMMAND and DATA frames in the ring, and refuses new writes, while passed frames
 flowing. A context whose COMMAND never left is freed at once. Every other closed context
 gets a CANCEL message, which the remote answers with a status that frees it. Software
 resumes only when no context is closed, after it has written each group's next sequence
-number from the remote's last applied one, so a number stamped but never sent leaves no
+number from the remote's next expected one, so a number stamped but never sent leaves no
 gap.
+
+The protocol models settled these rules, which the RTL keeps:
+
+- Every accepted stamp is returned exactly once, with the status of its context or, where
+  the failure walk frees a stamped context whose COMMAND never left, by a release that the
+  splitter sends the status handler, which reads the group from the scoreboard.
+- The walk starts after the last command-sent pulse that the egress can give after the
+  stop, and status results and walk steps share one event pipeline, results first.
+- A stamp refused after the stop only drops its frame, and the walk answers the context.
+- A CANCEL is sent only for a context that is still closed. One still waiting in the
+  splitter is withdrawn when the context's status frees it, and one handed to the egress
+  leaves before any later frame.
+- ENGINE.resume is taken only when no context is closed, the walk has ended, the stop has
+  been high for a cycle, and the egress reports that the message cut at the stop has had
+  its abort beat and no COMMAND or DATA frame from before the stop is left in the ring.
 
 4 Latency
 =========
