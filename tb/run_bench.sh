@@ -7,6 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 mkdir -p "$build"
 
 runs="test=workload
@@ -29,8 +30,8 @@ fi
 
 # Sources: the package first, then the units, the macro models and the bench
 {
-  echo rtl/wae_pkg.sv
-  ls rtl/*.sv | grep -v '^rtl/wae_pkg.sv$'
+  echo "$rtl/wae_pkg.sv"
+  ls "$rtl"/*.sv | grep -v "^$rtl/wae_pkg.sv\$"
   ls sim/models/*.sv
   echo model/wae_model.sv
   echo tb/wae_agents.sv
