@@ -13,6 +13,17 @@ set_max_fanout $max_fanout [current_design]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==============================================================
+# Port buffers
+# ==============================================================
+
+# Sign-off wants a buffer between each switching port and its logic, and
+# placement left about a hundred inputs on a gate (the AXI4-Lite address
+# and the MAC stream's data and keep). The clock input is left out.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
 
 # ==============================================================
 # SRAM clocks off the tree
@@ -23,7 +34,7 @@ set db    [ord::get_db]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm clk] disconnect
+        [$inst findITerm $cts_macro_pin] disconnect
         lappend macros $inst
     }
 }
@@ -32,9 +43,11 @@ foreach inst [$block getInsts] {
 # Tree
 # ==============================================================
 
-# The trunks are routed on M6 and M7 and estimated on those layers. The
-# divider's clock gate is a sink of the core_clk tree, and cfg_clk gets
-# its own branch behind it, balanced against the rest.
+# The root is the core_clk pin at the middle of the south edge. Nets above
+# the leaves are estimated and routed on M6 and M7. The divider's clock
+# gate and the functional gates are sinks of the core_clk tree, and each
+# gets a tree of its own behind it, cfg_clk's included, balanced against
+# the ungated branches.
 set_wire_rc -clock -layers $cts_wire_layers
 clock_tree_synthesis \
     -root_buf                     $cts_root_buffer \
@@ -50,9 +63,28 @@ clock_tree_synthesis \
 # SRAM clocks on the register tree
 # ==============================================================
 
-# Each SRAM gets a buffer of its own, fed from the net above the leaf
-# buffer nearest to its clock pin, so that it sits at the leaves' depth.
-# Its 25 fF pin on a leaf of registers would break the 70 ps limit.
+# True if a clock gate lies between the net and the clock port
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match $::cts_gate_pattern [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Leaf buffers of ungated register clocks, which an SRAM may share a
+# parent with
 set leaves {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
@@ -60,15 +92,25 @@ foreach inst [$block getInsts] {
         continue
     }
     set driver [[$clock_pin getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        dict set leaves [[$driver getInst] getName] [$driver getInst]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set leaf [$driver getInst]
+    if {[dict exists $leaves [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    if {![behind_gate [[$leaf findITerm A] getNet]]} {
+        dict set leaves [$leaf getName] $leaf
     }
 }
 
+# Each SRAM gets a buffer of its own under its clock pin, fed from the net
+# above the nearest leaf buffer, so that it sits at the leaves' depth. Its
+# pin on a leaf of registers would break the 70 ps limit.
 set macro_buffer [$db findMaster $cts_macro_buffer]
 set index 0
 foreach macro $macros {
-    set clock_pin [$macro findITerm clk]
+    set clock_pin [$macro findITerm $cts_macro_pin]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set nearest ""
     set best 0
@@ -83,37 +125,41 @@ foreach macro $macros {
     set parent [[$nearest findITerm A] getNet]
     set buffer [odb::dbInst_create $block $macro_buffer "sram_clock_buffer_$index"]
     set net [odb::dbNet_create $block "sram_clock_$index"]
+    $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-    set below [expr {[[$macro getBBox] yMin] - round(([lindex $macro_halo 1] + 0.5) * [$block getDbUnitsPerMicron])}]
+    set below [expr {[[$macro getBBox] yMin] - round(([lindex $macro_halo 1] + 0.5) * $dbu)}]
     $buffer setLocation [expr {round($pin_x)}] $below
     $buffer setPlacementStatus PLACED
+    puts [format "cts: %s clocked from %s, %.1f um from the SRAM's clock pin" [$macro getName] \
+        [$nearest getName] [expr {$best / double($dbu)}]]
     incr index
 }
 puts "cts: $index SRAM clock pins joined the register tree"
+if {$index != [llength $macros]} {
+    error "cts: [llength $macros] SRAMs but $index clock buffers"
+}
+
 detailed_placement
 
 # ==============================================================
 # Port budgets against the tree
 # ==============================================================
 
-# The constraints measure port delays from the mean clock arrival at the
-# registers, which exists only now.
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_tree_constraints
 estimate_parasitics -placement
 report_clock_skew
+report_clock_arrivals tree
 report_stage_figures tree
 
 # ==============================================================
 # Timing repair
 # ==============================================================
 
-# New cells can land far from their loads once legal, so a second pass
-# of repair_design clears the slew misses that this brings.
+# Setup at SS_aged and hold at FF and FF_aged, all three corners loaded.
+# New cells can land far from their loads once legal, so a second pass of
+# repair_design clears the slew misses that this brings.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -125,10 +171,12 @@ check_placement
 
 estimate_parasitics -placement
 report_clock_skew
+report_clock_arrivals cts
 report_stage_figures cts
-report_worst_slack -min
+report_corner_slacks cts
 report_checks -path_delay max -group_path_count 20 > $build_dir/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 20 > $build_dir/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/4_cts_limits.rpt
 
 write_db  $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def

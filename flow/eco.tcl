@@ -1,5 +1,5 @@
 # ==============================================================
-# eco.tcl    one repair round on the routed block
+# eco.tcl    repair round on the routed block
 # ==============================================================
 
 set flow_dir [file dirname [info script]]
@@ -9,41 +9,59 @@ read_stage $build_dir/5_route.odb all
 set_dont_use [dont_use_list]
 set_max_transition $max_slew_data [current_design]
 set_max_transition $max_slew_clock -clock_path [all_clocks]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+set_max_fanout $max_fanout [current_design]
+read_tree_constraints
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
 # ==============================================================
-# Parasitics of the sign-off run
+# Parasitics
 # ==============================================================
 
-# The round starts from what sign-off extracted, one file a corner
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/$design_name/parasitics"}]
-foreach corner {SS_aged FF FF_aged} {
-    read_spef -corner $corner $spef_dir/$corner.spef
+# A round starts from sign-off's own extraction where one is named,
+# else from the kit's rules on the routed layout
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+    foreach corner {SS_aged FF FF_aged} {
+        read_spef -corner $corner $spef_dir/$corner.spef
+    }
+    puts "eco: parasitics from $spef_dir"
+} else {
+    extract_routed_parasitics $build_dir/6_eco_start.spef
 }
+report_corner_slacks eco_start
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_eco_start_limits.rpt
 
 # ==============================================================
 # Edits
 # ==============================================================
 
+remove_fillers
+
 set block [ord::get_db_block]
 set before {}
+set nets_before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set name [$inst getName]
+    dict set before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    dict set nets_before $name $nets
 }
 
-remove_fillers
 global_route -start_incremental
 
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
 } else {
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # Unchanged cells are locked while the new and resized ones find places
@@ -61,17 +79,33 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again
+# Nets whose pins changed or moved lose their wires and are routed again:
+# those of new, resized and moved cells, and the nets that a removed cell
+# was on.
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+dict for {name nets} $nets_before {
+    if {[$block findInst $name] ne "NULL"} {
+        continue
+    }
+    incr removed
+    foreach net_name $nets {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            dict set touched $net_name $net
         }
     }
 }
@@ -80,18 +114,39 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: $removed cells removed, [dict size $touched] nets routed again"
 
-global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route \
-    -output_drc           $build_dir/6_eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer
+global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+
+# ==============================================================
+# Fill and detailed routing
+# ==============================================================
 
 filler_placement $fill_cells
 global_connect
 check_placement
 
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -output_drc           $build_dir/6_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer    $top_layer
+puts "eco: [count_route_markers $build_dir/6_eco_drc.rpt] routing violations left"
+
+set antenna_count [check_antennas -report_file $build_dir/6_eco_antenna.rpt]
+puts "eco: $antenna_count antenna violations"
+
 write_db  $build_dir/6_eco.odb
 write_def $build_dir/6_eco.def
+
+# ==============================================================
+# Extracted timing
+# ==============================================================
+
+extract_routed_parasitics $build_dir/6_eco.spef
+report_clock_arrivals eco
+report_stage_figures eco
+report_corner_slacks eco
+report_checks -path_delay max -group_path_count 20 > $build_dir/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $build_dir/6_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_eco_limits.rpt

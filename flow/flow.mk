@@ -5,39 +5,47 @@
 FLOW_BUILD          ?= build/flow
 FLOW_NETLIST        ?= build/synth/wae.v
 FLOW_SDC            ?= constraints/wae_flow.sdc
-FLOW_SLOW_LIBS      ?= $(sort $(wildcard build/grade/SS_aged/*.lib))
-FLOW_FAST_AGED_LIBS ?= $(sort $(wildcard build/grade/FF_aged/*.lib))
-FLOW_KIT_LIBS       := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-FLOW_FAST_LIBS      ?= $(sort $(wildcard $(FLOW_KIT_LIBS)/asap7sc7p5t_*VT_FF_nldm_2*.lib*)) \
-                       $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32,$(FLOW_KIT_LIBS)/$(macro).lib)
+FLOW_SLOW_LIBS      ?= $(GRADE_SS_AGED)
+FLOW_FAST_AGED_LIBS ?= $(GRADE_FF_AGED)
+FLOW_FAST_LIBS      ?= $(GRADE_FF)
+FLOW_TYPICAL_LIBS   ?= $(GRADE_TT)
 FLOW_TOOL_SETTINGS  ?=
+FLOW_PLATFORM       := $(FLOW_HOME)/platforms/asap7
 PNR                 ?= $(or $(OPENROAD_EXE),openroad) -exit
 OPENROAD            ?= openroad -no_init -no_splash -exit
+KLAYOUT             ?= klayout
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_FAST_AGED_LIBS FLOW_TOOL_SETTINGS
 
-FLOW_COMMON := flow/settings.tcl flow/scan.tcl
+FLOW_COMMON := flow/settings.tcl flow/scan.tcl $(FLOW_TOOL_SETTINGS)
 
-# Runs one stage script and keeps its log; the log's tail shows a failure
+# Runs one stage script and keeps its log; the log's tail shows a failure.
+# $(3) sets variables for the session.
+FLOW_TAGS := floorplan pins taps scan pdn place cts tree global_route global_route_repair \
+             route eco_start eco final finish views
 define run_stage
 	@mkdir -p $(FLOW_BUILD)
-	$(PNR) $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || (tail -n 40 $(FLOW_BUILD)/$(2).log; exit 1)
-	@grep -h "^floorplan:\|^pins:\|^taps:\|^scan:\|^pdn:\|^place:\|^cts:\|^tree:\|^route:\|^eco:" $(FLOW_BUILD)/$(2).log || true
+	$(3) $(PNR) $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || (tail -n 40 $(FLOW_BUILD)/$(2).log; exit 1)
+	@grep -hE "^($(subst $(space),|,$(strip $(FLOW_TAGS)))):" $(FLOW_BUILD)/$(2).log || true
 endef
+space := $(subst ,, )
 
-.PHONY: floorplan pdn place cts route eco flow-check layout-picture
+.PHONY: floorplan pdn place cts groute route eco final gds views flow-check layout-picture
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn:       $(FLOW_BUILD)/2_pdn.odb
 place:     $(FLOW_BUILD)/3_place.odb
 cts:       $(FLOW_BUILD)/4_cts.odb
+groute:    $(FLOW_BUILD)/5_1_grt.odb
 route:     $(FLOW_BUILD)/5_route.odb
 eco:       $(FLOW_BUILD)/6_eco.odb
+final:     $(FLOW_BUILD)/6_final.odb
+gds:       $(FLOW_BUILD)/wae.gds
 
 # ==============================================================
 # Stages, each from the database of the one before
 # ==============================================================
 
-$(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl flow/taps.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC)
+$(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl flow/taps.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
 $(FLOW_BUILD)/2_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_floorplan.odb
@@ -49,11 +57,75 @@ $(FLOW_BUILD)/3_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_pdn.odb
 $(FLOW_BUILD)/4_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_BUILD)/3_place.odb
 	$(call run_stage,flow/cts.tcl,4_cts)
 
-$(FLOW_BUILD)/5_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/5_1_grt.odb: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_cts.odb
+	$(call run_stage,flow/global_route.tcl,5_1_grt)
+
+$(FLOW_BUILD)/5_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_1_grt.odb
 	$(call run_stage,flow/route.tcl,5_route)
 
 $(FLOW_BUILD)/6_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_route.odb
 	$(call run_stage,flow/eco.tcl,6_eco)
+
+$(FLOW_BUILD)/6_final.odb: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_eco.odb
+	$(call run_stage,flow/finish.tcl,6_final)
+
+# ==============================================================
+# GDS
+# ==============================================================
+
+# The DEF with the kit's cell layouts, through the platform's layer map.
+# The SRAMs have no layout in the kit and stay boxes.
+GDS_LEFS  := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32,$(FLOW_PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/wae.gds: flow/stream_gds.py $(FLOW_BUILD)/6_final.odb
+	$(KLAYOUT) -zz -r flow/stream_gds.py \
+	    -rd def_file=$(FLOW_BUILD)/6_final.def -rd gds_file=$@ -rd top_cell=wae \
+	    -rd tech_file=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds_files="$(GDS_CELLS)" \
+	    -rd allow_empty="fakeram.*" > $(FLOW_BUILD)/wae_gds.log 2>&1 \
+	    || (tail -n 20 $(FLOW_BUILD)/wae_gds.log; exit 1)
+	@grep -h "^stream_gds:" $(FLOW_BUILD)/wae_gds.log
+
+# ==============================================================
+# Hand-off views
+# ==============================================================
+
+# Each Liberty view comes from a session with its corner alone, on the
+# functional constraints without the ports' driving cell.
+VIEWS_DIR     := $(FLOW_BUILD)/views
+VIEWS_SDC_DIR := $(VIEWS_DIR)/sdc
+VIEW_CORNERS  := SS_aged TT FF FF_aged
+view_libs_SS_aged = $(FLOW_SLOW_LIBS)
+view_libs_TT      = $(FLOW_TYPICAL_LIBS)
+view_libs_FF      = $(FLOW_FAST_LIBS)
+view_libs_FF_aged = $(FLOW_FAST_AGED_LIBS)
+
+VIEW_FILES := $(VIEWS_DIR)/wae.gds $(VIEWS_DIR)/wae.lef $(VIEWS_DIR)/wae.v $(VIEWS_DIR)/wae.spef \
+              $(VIEWS_DIR)/wae.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wae_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(VIEWS_SDC_DIR)/wae_func.sdc: constraints/wae_func.sdc constraints/wae_flow.sdc constraints/wae_electrical.sdc
+	@mkdir -p $(@D)
+	for file in $^; do sed '/^ *set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(VIEWS_DIR)/wae_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb $(VIEWS_SDC_DIR)/wae_func.sdc
+	$(call run_stage,flow/views.tcl,views_$*, \
+	    VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS_SDC_DIR)/wae_func.sdc)
+
+$(VIEWS_DIR)/wae.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb
+	$(call run_stage,flow/views.tcl,views_lef,VIEW_CORNER=lef VIEW_LIBS="$(FLOW_SLOW_LIBS)" VIEW_SDC=)
+
+$(VIEWS_DIR)/wae.gds: $(FLOW_BUILD)/wae.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/wae.%: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/6_final.$* $@
 
 # ==============================================================
 # Checks and pictures
@@ -63,5 +135,6 @@ flow-check: $(FLOW_BUILD)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_DEF=$(FLOW_BUILD)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
-layout-picture: $(FLOW_BUILD)/3_place.odb
-	LAYOUT_DEF=$(FLOW_BUILD)/3_place.def QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/layout_picture.tcl
+layout-picture: $(FLOW_BUILD)/6_final.odb
+	LAYOUT_DEF=$(FLOW_BUILD)/6_final.def LAYOUT_PNG=build/layout_routed.png LAYOUT_WIDTH=600 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/layout_picture.tcl

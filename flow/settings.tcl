@@ -130,14 +130,24 @@ set dont_use_cells {
 
 # A leaf may drive about 48 fF at SS_aged for a 70 ps edge. The fanout
 # limit of 24 binds first: 24 clock pins of 0.45 fF with about 1 fF of
-# wire each come to 35 fF.
-set cts_buffers            {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer        BUFx16f_ASAP7_75t_R
+# wire each come to 35 fF. The tree is built of LVT buffers, because an
+# RVT tree of eight levels came to 362 ps at the latest register once
+# routed, against the 350 ps insertion limit.
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer        BUFx16f_ASAP7_75t_L
 set cts_cluster_size       24
 set cts_cluster_diameter   20
-set cts_macro_buffer       BUFx6f_ASAP7_75t_R
 set cts_wire_layers        {M6 M7}
 set cts_tool_options       {}
+
+# An SRAM clock pin takes 25 fF. BUFx6f left 74 ps on it at SS_aged.
+set cts_macro_buffer       BUFx12f_ASAP7_75t_L
+set cts_macro_pin          clk
+set cts_gate_pattern       ICG*
+
+# Ports
+set port_buffer            BUFx2_ASAP7_75t_R
+
 set setup_margin           0
 set hold_margin            10
 
@@ -155,6 +165,24 @@ foreach vt $vt_list {
 }
 set m8_resistance          8.4e-3
 set m9_resistance          8.9e-3
+set rc_rules               $platform_dir/rcx_patterns.rules
+
+# Detailed routing starts only from a global route without overflow and
+# with setup within this much of met at SS_aged
+set route_start_slack      -20
+
+# ==============================================================
+# ECO
+# ==============================================================
+
+set eco_setup_margin       5
+set eco_hold_margin        5
+
+# ==============================================================
+# Hand-off views
+# ==============================================================
+
+set views_dir              $build_dir/views
 
 # Options that only one router takes are kept with the tools
 if {[info exists ::env(FLOW_TOOL_SETTINGS)] && $::env(FLOW_TOOL_SETTINGS) ne ""} {
@@ -198,6 +226,40 @@ proc read_stage {odb {corners slow}} {
     set_thread_count $::thread_count
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+}
+
+# Port budgets count from the mean clock arrival at the port registers,
+# which exists only once the tree is built: the constraints are read again.
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc_file
+    set_propagated_clock [all_clocks]
+}
+
+# The extraction reaches the timer through a SPEF, read for each corner
+proc read_corner_parasitics {spef_file} {
+    foreach corner {SS_aged FF FF_aged} {
+        read_spef -corner $corner $spef_file
+    }
+}
+
+proc extract_routed_parasitics {spef_file} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $spef_file
+    read_corner_parasitics $spef_file
+}
+
+# Markers that the router left, one "violation type" entry each
+proc count_route_markers {report_file} {
+    set count 0
+    set report [open $report_file]
+    foreach line [split [read $report] \n] {
+        if {[string match "*violation type*" $line]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
 }
 
 proc dont_use_list {} {
@@ -251,4 +313,36 @@ proc report_stage_figures {stage} {
     puts [format "%s: worst slack %.1f ps, total negative slack %.1f ps" $stage \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
     report_design_area
+}
+
+# Setup at the slow corner, hold at both fast ones
+proc report_corner_slacks {stage} {
+    puts [format "%s: setup at SS_aged %.1f ps (TNS %.1f ps), hold at FF %.1f ps, at FF_aged %.1f ps" $stage \
+        [worst_slack -max -corner SS_aged] [total_negative_slack -max -corner SS_aged] \
+        [worst_slack -min -corner FF] [worst_slack -min -corner FF_aged]]
+}
+
+# Earliest and latest clock arrival at register and SRAM clock pins, late
+# derate included, as the insertion limits count them
+proc report_clock_arrivals {stage} {
+    set scale [expr {[sta::unit_scale time] / 1e-12}]
+    foreach pin [get_pins *] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        set arrival [expr {[get_property $pin arrival_max_rise] * $scale}]
+        foreach clock [get_property $pin clocks] {
+            set name [get_name $clock]
+            if {![info exists earliest($name)] || $arrival < $earliest($name)} {
+                set earliest($name) $arrival
+            }
+            if {![info exists latest($name)] || $arrival > $latest($name)} {
+                set latest($name) $arrival
+            }
+        }
+    }
+    foreach name [lsort [array names latest]] {
+        puts [format "%s: %s arrivals %.1f to %.1f ps, skew %.1f ps" $stage $name \
+            $earliest($name) $latest($name) [expr {$latest($name) - $earliest($name)}]]
+    }
 }
