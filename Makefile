@@ -58,7 +58,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-function:
+ci-function: $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
 	    --out build/signoff/ci-function
 

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/wae.v"
-def   = "build/flow/6_eco.def"
+def   = "build/flow/6_final.def"
 gds   = "build/flow/wae.gds"
 
 # --------------------------------------------------------------
@@ -117,3 +117,12 @@ sources.VSS = [
     ["M9", 200.0, 126.0],
     ["M9", 250.0, 126.0]
 ]
+
+# --------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["mac_tx_tuser[1]"]
+reason = "the MAC's error flag on mac_tx; the engine never sends a bad frame to the MAC, so the interface holds it at 0"
