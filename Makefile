@@ -77,6 +77,10 @@ ci-floorplan: flow-check
 # Sign-off
 # --------------------------------------------------------------
 
-signoff:
-	@echo "signoff: the routed flow is not in place yet"
-	@exit 1
+# Every stage from synthesis to GDS and the views, the sign-off command,
+# then the project's own checks; each runs even when the one before failed.
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

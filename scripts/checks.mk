@@ -14,7 +14,7 @@ endif
 # --------------------------------------------------------------
 
 CHECK_BUILD         ?= build/checks
-CHECK_LAYOUT        ?= build/flow/6_eco.def
+CHECK_LAYOUT        ?= build/flow/6_final.def
 CHECK_SPEF_DIR      ?= build/signoff/wae/parasitics
 CHECK_VT_DESIGN     ?= $(CHECK_LAYOUT)
 CHECK_SCAN_DESIGN   ?= $(CHECK_LAYOUT)
