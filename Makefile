@@ -59,7 +59,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function: $(GRADE_SS_AGED) $(GRADE_FF_AGED)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	    --out build/signoff/ci-function
 
 ci-flow: $(FLOW_BUILD)/3_place.odb

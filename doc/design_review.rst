@@ -3,9 +3,10 @@ Design review
 
 The architecture was reviewed before design work, with only the requirements
 and the plan to hand. The review worked concrete cases through the plan and
-reported only the faults that it could show, and the plan was then fixed. A second review of the
-exchange protocol followed, and the engineering contract carries its fixes.
-Findings of the protocol models are listed in doc/model.rst.
+reported only the faults that it could show, and the plan was then fixed. A
+second review of the exchange protocol followed, and the specification and the
+interface document carry its fixes. The findings of the protocol models are in
+the model record, section 5.
 
 1 First review
 --------------

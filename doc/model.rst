@@ -157,7 +157,7 @@ sequencer    WRITES 5                         419,393    145 s  no error
 Each finding below is a counterexample that a model reached on the rules as
 first written. The models now hold the fix, and each fix was checked by
 running the model without it (the same error returns). The sequences are
-kept as test cases in tests/cases/murphi_counterexamples.rst.
+kept as test cases in the list of model counterexamples under tests/cases.
 
 .. list-table:: Table 5. Findings
    :header-rows: 1
@@ -247,9 +247,9 @@ kept as test cases in tests/cases/murphi_counterexamples.rst.
 6 Decisions for the specification
 ---------------------------------
 
-Writing the models took these decisions. Each must stand in the
-specification or the integration notes, since the contract leaves it open or
-says otherwise.
+Writing the models took these decisions. Each stands in the specification
+(section 3.5) or the integration notes (sections 3.3 and 4), because the
+first rules left it open or said otherwise.
 
 1. Voiding. An aborted DATA message voids its write. The remote counts the
    write's number as applied with no data whenever it knows that number,

@@ -56,3 +56,39 @@ A dash marks a figure that the run did not produce.
      - -
      - 12,474 cells
      - placement_first.rst
+   * - S4
+     - synthesis, GROUPS 16
+     - +0.2 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 21,046
+     - synthesis_groups.rst
+   * - R1
+     - routed, ECO, GDS
+     - +32.2
+     - 0
+     - +9.9
+     - 5 (reduced capacity)
+     - 0
+     - 11,901 cells
+     - route_first.rst
+   * - SO1
+     - whole sign-off
+     - +31.9
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 11,901 cells
+     - route_first.rst
+   * - IR2
+     - sign-off power and drop
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - route_first.rst

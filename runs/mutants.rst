@@ -1,0 +1,48 @@
+=====================
+Mutants: survivors
+=====================
+
+The first mutant run (with the sign-off's function checks, before the routed
+layout) caught 20 of 30 mutants in the draw over all modules (85% needed) and
+left three survivors in the draw over control logic. Each survivor got a test
+written from the specification, and none of the design changed.
+
+.. list-table:: Table 1. Survivors and the tests that answer them
+   :header-rows: 1
+   :widths: 10 44 46
+
+   * - Mutant
+     - Change
+     - Test that now fails on it
+   * - 0, 21
+     - one context's expect bit set by other contexts' COMMANDs
+     - contexts: statuses and grants swept over the other 255 contexts, STRAY read
+   * - 1
+     - one context's sent flag cleared by another context's event
+     - contexts: all 256 contexts taken and answered in three rounds, ENGINE read
+   * - 24
+     - one context's stamped flag not cleared when it is taken again
+     - contexts: the first DATA after reuse must carry a stamp
+   * - 25, 29
+     - one context's stamped bit set by another context's stamp
+     - contexts: OUTSTANDING read after each round
+   * - 7
+     - one login entry's match inverted
+     - registers: all 32 entries used, with near misses in port, S_ID and D_ID
+   * - control 91
+     - a volume-table access issued in a lookup's cycle
+     - registers: table writes colliding with lookups, then read back
+   * - control 93
+     - a framer flag lost by a stuck reset
+     - contexts: transfer-readies backed up behind short data frames
+
+Four survivors remain, and the bars allow for them. Mutant 4 lets CRC_ERRORS
+saturate at 0xFFF7 instead of 0xFFFF, which needs 65,528 bad frames, far past a
+short run. Mutant 8 writes bank 2 on every write, but the extra write lands only
+on the row being read, which the macro model returns before writing, and that
+row is rewritten before it is read again. Mutants 30 and control 100 load a
+register on more cycles than the RTL does, and the value at every later use is
+the same, as a reading of the RTL shows; no run was made to prove it.
+
+The sign-off run SO1 then passed the mutant check in both draws, with these
+four as its only survivors.
