@@ -104,5 +104,34 @@ specification's figures, so power and drop are estimates). DRC ran on 90 of
 the die's 450 windows and found nothing outside the rules that stock blocks
 break too. LVS traced every pin; the SRAMs are black boxes.
 
+3 Sign-off run SO2
+==================
+
+SO2 was a whole run of the sign-off command with ``--record`` on the layout of
+R1, with the constant flag listed and the bump pads of IR2 (33 minutes on 8
+cores). Its last lines:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1186 s
+   PASS  slack        48 of 48 items passed, 551 s
+   PASS  drc          3 of 3 items passed, 1741 s
+   PASS  mutants      2 of 2 items passed, 1926 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv is written by that run (``signoff run signoff/wae.toml
+--record``), and later runs compare their figures with it.
+
+The project's own checks then ran on the same layout (``make own-checks``, 23
+minutes). The clock layers and clock transition passed at all four corners in
+both modes, skew, insertion delay and the SLVT share passed, the scan shift
+passed on all 16 chains, and the four-state reset check passed on the RTL. On
+the synthesized netlist it failed: core_cfg_phase and the nine cfg outputs stay
+unknown, because the divider's hold-open term comes from a register clocked by
+the gate that it opens, and the kit's flop model never leaves X from an all-X
+start. Sign-off's gate simulation from random and all-ones starts passes. The
+miss is listed in signoff/pending, so the block is not signed off.
+
 .. image:: route_r1.png
    :width: 600

@@ -92,3 +92,12 @@ A dash marks a figure that the run did not produce.
      - -
      - -
      - route_first.rst
+   * - SO2
+     - whole sign-off, recorded
+     - +31.9
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 11,901 cells
+     - route_first.rst
