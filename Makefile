@@ -23,6 +23,7 @@ include model/model.mk
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/wae.toml
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_FLAGS  ?=
 PLACED_DEF     := $(FLOW_BUILD)/3_place.def
 PLACED_NETLIST := $(FLOW_BUILD)/3_place.v
 
@@ -79,8 +80,9 @@ ci-floorplan: flow-check
 
 # Every stage from synthesis to GDS and the views, the sign-off command,
 # then the project's own checks; each runs even when the one before failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -454,6 +454,10 @@ on its M9 straps, 50 um apart for each rail, and the static drop must stay withi
 supply on each rail at the workload's power. The SRAMs count 3.0 mW for each 256x128,
 2.0 mW for the 256x64 and 1.2 mW for each 256x34 and 256x32.
 
+Placement swells cells where global routes crowd. The global router holds back 25% of the
+capacity of M2 to M5 and 15% of M6 and M7, which carry no cell pins, for detailed routing,
+and detailed routing starts only from a global route with no gcell edge over that capacity.
+
 5.5 Clock tree
 --------------
 

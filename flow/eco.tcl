@@ -116,7 +116,13 @@ dict for {name net} $touched {
 }
 puts "eco: $removed cells removed, [dict size $touched] nets routed again"
 
+file delete -force $build_dir/6_eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+set overflow [count_overflow $build_dir/6_eco_congestion.rpt]
+puts "eco: $overflow gcell edges over capacity on the global routes"
+if {$overflow > 0} {
+    error "eco: $overflow gcell edges over capacity before detailed routing"
+}
 
 # ==============================================================
 # Fill and detailed routing

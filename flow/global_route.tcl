@@ -21,9 +21,12 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # Global routing
 # ==============================================================
 
-# Without -allow_congestion the router stops on overflow, so a route that
-# reaches the end of this stage has none.
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# The router ends with a few gcell edges over the reduced capacity where
+# their tracks are free, without an error: the stage stops below on any.
+foreach {layers share} $route_adjustment {
+    set_global_routing_layer_adjustment $layers $share
+}
+file delete -force $build_dir/5_1_grt_congestion.rpt
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_figures global_route
@@ -40,6 +43,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 repair_design
 detailed_placement
+file delete -force $build_dir/5_1_grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -74,6 +78,12 @@ report_checks -path_delay min -group_path_count 20 > $build_dir/5_1_grt_hold.rpt
 # Detailed routing starts only with timing nearly met; the database is
 # written either way so that the paths can be read.
 write_db $build_dir/5_1_grt.odb
+set overflow [count_overflow $build_dir/5_1_grt_congestion.rpt]
+puts "route: $overflow gcell edges over capacity on the global routes"
+if {$overflow > 0} {
+    file rename -force $build_dir/5_1_grt.odb $build_dir/5_1_grt_failed.odb
+    error "route: $overflow gcell edges over capacity before detailed routing"
+}
 set worst [worst_slack -max -corner SS_aged]
 if {$worst < $route_start_slack} {
     file rename -force $build_dir/5_1_grt.odb $build_dir/5_1_grt_failed.odb

@@ -16,7 +16,12 @@ set_max_fanout $max_fanout [current_design]
 # Global placement
 # ==============================================================
 
-global_placement -timing_driven -density $place_density
+# The placer judges congestion from global routes with the router's own
+# capacity, and swells cells where routes crowd.
+foreach {layers share} $route_adjustment {
+    set_global_routing_layer_adjustment $layers $share
+}
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_stage_figures global_placement
 

@@ -155,7 +155,13 @@ set hold_margin            10
 # Routing
 # ==============================================================
 
-set route_adjustment       0.25
+# Capacity held back from the global router for the detailed router, by
+# layer. M6 and M7 carry no cell pins and only the grid's via stacks, so
+# the detailed router can fill more of them.
+set route_adjustment {
+    M2-M5    0.25
+    M6-M7    0.15
+}
 set fill_masters           {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 set fill_cells             {}
 foreach vt $vt_list {
@@ -260,6 +266,16 @@ proc count_route_markers {report_file} {
     }
     close $report
     return $count
+}
+
+# Gcell edges over capacity after a global route. The router writes its
+# congestion report only where some are, and stops with an error where it
+# cannot finish, so no report after a finished route means none.
+proc count_overflow {report_file} {
+    if {![file exists $report_file]} {
+        return 0
+    }
+    return [count_route_markers $report_file]
 }
 
 proc dont_use_list {} {
