@@ -109,6 +109,27 @@ dict for {name nets} $nets_before {
         }
     }
 }
+# Clock nets above the leaves keep to the trunk layers. Where the router
+# changed tracks through the layers below, away from any pin, the net is
+# routed again with the rest.
+set trunk_levels {}
+foreach layer [split $clock_trunk_layers -] {
+    lappend trunk_levels [[[$block getTech] findLayer $layer] getRoutingLevel]
+}
+lassign $trunk_levels trunk_low trunk_high
+set access_dbu [expr {round($trunk_access * [$block getDbUnitsPerMicron])}]
+set jogs 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [is_leaf_clock_net $net]} {
+        continue
+    }
+    if {[stray_trunk_shapes $net $trunk_low $trunk_high $access_dbu] > 0} {
+        dict set touched [$net getName] $net
+        incr jogs
+    }
+}
+puts "eco: $jogs clock trunk nets leave the trunk layers away from their pins"
+
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -58,6 +58,7 @@ set corner_keepout         5.0
 # Routing layers
 set signal_layers          M2-M7
 set clock_trunk_layers     M6-M7
+set trunk_access           1.5
 set top_signal_layer       M7
 
 # ==============================================================
@@ -276,6 +277,76 @@ proc count_overflow {report_file} {
         return 0
     }
     return [count_route_markers $report_file]
+}
+
+# A clock net is at the leaf level where it reaches a register, an SRAM or
+# a clock gate
+proc is_leaf_clock_net {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+            return 1
+        }
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "NULL" && [get_property $pin is_register_clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Shapes of a net outside a range of routing levels with an end farther
+# than a distance from every pin of the net
+proc stray_trunk_shapes {net low high distance} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        lappend terminals [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terminals [$bterm getBBox]
+    }
+    set strays 0
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set shape_item [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape_item]} {
+            set shape [$shape_item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level >= $low && $level <= $high} {
+                continue
+            }
+            foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+                set near 0
+                foreach box $terminals {
+                    set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+                    set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+                    if {max($dx, $dy) <= $distance} {
+                        set near 1
+                        break
+                    }
+                }
+                if {!$near} {
+                    incr strays
+                    break
+                }
+            }
+        }
+    }
+    return $strays
 }
 
 proc dont_use_list {} {
