@@ -36,13 +36,16 @@ written from the specification, and none of the design changed.
      - a framer flag lost by a stuck reset
      - contexts: transfer-readies backed up behind short data frames
 
-Four survivors remain, and the bars allow for them. Mutant 4 lets CRC_ERRORS
-saturate at 0xFFF7 instead of 0xFFFF, which needs 65,528 bad frames, far past a
-short run. Mutant 8 writes bank 2 on every write, but the extra write lands only
-on the row being read, which the macro model returns before writing, and that
-row is rewritten before it is read again. Mutants 30 and control 100 load a
-register on more cycles than the RTL does, and the value at every later use is
-the same, as a reading of the RTL shows; no run was made to prove it.
+The sign-off run SO1 then passed the mutant check in both draws, with four
+survivors. Mutant 4 lets CRC_ERRORS saturate at
+0xFFF7 instead of 0xFFFF. The errors run now ends with short frames that carry
+the MAC's error flag until the counter stands four past its limit (142,114
+cycles in all, 7 s), and it fails on that mutant with ``read 0304 gave ...
+0000fff7, expected ... 0000ffff``.
 
-The sign-off run SO1 then passed the mutant check in both draws, with these
-four as its only survivors.
+Three survivors remain, and the bars allow for them. Mutant 8 writes bank 2 on
+every write, but the extra write lands only on the row being read, which the
+macro model returns before writing, and that row is rewritten before it is read
+again. Mutants 30 and control 100 load a register on more cycles than the RTL
+does, and the value at every later use is the same, as a reading of the RTL
+shows. No run was made to prove it.
