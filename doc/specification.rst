@@ -466,7 +466,9 @@ a root at the south-centre clock pin through an H-tree. The SRAM clock pins are 
 the register tree after the tree is built, so that the macros are clocked with their
 registers and not on a tree of their own. The tree is sized at SS_aged, where the 70 ps
 limit binds (a leaf carries about 48 fF), and that also meets the 60 ps that sign-off holds
-clock pins to at TT. The skew target is 80 ps within core_clk.
+clock pins to at TT. The skew target is 80 ps within core_clk. The detailed router can
+change tracks on a trunk through the layers below, so the ECO stage routes again any trunk
+net with a shape below M6 more than 1.5 um from its pins.
 
 6 Grade and corners
 ===================
