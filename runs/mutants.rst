@@ -37,11 +37,12 @@ written from the specification, and none of the design changed.
      - contexts: transfer-readies backed up behind short data frames
 
 The sign-off run SO1 then passed the mutant check in both draws, with four
-survivors. Mutant 4 lets CRC_ERRORS saturate at
-0xFFF7 instead of 0xFFFF. The errors run now ends with short frames that carry
-the MAC's error flag until the counter stands four past its limit (142,114
-cycles in all, 7 s), and it fails on that mutant with ``read 0304 gave ...
-0000fff7, expected ... 0000ffff``.
+survivors. Mutant 4 lets CRC_ERRORS saturate at 0xFFF7 instead of 0xFFFF. The
+errors run now ends with short frames that carry the MAC's error flag until the
+counter stands four past its limit (142,114 cycles in all, 7 s), and it fails on
+that mutant with ``read 0304 gave ... 0000fff7, expected ... 0000ffff``. In
+run SO3 the sign-off's draw caught 28 of 30 mutants over all modules and 19 of
+20 over control logic, with mutants 8, 30 and control 100 left.
 
 Three survivors remain, and the bars allow for them. Mutant 8 writes bank 2 on
 every write, but the extra write lands only on the row being read, which the

@@ -101,3 +101,21 @@ A dash marks a figure that the run did not produce.
      - 0
      - 11,901 cells
      - route_first.rst
+   * - R2
+     - routed, ECO, GDS
+     - +30.8
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 11,872 cells
+     - route_second.rst
+   * - SO3
+     - make signoff, clean checkout, recorded
+     - +36.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 11,872 cells
+     - route_second.rst
