@@ -6,7 +6,7 @@ Run R2 took the frozen netlist (53,129 synthesized cells) through the layout
 again once global routing had to end with no gcell edge over capacity. The
 first clean-checkout run of ``make signoff`` on it (commit 9aaab42) found one
 clock trunk off its layers, which the ECO stage now routes again. Run SO3 was
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 759591a:
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 471560a:
 synthesis, every layout stage, the views, one whole recorded run of the
 sign-off command and the project's own checks.
 
@@ -15,10 +15,10 @@ sign-off command and the project's own checks.
 
 R1's global route ended with 5 gcell edges one track over the capacity that the
 router keeps after its hold-back, and the router reported it only as a note.
-Three were on M6 at x 190 to 201 um and y 51 to 53 um, under bank 7, where the
-trunks of several gated clocks cross the ingress and staging logic. Two were
-on the grid's via stacks over banks 5 and 7, where a gcell keeps 3 to 6
-tracks. The global-route stage and the ECO's global route now stop on any such
+Three lay at x 190 to 201 um and y 51 to 53 um, below banks 6 and 7, one each
+on M2, M4 and M6, where the trunks of several gated clocks cross the ingress
+and staging logic. Two were on M6 over banks 6 and 7, in gcells that keep 3
+and 6 tracks there. The global-route stage and the ECO's global route now stop on any such
 edge. On R1's own placement the stage stopped with
 ``route: 5 gcell edges over capacity before detailed routing``.
 
