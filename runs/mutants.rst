@@ -49,4 +49,12 @@ every write, but the extra write lands only on the row being read, which the
 macro model returns before writing, and that row is rewritten before it is read
 again. Mutants 30 and control 100 load a register on more cycles than the RTL
 does, and the value at every later use is the same, as a reading of the RTL
-shows. No run was made to prove it.
+shows.
+
+Module-level formal comparisons of mutants 30 and control 100 against the RTL
+were then run with the open formal tools, outside the project's checks (their
+scripts are not in the repository). Each found a port of its unit that differs
+only while the unit's reset is asserted: ``ing_cmd_last`` of the ingress after
+a one-beat frame, which the interface rules out, and ``spl_vol_index`` of the
+splitter. Outputs are not valid during a reset, so neither trace gives a test
+at the block's ports, and neither run proves the mutants equivalent there.
