@@ -52,9 +52,22 @@ does, and the value at every later use is the same, as a reading of the RTL
 shows.
 
 Module-level formal comparisons of mutants 30 and control 100 against the RTL
-were then run with the open formal tools, outside the project's checks (their
-scripts are not in the repository). Each found a port of its unit that differs
-only while the unit's reset is asserted: ``ing_cmd_last`` of the ingress after
-a one-beat frame, which the interface rules out, and ``spl_vol_index`` of the
-splitter. Outputs are not valid during a reset, so neither trace gives a test
-at the block's ports, and neither run proves the mutants equivalent there.
+were then run with the open formal tools (property-directed reachability on a
+miter of the unit and its mutated copy, four-valued, with every trace replayed
+on the full unit), outside the project's checks. Their scripts are not in the
+repository. Neither mutant is equivalent at its unit's ports.
+
+- Mutant 30 differs without any reset after the first cycle. After a
+  three-beat frame, a frame of four or more beats loads ``cmd_last_q`` and
+  ``cmd_full_q`` at its beat 2, so ``ing_cmd_last`` is 0 instead of 1 in the
+  cycle between beat 2 and beat 3. Whether the splitter reads it in that cycle
+  was not shown, so this mutant still needs a test at the block's ports or a
+  proof over the ingress and splitter together.
+- Control 100 differs only when a core reset is asserted one cycle after a
+  command's second header record (``spl_vol_index`` 0x180 instead of 0x000 in
+  reset). With the reset held high after the first cycle, the comparison
+  proved the mutant equivalent at the splitter's ports in four-valued terms.
+
+The script's own check was seen to fail on a mutant that is known to differ
+(CRC_ERRORS saturating at 0xFFF7, undecided after 180 s), and to prove an
+unchanged copy of each unit equal to itself.
