@@ -48,8 +48,9 @@ Three survivors remain, and the bars allow for them. Mutant 8 writes bank 2 on
 every write, but the extra write lands only on the row being read, which the
 macro model returns before writing, and that row is rewritten before it is read
 again. Mutants 30 and control 100 load a register on more cycles than the RTL
-does, and the value at every later use is the same, as a reading of the RTL
-shows.
+does. A reading of the RTL found the value the same at every later use, and the
+comparisons below show that this does not hold at the units' ports for
+mutant 30.
 
 Module-level formal comparisons of mutants 30 and control 100 against the RTL
 were then run with the open formal tools (property-directed reachability on a
