@@ -42,6 +42,45 @@ OPENROAD_EXE  ?= $(shell command -v $(LAYPNR))
 
 POPPY         ?= poppy
 
+# The testbench runs of tb/run_bench.sh, in four states, one at a time on
+# two threads. A run passes only with its pass line and exit code 0, because
+# poppy exits 0 after $finish whatever the bench printed.
+BENCH_SIM_DIR     ?= build/bench-sim
+BENCH_SIM_RUNS    ?= $(shell sed -n '/^runs="/,/"$$/p' tb/run_bench.sh | tr -d '"' | sed 's/^runs=//')
+BENCH_SIM_TIMEOUT ?= 600
+BENCH_SIM_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_SIM_SCALE   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+BENCH_SIM_FILES   := $(DESIGN_FILES) $(sort $(wildcard sim/models/*.sv)) \
+                     $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: bench-sim
+bench-sim: $(BENCH_SIM_FILES)
+	@test -n "$(strip $(BENCH_SIM_RUNS))" || { echo "bench-sim: no runs found in tb/run_bench.sh"; exit 1; }
+	@mkdir -p $(BENCH_SIM_DIR)
+	@printf '%s\n' $(BENCH_SIM_FILES) > $(BENCH_SIM_DIR)/files.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_SIM_RUNS); do \
+	  args=$$(echo "$$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
+	  log=$(BENCH_SIM_DIR)/$$(echo "$$run" | tr '=,' '__').log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_SIM_TIMEOUT) $(POPPY) sim --top $(BENCH_SIM_TOP) --timescale $(BENCH_SIM_SCALE) \
+	      --seed 1 --threads 2 --build-threads 2 -f $(BENCH_SIM_DIR)/files.f $$args +period_ns=1 > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(printf '%.1f' "$$(echo "$$(date +%s.%N) - $$start" | bc)"); \
+	  if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log; then \
+	    passed=$$((passed + 1)); echo "pass  $$run  $${seconds}s"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    why="exit $$code"; \
+	    [ $$code -eq 0 ] && why="no pass line"; \
+	    [ $$code -eq 124 ] && why="time-out after $(BENCH_SIM_TIMEOUT) s"; \
+	    echo "FAIL  $$run  $${seconds}s  $$why"; \
+	    grep -m 3 "BENCH MISS\|BENCH FAIL\|error" $$log | sed 's/^/      /'; \
+	  fi; \
+	done; \
+	echo "bench-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # --------------------------------------------------------------
 # Equivalence (eqcheck)
 # --------------------------------------------------------------
