@@ -31,6 +31,7 @@ PLACED_NETLIST := $(FLOW_BUILD)/3_place.v
 
 help:
 	@echo "make bench      testbench runs on the RTL"
+	@echo "make bench-sim  the same runs in the four-state simulator"
 	@echo "make ci         the checks of every landing (the README's test command)"
 	@echo "make place      synthesis, floorplan, grid and placement"
 	@echo "make model      the Murphi protocol models (outside CI)"
