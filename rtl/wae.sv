@@ -82,6 +82,7 @@ module wae
 
   logic cfg_clk;
   logic core_reset_n;
+  logic cfg_gate_held;
   logic cfg_reset_n;
 
   // Chains are stitched after placement
@@ -90,10 +91,11 @@ module wae
   wae_clocks u_clocks (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .cfg_reset_n    (cfg_reset_n),
+    .cfg_rst_n      (cfg_rst_n),
     .test_mode      (test_mode),
     .cfg_clk        (cfg_clk),
     .core_reset_n   (core_reset_n),
+    .cfg_gate_held  (cfg_gate_held),
     .core_cfg_phase (core_cfg_phase)
   );
 
@@ -558,6 +560,7 @@ module wae
     .scan_en          (scan_en),
     .clk            (cfg_clk),
     .cfg_rst_n      (cfg_rst_n),
+    .cfg_gate_held  (cfg_gate_held),
     .cfg_reset_n    (cfg_reset_n),
     .cfg_awvalid    (cfg_awvalid),
     .cfg_awready    (cfg_awready),

@@ -6,6 +6,7 @@ module wae_control (
   input  logic        scan_en,
   input  logic        clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_gate_held,
   output logic        cfg_reset_n,
 
   // AXI4-Lite slave
@@ -65,8 +66,10 @@ module wae_control (
 
   logic reset_q;
 
+  // The reset is kept while the divider's gate is held open, so that the
+  // registers leave it on a 2.0 ns cycle when both resets end together.
   always_ff @(posedge clk) begin
-    reset_q <= cfg_rst_n;
+    reset_q <= cfg_rst_n && !cfg_gate_held;
   end
 
   assign cfg_reset_n = reset_q;
