@@ -49,16 +49,18 @@ set_input_delay  {*}$core -min 0   $east_in
 set_output_delay {*}$core -max 500 $east_out
 set_output_delay {*}$core -min 0   $east_out
 
-# South edge: AXI4-Lite, interrupt and cfg_rst_n
-set control_in  [get_ports -filter "direction == input" cfg_*]
+# South edge: AXI4-Lite and interrupt
+set control_in  [get_ports -filter "direction == input" {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rready}]
 set control_out [get_ports -filter "direction == output" cfg_*]
 set_input_delay  {*}$cfg -max 900 $control_in
 set_input_delay  {*}$cfg -min 0   $control_in
 set_output_delay {*}$cfg -max 900 $control_out
 set_output_delay {*}$cfg -min 0   $control_out
 
-# South edge: core reset, phase output and test pins
-set test_in  [get_ports {core_rst_n scan_en test_mode scan_in*}]
+# South edge: both resets, phase output and test pins
+# cfg_rst_n comes from the chip's reset controller on core_clk like
+# core_rst_n, and is sampled by core_clk registers as well as by cfg_clk.
+set test_in  [get_ports {core_rst_n cfg_rst_n scan_en test_mode scan_in*}]
 set test_out [get_ports {core_cfg_phase scan_out*}]
 set_input_delay  {*}$core -max 400 $test_in
 set_input_delay  {*}$core -min 0   $test_in
