@@ -6,7 +6,8 @@ and the plan to hand. The review worked concrete cases through the plan and
 reported only the faults that it could show, and the plan was then fixed. A
 second review of the exchange protocol followed, and the specification and the
 interface document carry its fixes. The findings of the protocol models are in
-the model record, section 5.
+the model record, section 5. A later change of the reset scheme, which moved
+cfg_rst_n onto core_clk, got the same review (section 3).
 
 1 First review
 --------------
@@ -209,3 +210,66 @@ Table 2 gives the cases of the second review and their disposition.
      - Fixed. The ingress does not discard after a reset, and the MAC sends
        a frame's first beat first after mac_link_up rises.
      - +test=resets
+
+3 Reset ports on core_clk
+-------------------------
+
+The four-state simulation of the synthesized netlist never left X after both
+resets, because the divider's toggle took its hold-open term from the control
+unit's cfg_clk reset register, behind the gate that the toggle enables. Both
+reset ports are now sampled on core_clk in ``u_clocks``, and cfg_rst_n is
+timed against core_clk. Table 3 gives the findings of the review of that change.
+
+.. list-table:: Table 3. Reset ports on core_clk
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - After an odd number of completed accesses the request level, its
+       core-side copy and the acknowledge are all 1. A cfg reset alone
+       clears the request and the core half runs an access with cleared
+       fields. A core reset alone clears the copy and repeats the last
+       access after the reset.
+     - serious
+     - A reset of either domain alone neither repeats nor invents an access.
+       The acknowledge level follows the request while the cfg domain is in
+       reset and keeps its value through a core reset.
+     - +test=resets and +test=reset_lengths (each reset alone after one and
+       after two completed accesses, register file against the model, no
+       response without a request)
+   * - R20
+     - core_cfg_phase is a core_clk output, and a core reset alone would make
+       it invalid while the cfg_clk domain and the AXI4-Lite master run on.
+     - medium
+     - The registers of u_clocks take neither reset, so core_cfg_phase is
+       valid in every cycle of either reset.
+     - Bench assertion on core_cfg_phase against cfg_clk in every reset
+       sequence, make check-reset-x
+   * - R21
+     - With the core in reset, cfg_rst_n asserted at a cfg_clk edge opened
+       the gate one cycle later, so the cfg_clk registers loaded a next state
+       on a 1.0 ns cycle before their reset arrived. Both resets released at
+       a held edge gave the control registers a 1.0 ns first cycle in the
+       same way.
+     - medium
+     - The gate is held open only from the second cycle in which both
+       samples are asserted, by which time every cfg_clk register has taken
+       its reset on 2.0 ns cycles. The control unit's reset register stays
+       asserted while the gate is held, so it is released on a 2.0 ns cycle.
+     - Bench assertion of no cfg_clk edges 1 ns apart while a cfg_clk
+       register is out of reset (+test=reset_lengths), make check-reset-x on
+       the RTL and the synthesized netlist
+   * - R22
+     - Constraints or pin scripts that group ports by the cfg\_ prefix give
+       cfg_rst_n the 900 ps cfg_clk budget, which leaves about 70 ps to its
+       core_clk sample.
+     - low
+     - cfg_rst_n is named in the core_clk group of the south reset and test
+       pins, and the locked limits give it an entry of its own ahead of the
+       cfg\_ group.
+     - signoff run --only lock, sign-off port budgets

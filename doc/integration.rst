@@ -44,12 +44,21 @@ master runs on a clock of twice the core_clk period and takes its phase from
 ``core_cfg_phase``: its rising edges fall at the end of each core_clk cycle in which
 ``core_cfg_phase`` is high.
 
-At power-up both resets are asserted together for at least 8 core_clk cycles, and
-cfg_rst_n is released no earlier than core_rst_n. While both are asserted the divider's
-gate is held open, so cfg_clk runs at the core_clk rate and ``core_cfg_phase`` is high in
-every cycle. The 2 ns phase starts in the first cycle after either reset ends. Afterwards
-each reset may be asserted alone, core_rst_n for at least 8 core_clk cycles and cfg_rst_n
-for at least 4 cfg_clk cycles, and neither moves a cfg_clk edge.
+Both resets come from the chip's reset controller, which must drive them from core_clk
+registers. Each must arrive at its pin within 400 ps of the core_clk edge, measured from
+the mean clock arrival at the engine's port registers, and must hold until the edge has
+passed. cfg_rst_n is sampled by core_clk registers like core_rst_n, so it does not
+share the 900 ps budget of the AXI4-Lite ports and must not be driven from the master's
+clock.
+
+At power-up both resets are asserted together for at least 8 core_clk cycles and may be
+released in either order. Once both have been asserted for two cycles, the divider's gate
+is held open, so cfg_clk runs at the core_clk rate and ``core_cfg_phase`` is high in every
+cycle. After either reset ends, ``core_cfg_phase`` stays high for one more cycle and the
+2 ns phase runs from there. Afterwards each reset may be asserted alone for at least 8
+core_clk cycles, and neither moves a cfg_clk edge. Two resets that overlap for two cycles
+or more hold the gate open again, and the master takes its phase afresh from
+``core_cfg_phase`` after they end.
 
 2.2 Power
 ---------

@@ -85,7 +85,8 @@ Table 1 lists the ports.
      - out
      - 1
      - core_clk
-     - high in each core_clk cycle that ends on a cfg_clk rising edge
+     - high in each core_clk cycle that ends on a cfg_clk rising edge, valid in every
+       cycle of either reset
    * - scan_en, test_mode
      - in
      - 1
@@ -150,7 +151,7 @@ Table 1 lists the ports.
    * - cfg_rst_n
      - in
      - 1
-     - cfg_clk
+     - core_clk
      - synchronous reset of the control domain, active low
    * - cfg_aw*, cfg_w*, cfg_b*, cfg_ar*, cfg_r*
      - in/out
@@ -509,15 +510,30 @@ ID in bits [26:0]. The table is a memory and has no reset value.
 7 Resets
 ========
 
-Both resets are synchronous and active low. core_rst_n must be held for at least 8
-core_clk cycles and cfg_rst_n for at least 4 cfg_clk cycles. At power-up both must be held
-together for at least 8 core_clk cycles, because the cfg_clk divider takes its phase only
-then.
+Both resets are synchronous and active low, and both are sampled on core_clk. Each may
+arrive at its pin up to 400 ps after a core_clk edge, with no hold requirement beyond that
+edge. core_rst_n and cfg_rst_n must each be held for at least 8 core_clk cycles, alone or
+together, and at power-up both must be held together for at least 8 core_clk cycles. They
+may be released in either order.
 
-A reset reaches the units two cycles after it is asserted at its pin, because it is
+A core reset reaches the units two cycles after it is asserted at its pin, because it is
 registered twice on its way, and it ends there two cycles after it is released. A transfer
-accepted in the first two cycles is lost with the rest of the state. A reset of the core
-domain alone returns every core-side unit to its reset state: all
+accepted in the first two cycles is lost with the rest of the state. A cfg reset is taken
+at the first cfg_clk edge at which the pin is asserted and reaches the control registers
+at the next cfg_clk edge. It ends at the first cfg_clk edge at which the pin is sampled
+released, unless both resets held the divider open (below).
+
+While both resets are asserted the cfg_clk divider is held open. Let edge 0 be the first
+core_clk edge at which both are sampled asserted. From edge 2 on, ``core_cfg_phase`` is
+high after every edge, and cfg_clk rises at every core_clk edge from edge 3 on. When either reset is
+sampled released at edge r, ``core_cfg_phase`` is still high after edge r, low after edge
+r+1, and alternates from there, so cfg_clk rises at edges r+1 and r+3 and then every
+second edge. No cfg_clk cycle is shorter than 2.0 ns while any control register is out of
+reset. If cfg_rst_n is released at such a time, the control domain leaves reset at edge
+r+3, so the AXI4-Lite slave raises its ready outputs after edge r+5. A reset of either
+domain alone never holds the divider open and never moves a cfg_clk edge.
+
+A reset of the core domain alone returns every core-side unit to its reset state: all
 contexts are free, every group is suspended with its next number 0, the ring is empty, the
 credit count is zero, ENGINE.stop is clear, the login table is invalid, and CONTROL,
 SESSION and BURST hold their reset values. ``mac_rx_tready`` and ``wan_rx_ready`` stay low,

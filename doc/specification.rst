@@ -57,22 +57,71 @@ The block has one clock input. Table 1 lists the clocks that the constraints def
 
 cfg_clk is core_clk passed through a clock gate whose enable is a toggle register, so it
 rises on every second rising edge of core_clk. It is a generated clock with edges
-``{1 2 5}`` of core_clk on the gate's output pin. The toggle takes its phase only while
-both resets are asserted and runs freely otherwise, so a reset of one domain never
-shortens or stretches a cfg_clk cycle. The registered output ``core_cfg_phase`` is high
-in each core_clk cycle that ends on a cfg_clk rising edge, and the chip's AXI4-Lite
-master takes its phase from it. No clock is asynchronous to another, so no path needs a
+``{1 2 5}`` of core_clk on the gate's output pin. The gate is held open only while both
+resets are asserted (section 2.2), and the toggle runs freely otherwise, so a reset of one
+domain never shortens or stretches a cfg_clk cycle. The registered output
+``core_cfg_phase`` is high in each core_clk cycle that ends on a cfg_clk rising edge, and
+the chip's AXI4-Lite master takes its phase from it. No clock is asynchronous to another, so no path needs a
 synchronizer. The configuration bridge still moves requests by a level-toggle handshake,
 because a one-cycle core_clk pulse is missed or seen twice by cfg_clk.
 
 2.2 Resets
 ----------
 
-Both resets are active low and synchronous. core_rst_n belongs to core_clk and cfg_rst_n
-to cfg_clk. ``u_clocks`` registers core_rst_n once and each unit registers it once more,
-so the reset net carries no long path. Table 2 gives the minimum lengths.
+Both resets are active low and synchronous. The chip's reset controller drives both from
+core_clk, so both ports are timed against core_clk with the 400 ps budget of the south
+reset and test pins. core_rst_n resets the core_clk registers and cfg_rst_n the cfg_clk
+registers. ``u_clocks`` samples both ports in core_clk registers. Its sample of core_rst_n
+is the core domain's reset, which each unit registers once more, so the reset net carries
+no long path. cfg_rst_n is also sampled by the reset register of ``u_control`` on
+cfg_clk, whose output resets the control unit and the cfg side of ``u_cfg_bridge``. The
+path from the port to that register is timed from core_clk to cfg_clk in one core_clk
+cycle, like every other path between the two clocks.
 
-.. list-table:: Table 2. Reset lengths
+The registers of ``u_clocks`` take neither reset, so ``core_cfg_phase`` is valid in every
+cycle of either reset. Table 2 lists them.
+
+.. list-table:: Table 2. Registers of u_clocks, all on core_clk
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Register
+     - Function
+   * - core_reset_q
+     - sample of core_rst_n, the reset of the core domain
+   * - cfg_reset_q
+     - sample of cfg_rst_n
+   * - both_in_reset_q
+     - both samples asserted in the previous cycle
+   * - cfg_phase
+     - enable of the divider's clock gate and the output ``core_cfg_phase``
+   * - held_q
+     - high after each edge that the gate was held open for (``cfg_gate_held``)
+
+The gate is held open in each cycle in which both samples are asserted and were asserted
+in the cycle before. cfg_clk then runs at the core_clk rate, so the divider and the
+cfg_clk registers leave any unknown state, and no path runs from a register behind the
+gate back to its enable. The count of two cycles follows from the cfg reset's path. Let
+edge 0 be the first core_clk edge at which both samples are asserted. The control unit's
+reset register takes the port at the first cfg_clk edge from edge 0 on, which is edge 0
+or edge 1, and the registers behind it take their reset at the next cfg_clk edge, 2.0 ns
+later, which is edge 2 or edge 3. The hold term is first seen at edge 2, so the first
+1.0 ns cfg_clk cycle ends at edge 3 or edge 4, one cycle after the registers took their
+reset, and it loads reset values only. With the gate held from the first cycle of both,
+the cycle from edge 1 to edge 2 would load a next state launched 1.0 ns earlier on paths
+timed at 2.0 ns.
+
+When either sample is released, the toggle runs freely from the next edge, so the last
+held cfg_clk edge is followed by a 2.0 ns cycle in either release order. The control
+unit's reset register takes cfg_rst_n only while ``cfg_gate_held`` is low. A release of
+cfg_rst_n that is sampled at a held edge is therefore taken at the first cfg_clk edge
+after the divider runs freely again, and the first working cfg_clk cycle is 2.0 ns long
+as well.
+
+Table 3 gives the minimum lengths. cfg_rst_n is counted in core_clk cycles because it
+is timed against core_clk. Eight successive core_clk edges hold four cfg_clk edges.
+
+.. list-table:: Table 3. Reset lengths
    :header-rows: 1
    :widths: 18 22 60
 
@@ -84,29 +133,39 @@ so the reset net carries no long path. Table 2 gives the minimum lengths.
      - two register stages on the reset path, the ingress and egress port pipelines (4
        stages) and the bridge's core-side handshake, with two cycles to spare
    * - cfg_rst_n
-     - 4 cfg_clk cycles
-     - two register stages on the reset path and the AXI4-Lite slave's one outstanding
-       access
+     - 8 core_clk cycles
+     - two cfg_clk register stages on the reset path and the AXI4-Lite slave's one
+       outstanding access
    * - both together at power-up
      - 8 core_clk cycles
-     - the cfg_clk divider, which takes its phase only while both are asserted
+     - the core domain as above. The divider and the cfg_clk registers need the first
+       five edges: the samples (edge 1), the hold count (edge 2), a known gate enable
+       (edge 3), the control unit's reset register on the first clean cfg_clk edge (edge
+       4) and the cfg_clk registers (edge 5)
+
+From an unknown state, a cfg_clk edge through a gate whose enable is unknown leaves every
+register behind the gate unknown. The count and the gate enable depend only on the two
+samples, which are known after the first edge, so cfg_clk has clean edges from edge 4 on.
 
 While a domain is in reset none of its ports accepts a transfer and none of its outputs is
-valid. ``mac_link_up`` and ``wan_link_up`` are low during a core reset and for two cycles
-after it. While they are low, the MAC and the transport engine discard any frame or message
-left open and send no credits, and once ``wan_link_up`` rises the transport engine grants
-the full credit window again. The configuration that the core uses is held in core_clk
-registers, so a reset of cfg_clk alone leaves traffic running on the last configuration.
-While the core is in reset, the AXI4-Lite slave holds any access to core-side registers
-and tables until two cycles after the reset ends. The interface document, section 7, gives
-what each reset alone does.
+valid, apart from ``core_cfg_phase``. ``mac_link_up`` and ``wan_link_up`` are low during a
+core reset and for two cycles after it. While they are low, the MAC and the transport
+engine discard any frame or message left open and send no credits, and once
+``wan_link_up`` rises the transport engine grants the full credit window again. The
+configuration that the core uses is held in core_clk registers, so a reset of cfg_clk
+alone leaves traffic running on the last configuration. While the core is in reset, the
+AXI4-Lite slave holds any access to core-side registers and tables until two cycles after
+the reset ends. The two halves of the configuration bridge never act on a handshake level
+that the other half's reset produced, so a reset of either domain alone neither repeats
+nor invents an access. A reset of one domain alone never holds the divider's gate open.
+The interface document, section 7, gives what each reset alone does at the ports.
 
 2.3 Modes
 ---------
 
-Two modes are signed off. Table 3 lists them.
+Two modes are signed off. Table 4 lists them.
 
-.. list-table:: Table 3. Modes
+.. list-table:: Table 4. Modes
    :header-rows: 1
    :widths: 10 30 30 30
 
@@ -138,10 +197,10 @@ test enable.
 3.1 Organisation
 ----------------
 
-Table 4 lists the units in data-flow order. Each is one module under the top ``wae`` and
+Table 5 lists the units in data-flow order. Each is one module under the top ``wae`` and
 has one clock, except the configuration bridge.
 
-.. list-table:: Table 4. Units
+.. list-table:: Table 5. Units
    :header-rows: 1
    :widths: 18 16 14 22 30
 
@@ -216,7 +275,7 @@ A login table of 32 entries in flops holds each host-target pair (FC port, host 
 target D_ID) with its volume base and LUN count, written by software. The volume index is
 the base plus the LUN, below the entry's LUN count. Each context holds one open exchange.
 Its 64-bit entry in ``u_ctx_ram`` holds the fields that the responses need, and flops hold
-its state, so that a reset frees every context at once. Table 5 gives the entry.
+its state, so that a reset frees every context at once. Table 6 gives the entry.
 
 =========  =====================================
 Bits       Field
@@ -317,12 +376,12 @@ The protocol models settled these rules, which the RTL keeps:
 -------------------
 
 The plan bounds a write's first data beat to 14 cycles from the west port to the east port,
-with credit and no contention. Table 6 gives the budget, counted from the cycle in which
+with credit and no contention. Table 7 gives the budget, counted from the cycle in which
 the data frame's first beat is accepted at ``mac_rx``. The data beat and the header run
 side by side, and the header must leave first. RX_ID arrives in the second beat, so the
 context read starts a cycle after the frame.
 
-.. list-table:: Table 6. Latency budget of a write's first data beat
+.. list-table:: Table 7. Latency budget of a write's first data beat
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -397,9 +456,9 @@ freeze from the measured area.
 Every macro has its pins on its left edge, with the clock, address and enables at the top.
 All macros stand in one row along the north edge and are flipped about x, MX where the pins
 face west and R180 where they face east, so that the clock and control pins lie next to the
-logic band below. Table 7 gives the row from west to east.
+logic band below. Table 8 gives the row from west to east.
 
-.. list-table:: Table 7. Macro row
+.. list-table:: Table 8. Macro row
    :header-rows: 1
    :widths: 30 20 30 20
 
@@ -433,7 +492,7 @@ westbound merge in the east region. The control unit sits near the south pins.
 --------
 
 Each interface forms one group in bit order next to the unit that registers it, and no pin
-lies on the north edge. Table 8 places the pins.
+lies on the north edge. Table 9 places the pins.
 
 =====  ==================================================================  =====
 Edge   Interfaces                                                          Layer
@@ -474,9 +533,9 @@ net with a shape below M6 more than 1.5 um from its pins.
 ===================
 
 The long-life grade is applied by the grade scripts to the installed kit at build time,
-and no kit file is changed. Table 9 lists the corners.
+and no kit file is changed. Table 10 lists the corners.
 
-.. list-table:: Table 9. Corners
+.. list-table:: Table 10. Corners
    :header-rows: 1
    :widths: 14 12 54 20
 
@@ -524,7 +583,7 @@ byte.
 The testbench is written from this specification and the interface document. Its
 workload run prints these figures, which the limits bind.
 
-.. list-table:: Table 10. Testbench figures
+.. list-table:: Table 11. Testbench figures
    :header-rows: 1
    :widths: 34 14 52
 
