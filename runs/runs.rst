@@ -119,3 +119,12 @@ A dash marks a figure that the run did not produce.
      - 0
      - 11,872 cells
      - route_second.rst
+   * - S4
+     - synthesis, reset ports on core_clk
+     - -133
+     - -3,358
+     - -
+     - -
+     - -
+     - 21,052
+     - reset_ports.rst
