@@ -499,8 +499,8 @@ Edge   Interfaces                                                          Layer
 =====  ==================================================================  =====
 West   mac_rx, mac_tx, mac_link_up, below the macro row                    M4
 East   wan_tx, wan_rx, wan_link_up, below the macro row                    M4
-South  cfg, core_clk at the centre, core_rst_n, core_cfg_phase, scan,      M5
-       test_mode
+South  AXI4-Lite and cfg_irq, core_clk at the centre, then core_rst_n,     M5
+       cfg_rst_n, core_cfg_phase, scan and test_mode
 =====  ==================================================================  =====
 
 5.4 Power grid and routing

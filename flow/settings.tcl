@@ -46,8 +46,8 @@ set macro_pin_layer        M4
 # Pins, west and east edges from north to south, south edge from west to east
 set pins_west              {mac_rx_* mac_link_up mac_tx_*}
 set pins_east              {wan_tx_* wan_link_up wan_rx_*}
-set pins_south_west        {cfg_*}
-set pins_south_east        {core_rst_n core_cfg_phase test_mode scan_en scan_in* scan_out*}
+set pins_south_west        {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_rvalid cfg_rready cfg_rdata* cfg_rresp* cfg_irq}
+set pins_south_east        {core_rst_n cfg_rst_n core_cfg_phase test_mode scan_en scan_in* scan_out*}
 set clock_port             core_clk
 set side_pin_layer         M4
 set south_pin_layer        M5
