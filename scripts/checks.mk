@@ -107,13 +107,103 @@ check-scan-shift:
 	@scripts/check_scan_shift.sh $(CHECK_SCAN_DESIGN)
 
 # ==============================================================
+# Hand-off views
+# ==============================================================
+
+CHECK_VIEWS           ?= build/flow/views
+CHECK_VIEW_DEF        ?= build/flow/6_final.def
+CHECK_SIGNOFF_NETLIST ?= build/signoff/wae/layout/final.v
+CHECK_STA             ?= sta -no_init -no_splash -exit -threads 2
+CHECK_PYTHON          ?= $(or $(PYTHON_EXE),python3)
+CHECK_VIEW_DIR         = $(CHECK_BUILD)/views
+CHECK_KIT             ?= $(FLOW_HOME)/platforms/asap7
+VIEW_CHECKS           := view-check-lef view-check-timing view-check-gds view-check-netlist view-check-grade
+
+.PHONY: views-check $(VIEW_CHECKS)
+
+view-check-lef:
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	$(call check_session, \
+	    scripts/check_view_lef.tcl, \
+	    $(CHECK_VIEW_DIR)/lef.log, \
+	    view_lef: PASS, \
+	    CHECK_LEF=$(CHECK_VIEWS)/wae.lef CHECK_DEF=$(CHECK_VIEW_DEF) \
+	    CHECK_TECH_LEF=$(CHECK_KIT)/lef/asap7_tech_1x_201209.lef CHECK_BUMPS=signoff/wae.toml) \
+	exit $$status
+
+# The flat side of a corner, then its view; FF's view also against SS_aged's
+check_flat_libs_SS_aged = $(GRADE_SS_AGED)
+check_flat_libs_FF      = $(GRADE_FF)
+view-check-timing:
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	for corner in SS_aged FF; do \
+	    libs="$(check_flat_libs_SS_aged)"; slow=""; \
+	    if [ $$corner = FF ]; then libs="$(check_flat_libs_FF)"; slow=$(CHECK_VIEW_DIR)/timing_SS_aged_view.tsv; fi; \
+	    rm -f $(CHECK_VIEW_DIR)/timing_$${corner}_*.tsv; \
+	    CHECK_SIDE=flat CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	        CHECK_TABLE=$(CHECK_VIEW_DIR)/timing_$${corner}_flat.tsv CHECK_SDC_DIR=$(CHECK_VIEWS)/sdc \
+	        CHECK_NETLIST=$(CHECK_VIEWS)/wae.v CHECK_SPEF=$(CHECK_VIEWS)/wae.spef \
+	        $(CHECK_STA) scripts/check_view_timing.tcl > $(CHECK_VIEW_DIR)/timing_$${corner}_flat.log 2>&1 || status=1; \
+	    CHECK_SIDE=view CHECK_CORNER=$$corner CHECK_VIEW_LIB=$(CHECK_VIEWS)/wae_$${corner}.lib \
+	        CHECK_TABLE=$(CHECK_VIEW_DIR)/timing_$${corner}_view.tsv CHECK_SDC_DIR=$(CHECK_VIEWS)/sdc \
+	        CHECK_NETLIST=$(CHECK_VIEWS)/wae.v CHECK_FLAT_TABLE=$(CHECK_VIEW_DIR)/timing_$${corner}_flat.tsv \
+	        CHECK_SLOW_TABLE=$$slow \
+	        $(CHECK_STA) scripts/check_view_timing.tcl > $(CHECK_VIEW_DIR)/timing_$$corner.log 2>&1 || status=1; \
+	    grep -h "^view_timing:" $(CHECK_VIEW_DIR)/timing_$$corner.log || tail -n 5 $(CHECK_VIEW_DIR)/timing_$$corner.log; \
+	    grep -qx "view_timing: $$corner PASS" $(CHECK_VIEW_DIR)/timing_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+view-check-gds:
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	QT_QPA_PLATFORM=offscreen $(CHECK_PYTHON) scripts/check_view_gds.py $(CHECK_VIEWS)/wae.gds $(CHECK_VIEW_DEF) \
+	    $(CHECK_VIEW_DIR)/wae_gds.png $(CHECK_KIT)/KLayout/asap7.lyp > $(CHECK_VIEW_DIR)/gds.log 2>&1 || status=1; \
+	grep -h "^view_gds:" $(CHECK_VIEW_DIR)/gds.log || tail -n 5 $(CHECK_VIEW_DIR)/gds.log; \
+	grep -qx "view_gds: PASS" $(CHECK_VIEW_DIR)/gds.log || status=1; \
+	exit $$status
+
+view-check-netlist:
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	python3 scripts/check_view_netlist.py $(CHECK_VIEWS)/wae.v $(CHECK_SIGNOFF_NETLIST) $(CHECK_VIEWS)/wae.spef \
+	    > $(CHECK_VIEW_DIR)/netlist.log 2>&1 || status=1; \
+	grep -h "^view_netlist:" $(CHECK_VIEW_DIR)/netlist.log | grep -v "one connection)" || tail -n 5 $(CHECK_VIEW_DIR)/netlist.log; \
+	grep -qx "view_netlist: PASS" $(CHECK_VIEW_DIR)/netlist.log || status=1; \
+	exit $$status
+
+# The grade scripts rebuild the aged corners from the kit into a scratch
+# folder, which must match the build's byte for byte.
+view-check-grade:
+	@rm -rf $(CHECK_VIEW_DIR)/grade
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 -f grade/grade.mk grade GRADE_DIR=$(CHECK_VIEW_DIR)/grade \
+	    > $(CHECK_VIEW_DIR)/grade_build.log 2>&1 || status=1; \
+	python3 scripts/check_view_grade.py $(GRADE_KIT) $(GRADE_DIR) $(CHECK_VIEW_DIR)/grade $(GRADE_AGING) $(GRADE_FF) \
+	    > $(CHECK_VIEW_DIR)/grade.log 2>&1 || status=1; \
+	cat $(CHECK_VIEW_DIR)/grade.log; \
+	grep -qx "view_grade: PASS" $(CHECK_VIEW_DIR)/grade.log || status=1; \
+	exit $$status
+
+views-check:
+	@status=0; \
+	for target in $(VIEW_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
+	        || { echo "views-check: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# ==============================================================
 # All of them
 # ==============================================================
 
 # Every check runs, and the first failure does not hide the others
 own-checks:
 	@status=0; \
-	for target in check-clock-tree check-clock-targets check-vt check-reset-x check-scan-shift; do \
+	for target in check-clock-tree check-clock-targets check-vt check-reset-x check-scan-shift views-check; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target \
 	        || { echo "own-checks: $$target failed"; status=1; }; \
 	done; \
