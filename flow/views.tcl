@@ -24,8 +24,12 @@ set_thread_count $thread_count
 
 # The constraints are the functional mode's with no driving cell on the
 # ports, which the model would otherwise count into every arc.
+
+# The abstract blocks every layer in use over the whole die. With only the
+# block's own shapes grown, M7 was open over 82% of the die and the chip's
+# router could run signals across the clock trunks.
 if {$view_corner eq "lef"} {
-    write_abstract_lef $views_dir/$design_name.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
     puts "views: $views_dir/$design_name.lef"
 } else {
     set ::clock_tree_built 1
