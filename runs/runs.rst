@@ -119,3 +119,12 @@ A dash marks a figure that the run did not produce.
      - 0
      - 11,872 cells
      - route_second.rst
+   * - V1
+     - hand-off view checks on SO3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views.rst
