@@ -1,7 +1,5 @@
-==============
-Runs of wae
-==============
-
+=======Runs of wae
+=======
 Each run that decided something has a record beside this table. Slack is at
 SS_aged for setup and at FF and FF_aged for hold, with 5% OCV and the
 uncertainties in. Overflow is the global router's count of short gcell edges.
@@ -128,3 +126,12 @@ A dash marks a figure that the run did not produce.
      - -
      - 21,052
      - reset_ports.rst
+   * - V1
+     - hand-off view checks on SO3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views.rst
