@@ -112,9 +112,10 @@ $(VIEWS_SDC_DIR)/wae_func.sdc: constraints/wae_func.sdc constraints/wae_flow.sdc
 	@mkdir -p $(@D)
 	for file in $^; do sed '/^ *set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(VIEWS_DIR)/wae_%.lib: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb $(VIEWS_SDC_DIR)/wae_func.sdc
+$(VIEWS_DIR)/wae_%.lib: flow/views.tcl scripts/view_cfg_setup.py $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb $(VIEWS_SDC_DIR)/wae_func.sdc
 	$(call run_stage,flow/views.tcl,views_$*, \
 	    VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS_SDC_DIR)/wae_func.sdc)
+	python3 scripts/view_cfg_setup.py $@
 
 $(VIEWS_DIR)/wae.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb
 	$(call run_stage,flow/views.tcl,views_lef,VIEW_CORNER=lef VIEW_LIBS="$(FLOW_SLOW_LIBS)" VIEW_SDC=)
