@@ -19,6 +19,7 @@ test=failure_offsets
 test=cancel
 test=contexts
 test=ring_full
+test=queue
 test=resets
 test=reset_lengths
 test=registers"
