@@ -275,6 +275,153 @@ beat leaves well within the latency bound. A data frame's payload is realigned t
 bytes: its 24-byte header leaves its first payload byte at byte 8 of the frame's second
 beat.
 
+The descriptor queue has FRAMES entries (16), one for each frame in the ring. An entry
+holds 146 bits: the frame's end pointer (11 bits), closed, last-beat words (2 bits), bad and
+port, and the class with its header beat (130 bits). Room falls when the ring holds more
+than 2,032 beats or the queue more than FRAMES - 5 frames. The 16 beats and five frame
+starts of margin cover the room register, the ingress ready register and the ingress
+pipeline.
+
+While WAN credit is held back, nothing leaves the ring, and admission stops at whichever
+limit is reached first. A frame of n payload bytes takes (n + 28) / 16 beats, rounded up,
+because the ring holds the 24-byte header and the CRC. A write is one command frame of
+4 beats (a 32-byte FCP_CMND) and one data frame for every 2,048 bytes or part of them. The
+ring bounds admission when the queue still has room at 2,032 beats, that is when FRAMES - 5
+is at least 2,032 beats divided by the mean beats per frame. Table 6 gives the mean for the
+write lengths of the testbench's workload run, all sent within the 16 KB first burst. Its
+frames and beats are those of one write, and the last row sums the twelve writes.
+
+.. list-table:: Table 6. Beats per frame of the workload's write lengths
+   :header-rows: 1
+   :widths: 24 16 16 16 28
+
+   * - Write length (bytes)
+     - Writes
+     - Frames
+     - Beats
+     - Beats per frame
+   * - 4
+     - 1
+     - 2
+     - 6
+     - 3.0
+   * - 28
+     - 1
+     - 2
+     - 8
+     - 4.0
+   * - 64
+     - 1
+     - 2
+     - 10
+     - 5.0
+   * - 512
+     - 1
+     - 2
+     - 38
+     - 19.0
+   * - 1,024
+     - 1
+     - 2
+     - 70
+     - 35.0
+   * - 2,048
+     - 4
+     - 2
+     - 134
+     - 67.0
+   * - 4,096
+     - 1
+     - 3
+     - 264
+     - 88.0
+   * - 6,000
+     - 1
+     - 4
+     - 385
+     - 96.3
+   * - 8,192
+     - 1
+     - 5
+     - 524
+     - 104.8
+   * - Mix
+     - 12
+     - 30
+     - 1,841
+     - 61.4
+
+For the mix, 2,032 / 61.4 gives 33.1 frames, so the ring bounds admission from a depth of 39.
+Writes of 2,048 bytes need 36 (2,032 / 67.0 = 30.3), and writes of one 512-byte frame
+need 112 (2,032 / 19.0 = 106.9). At 16 entries the queue stops every fill at 12 frames, and
+a 512-byte write holds only 199 beats of the ring. The pointers wrap at a power of two, so
+64 entries cover the mix and 128 the 512-byte writes.
+
+Table 7 gives the measured effect of the depth. The beats and frames are those that the
+testbench's queue run (``+test=queue``) takes at ``mac_rx`` up to the first stall, with no
+credit and the ring empty at the start. They include the few beats still in the ingress
+pipeline, so a full ring shows 2,042. Cells, registers and area are from synthesis at SS_aged (``make synth``),
+macros included. Both were run on the committed RTL for 16 entries and on a copy of the
+staging module with FRAMES and FRAME_BITS changed for 32, 64 and 128. Only the 16-entry
+queue has been placed.
+
+.. list-table:: Table 7. Depth of the descriptor queue
+   :header-rows: 1
+   :widths: 10 12 12 12 18 18 18
+
+   * - FRAMES
+     - Cells
+     - Registers
+     - Area (um2)
+     - 512-byte writes (beats, frames)
+     - 2,048-byte writes (beats, frames)
+     - Mix (beats, frames)
+   * - 16
+     - 53,141
+     - 14,460
+     - 21,046
+     - 199, 12
+     - 679, 12
+     - 710, 12
+   * - 32
+     - 57,744
+     - 16,801
+     - 21,993
+     - 503, 28
+     - 1,751, 28
+     - 1,465, 28
+   * - 64
+     - 65,719
+     - 21,478
+     - 23,789
+     - 1,111, 60
+     - 2,042, 32
+     - 2,042, 36
+   * - 128
+     - 82,119
+     - 30,827
+     - 27,433
+     - 2,042, 108
+     - 2,042, 32
+     - 2,042, 36
+
+Each entry costs 146 registers (7,018 more at 64 entries against 48 x 146 = 7,008), and
+the rest of the growth is the FRAMES:1 read muxes, mainly the one that gives the egress
+its 130-bit class. That read sets the timing. Before repair, with ideal clocks, the worst
+slack at the egress's ``wan_tx_data`` registers is -1 ps at 16 entries, -14 ps at 32,
+-82 ps at 64 and -151 ps at 128, against -142 ps for the worst path of the block at 16.
+Synthesis meets 1,000 ps by its layout estimate at every depth, and at 64 the class read
+from ``egress_frame`` becomes the block's latest path, with 2 ps to spare.
+
+A depth of 64 is proposed. The ring then bounds admission for the workload's mix and for
+2,048-byte writes, and 512-byte writes fill 1,111 beats, 54% of the ring. It costs 12,578
+cells (24%) and 2,743 um2 (13%), which raises the utilization of the fixed outline from 52%
+to about 58%, so a placement at that outline must confirm it before the RTL changes. A
+depth of 128 costs 28,978 cells (55%) and 6,387 um2 (67% utilization), and its class read
+would be the worst path of the block, so it is not recommended for the 512-byte case. If
+64 does not place within the outline, 32 is the fallback. It costs 4,603 cells and 947 um2
+(54% utilization), and holds 1,751 beats of 2,048-byte writes and 1,465 of the mix.
+
 3.5 Status and failure
 ----------------------
 
@@ -317,12 +464,12 @@ The protocol models settled these rules, which the RTL keeps:
 -------------------
 
 The plan bounds a write's first data beat to 14 cycles from the west port to the east port,
-with credit and no contention. Table 6 gives the budget, counted from the cycle in which
+with credit and no contention. Table 8 gives the budget, counted from the cycle in which
 the data frame's first beat is accepted at ``mac_rx``. The data beat and the header run
 side by side, and the header must leave first. RX_ID arrives in the second beat, so the
 context read starts a cycle after the frame.
 
-.. list-table:: Table 6. Latency budget of a write's first data beat
+.. list-table:: Table 8. Latency budget of a write's first data beat
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -397,9 +544,9 @@ freeze from the measured area.
 Every macro has its pins on its left edge, with the clock, address and enables at the top.
 All macros stand in one row along the north edge and are flipped about x, MX where the pins
 face west and R180 where they face east, so that the clock and control pins lie next to the
-logic band below. Table 7 gives the row from west to east.
+logic band below. Table 9 gives the row from west to east.
 
-.. list-table:: Table 7. Macro row
+.. list-table:: Table 9. Macro row
    :header-rows: 1
    :widths: 30 20 30 20
 
@@ -433,7 +580,7 @@ westbound merge in the east region. The control unit sits near the south pins.
 --------
 
 Each interface forms one group in bit order next to the unit that registers it, and no pin
-lies on the north edge. Table 8 places the pins.
+lies on the north edge. Table 10 places the pins.
 
 =====  ==================================================================  =====
 Edge   Interfaces                                                          Layer
@@ -474,9 +621,9 @@ net with a shape below M6 more than 1.5 um from its pins.
 ===================
 
 The long-life grade is applied by the grade scripts to the installed kit at build time,
-and no kit file is changed. Table 9 lists the corners.
+and no kit file is changed. Table 11 lists the corners.
 
-.. list-table:: Table 9. Corners
+.. list-table:: Table 11. Corners
    :header-rows: 1
    :widths: 14 12 54 20
 
@@ -524,7 +671,7 @@ byte.
 The testbench is written from this specification and the interface document. Its
 workload run prints these figures, which the limits bind.
 
-.. list-table:: Table 10. Testbench figures
+.. list-table:: Table 12. Testbench figures
    :header-rows: 1
    :widths: 34 14 52
 
@@ -546,6 +693,11 @@ workload run prints these figures, which the limits bind.
    * - latency_fail_stop_cycles
      - 4 or less
      - cycles from a failure status accepted at wan_rx to the last valid beat at wan_tx
+
+The queue run prints queue_512_beats, queue_2048_beats and queue_mix_beats with the
+matching frame counts (section 3.4). No limit binds them. ``make bench`` runs it, but the
+sign-off bench check does not, because that check takes twelve runs at most and the
+workload and eleven others fill them.
 
 7.3 Sign-off
 ------------
