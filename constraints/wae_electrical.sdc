@@ -27,7 +27,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM macros ship a typical view only, which every corner times
+# The SRAMs have a typical view only and are derated by 10% at every corner
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]

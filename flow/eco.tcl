@@ -109,6 +109,7 @@ dict for {name nets} $nets_before {
         }
     }
 }
+
 # Clock nets above the leaves keep to the trunk layers. Where the router
 # changed tracks through the layers below, away from any pin, the net is
 # routed again with the rest.

@@ -18,10 +18,11 @@ export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_FAST_
 
 FLOW_COMMON := flow/settings.tcl flow/scan.tcl $(FLOW_TOOL_SETTINGS)
 
-# Runs one stage script and keeps its log; the log's tail shows a failure.
-# $(3) sets variables for the session.
 FLOW_TAGS := floorplan pins taps scan pdn place cts tree global_route global_route_repair \
              route eco_start eco final finish views
+
+# Runs one stage script and keeps its log; the log's tail shows a failure.
+# $(3) sets variables for the session.
 define run_stage
 	@mkdir -p $(FLOW_BUILD)
 	$(3) $(PNR) $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || (tail -n 40 $(FLOW_BUILD)/$(2).log; exit 1)

@@ -149,6 +149,7 @@ set cts_gate_pattern       ICG*
 # Ports
 set port_buffer            BUFx2_ASAP7_75t_R
 
+# Repair margins
 set setup_margin           0
 set hold_margin            10
 
@@ -191,7 +192,8 @@ set eco_hold_margin        5
 
 set views_dir              $build_dir/views
 
-# Options that only one router takes are kept with the tools
+# Options that only one router takes go in a file named by
+# FLOW_TOOL_SETTINGS, which is read last
 if {[info exists ::env(FLOW_TOOL_SETTINGS)] && $::env(FLOW_TOOL_SETTINGS) ne ""} {
     source $::env(FLOW_TOOL_SETTINGS)
 }

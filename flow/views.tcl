@@ -22,9 +22,6 @@ set_thread_count $thread_count
 # LEF abstract or Liberty
 # ==============================================================
 
-# The constraints are the functional mode's with no driving cell on the
-# ports, which the model would otherwise count into every arc.
-
 # The abstract blocks every layer in use over the whole die. With only the
 # block's own shapes grown, M7 was open over 82% of the die and the chip's
 # router could run signals across the clock trunks.
@@ -33,6 +30,9 @@ if {$view_corner eq "lef"} {
     puts "views: $views_dir/$design_name.lef"
 } else {
     set ::clock_tree_built 1
+
+    # The constraints are the functional mode's with no driving cell on the
+    # ports, which the model would otherwise count into every arc.
     read_sdc $view_sdc
     set_propagated_clock [all_clocks]
     read_spef $build_dir/6_final.spef
