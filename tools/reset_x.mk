@@ -1,9 +1,6 @@
 # ==============================================================
 # reset_x.mk    simulator command of the four-state reset check
 # ==============================================================
-#
-# Called by scripts/check_reset_x.sh with the file list and the log.
-# The simulator runs in four states from an unknown start, one thread.
 
 POPPY         ?= poppy
 RESET_X_TOP   ?= wae_reset_x_tb

@@ -1,12 +1,6 @@
 # ==============================================================
 # strip_outputs.tcl    netlist copy without the scan outputs
 # ==============================================================
-#
-# Usage: tclsh tools/strip_outputs.tcl SOURCE TARGET PORT..
-#
-# eqcheck compares every output of the reference, and the reference is written
-# with --remove-port for each PORT. The named outputs leave the top's port
-# list and become plain wires, so whatever drives them stays in place.
 
 set source [lindex $argv 0]
 set target [lindex $argv 1]
@@ -24,6 +18,9 @@ if {![regexp -indices {module\s+\S+\s*\(([^;]*)\)\s*;} $text -> header]} {
 lassign $header first last
 set names [lmap name [split [string range $text $first $last] ","] { string trim $name }]
 
+# eqcheck compares every output of the reference, and the reference is written
+# with --remove-port for each port named here. The named outputs leave the
+# top's port list and become plain wires, so whatever drives them stays in place.
 foreach port $ports {
     set at [lsearch -exact $names $port]
     if {$at < 0} {

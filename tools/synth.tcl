@@ -1,8 +1,6 @@
 # ==============================================================
 # synth.tcl    gatesyn script for wae at SS_aged
 # ==============================================================
-#
-# Usage: gatesyn tools/synth.tcl OUT_DIR GRADE_DIR THREADS RTL_FILE..
 
 set out_dir   [lindex $argv 0]
 set grade_dir [lindex $argv 1]

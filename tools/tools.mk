@@ -1,9 +1,9 @@
 # ==============================================================
 # tools.mk    tool commands for each step of the flow
 # ==============================================================
-#
-# Included by the project's Makefile after grade/grade.mk, from the
-# project's root.
+
+# grade/grade.mk must be included first, because the rules below name its
+# Liberty files as prerequisites.
 
 TOOLS_THREADS ?= 4
 DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
