@@ -32,7 +32,7 @@ PLACED_NETLIST := $(FLOW_BUILD)/3_place.v
 help:
 	@echo "make bench      testbench runs on the RTL"
 	@echo "make bench-sim  the same runs in the four-state simulator"
-	@echo "make ci         the checks of every landing (the README's test command)"
+	@echo "make ci         the checks that CI runs (the README's test command)"
 	@echo "make place      synthesis, floorplan, grid and placement"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make signoff    every level from a clean build to GDS, then sign-off"
@@ -80,7 +80,7 @@ ci-floorplan: flow-check
 # --------------------------------------------------------------
 
 # Every stage from synthesis to GDS and the views, the sign-off command,
-# then the project's own checks; each runs even when the one before failed.
+# then the project's own checks. Each runs even when the one before failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: views
 	@status=0; \

@@ -1,16 +1,6 @@
 # ==============================================================
 # age_liberty.tcl    aged copy of one Liberty file
 # ==============================================================
-#
-# Usage: tclsh grade/age_liberty.tcl SOURCE TARGET FACTOR
-#
-# The delay tables (cell_rise, cell_fall) and the output transition tables
-# (rise_transition, fall_transition) of every timing arc are multiplied by
-# FACTOR. Aging lowers the drive current, which slows the output edge as much
-# as the delay, so the next stage and the slew limits see it too.
-# Setup, hold, recovery, removal and pulse-width tables are copied unchanged:
-# the grade names cell delays, and one factor on a check table moves its
-# negative entries the easy way.
 
 lassign $argv source target factor
 if {$factor eq "" || ![string is double -strict $factor]} {
@@ -54,6 +44,11 @@ while {[gets $input line] >= 0} {
             puts $output "  /* timing arcs aged: cell delays and output transitions x $factor */"
             continue
         }
+        # Output transitions are aged with the delays, because lower drive
+        # current slows the edge as much as the delay. Setup, hold, recovery,
+        # removal and pulse-width tables are copied unchanged. The grade names
+        # cell delays, and one factor would move a check table's negative
+        # entries the easy way.
         if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line]} {
             set in_table 1
             incr tables

@@ -2,10 +2,10 @@
 # model.mk    Murphi protocol models, run by make model
 # =============================================================
 
-MODEL_DIR      := build/model
-MODEL_NAMES    := exchange sequencer
-MODEL_THREADS  := 2
-MODEL_SECONDS  := 300
+MODEL_DIR       := build/model
+MODEL_NAMES     := exchange sequencer
+MODEL_THREADS   := 2
+MODEL_SECONDS   := 300
 MODEL_VERIFIERS := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 
 .PHONY: model model_tools

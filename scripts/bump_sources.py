@@ -2,14 +2,7 @@
 # =============================================================
 # bump_sources.py    supply feed points of the bump array
 # =============================================================
-"""Print the [power] sources block of signoff/wae.toml.
-
-Each rail has bumps 50 um apart in rows and columns, and the two rails are
-offset by half a pitch in both directions, so the pattern is a checkerboard
-with VDD rows on the south side and VSS rows on the north side of each pair.
-A bump is a 13.6 um pad on M9. It feeds the rail's M9 straps that lie under it,
-so each bump gives points along each such strap, not one point at its centre.
-"""
+"""Print the [power] sources block of signoff/wae.toml."""
 
 import sys
 

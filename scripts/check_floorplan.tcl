@@ -408,7 +408,7 @@ if {$stage eq "place"} {
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest  [tcl::mathfunc::max {*}$lengths]
     if {[llength $lengths] != $scan_chains} {
-        fail "[llength $lengths] chains, the plan has $scan_chains"
+        fail "[llength $lengths] chains, the settings give $scan_chains"
     }
     if {$longest - $shortest > 1} {
         fail "chains of $shortest to $longest registers differ by more than one"

@@ -2,16 +2,14 @@
 # ==============================================================
 # check_reset_x.sh    four-state outputs after both resets
 # ==============================================================
-#
-# Usage: scripts/check_reset_x.sh [NETLIST]
-# Without a netlist the RTL of design.json is simulated. CHECK_RTL_ROOT
-# names another tree that holds the same RTL files (a patched copy).
 
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 root=$(pwd)
 
+# Without a netlist the RTL is simulated, from CHECK_RTL_ROOT when a
+# patched copy is given
 netlist=${1:-}
 rtl_root=${CHECK_RTL_ROOT:-$root}
 kit_models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell

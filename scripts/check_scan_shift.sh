@@ -2,15 +2,12 @@
 # ==============================================================
 # check_scan_shift.sh    shift simulation through every scan chain
 # ==============================================================
-#
-# Usage: scripts/check_scan_shift.sh DESIGN
-# DESIGN is a layout (DEF) or a netlist with stitched chains, such as the
-# one written after placement.
 
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
+# A layout (DEF) or a netlist with stitched chains
 design=${1:?usage: scripts/check_scan_shift.sh DESIGN}
 kit_models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 openroad_command=${CHECK_OPENROAD:-openroad -no_init -no_splash -exit -threads 2}

@@ -24,7 +24,10 @@ def miss(message):
     failures += 1
 
 
+# ==============================================================
 # Die from the layout
+# ==============================================================
+
 units = None
 die = None
 with open(def_file) as layout:
@@ -39,7 +42,10 @@ with open(def_file) as layout:
 if die is None:
     sys.exit("view_gds: no DIEAREA in " + def_file)
 
+# ==============================================================
 # Cells
+# ==============================================================
+
 layout = db.Layout()
 layout.read(gds_file)
 tops = layout.top_cells()
@@ -68,14 +74,20 @@ if without_layout:
 for name in sorted(empty):
     miss("cell %s is empty or missing" % name)
 
+# ==============================================================
 # Outline
+# ==============================================================
+
 box = top.dbbox()
 found = [box.left, box.bottom, box.right, box.top]
 print("view_gds: top cell %.3f %.3f %.3f %.3f um, die %.3f %.3f %.3f %.3f um" % tuple(found + die))
 if any(abs(a - b) > 0.001 for a, b in zip(found, die)):
     miss("top cell outline differs from the die")
 
+# ==============================================================
 # Picture
+# ==============================================================
+
 view = lay.LayoutView()
 view.load_layout(gds_file, True)
 if layer_props:

@@ -1,9 +1,6 @@
 # ==============================================================
 # checks.mk    the project's own checks beside sign-off
 # ==============================================================
-#
-# Included by the project's Makefile, from the project's root. Each check
-# reads what the flow left and fails where a file is missing.
 
 ifndef GRADE_SS_AGED
 include grade/grade.mk
