@@ -203,7 +203,7 @@ module wae_ingress (
     end
   end
 
-  // Beat 3: FCP_DL
+  // Beat 3, or a last beat 2
   always_ff @(posedge clk) begin
     if (accept & ((beat_q == 3'd3) | ((beat_q == 3'd2) & mac_rx_tlast))) begin
       cmd_full_q <= beat_q == 3'd3;
@@ -211,6 +211,7 @@ module wae_ingress (
     end
   end
 
+  // Beat 3: FCP_DL
   always_ff @(posedge clk) begin
     if (accept & (beat_q == 3'd3)) begin
       cmd_dl_q <= {mac_rx_tdata[39:32], mac_rx_tdata[47:40], mac_rx_tdata[55:48], mac_rx_tdata[63:56]};

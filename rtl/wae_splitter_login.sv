@@ -13,7 +13,7 @@ module wae_splitter_login
   input  logic        write_valid,
   input  logic [4:0]  write_entry,
   input  logic [1:0]  write_word,
-  // Word 0 bits 30:25 are reserved
+  // Reserved bits of each word are not stored
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] write_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -82,49 +82,49 @@ module wae_splitter_login
       .gated_clk   (clk_2)
     );
 
-    logic        valid_r;
-    logic        port_r;
-    logic [23:0] host_r;
-    logic [23:0] target_r;
-    logic [8:0]  base_r;
-    logic [8:0]  count_r;
+    logic        valid_q;
+    logic        port_q;
+    logic [23:0] host_q;
+    logic [23:0] target_q;
+    logic [8:0]  base_q;
+    logic [8:0]  count_q;
 
     always_ff @(posedge clk_0) begin
       if (!reset_n) begin
-        valid_r <= 1'b0;
-        port_r  <= 1'b0;
-        host_r  <= '0;
+        valid_q <= 1'b0;
+        port_q  <= 1'b0;
+        host_q  <= '0;
       end else begin
-        valid_r <= write_data[31];
-        port_r  <= write_data[24];
-        host_r  <= write_data[23:0];
+        valid_q <= write_data[31];
+        port_q  <= write_data[24];
+        host_q  <= write_data[23:0];
       end
     end
 
     always_ff @(posedge clk_1) begin
       if (!reset_n) begin
-        target_r <= '0;
+        target_q <= '0;
       end else begin
-        target_r <= write_data[23:0];
+        target_q <= write_data[23:0];
       end
     end
 
     always_ff @(posedge clk_2) begin
       if (!reset_n) begin
-        base_r  <= '0;
-        count_r <= '0;
+        base_q  <= '0;
+        count_q <= '0;
       end else begin
-        base_r  <= write_data[8:0];
-        count_r <= write_data[24:16];
+        base_q  <= write_data[8:0];
+        count_q <= write_data[24:16];
       end
     end
 
-    assign entry_valid[i]  = valid_r;
-    assign entry_port[i]   = port_r;
-    assign entry_host[i]   = host_r;
-    assign entry_target[i] = target_r;
-    assign entry_base[i]   = base_r;
-    assign entry_count[i]  = count_r;
+    assign entry_valid[i]  = valid_q;
+    assign entry_port[i]   = port_q;
+    assign entry_host[i]   = host_q;
+    assign entry_target[i] = target_q;
+    assign entry_base[i]   = base_q;
+    assign entry_count[i]  = count_q;
   end
 
   // -----------------------------------------------------------
