@@ -7,6 +7,8 @@ layout) caught 20 of 30 mutants in the draw over all modules (85% needed) and
 left three survivors in the draw over control logic. Each survivor got a test
 written from the specification, and none of the design changed.
 
+Table 1 lists the survivors and the tests that now catch them.
+
 .. list-table:: Table 1. Survivors and the tests that answer them
    :header-rows: 1
    :widths: 10 44 46
@@ -55,8 +57,9 @@ mutant 30.
 Module-level formal comparisons of mutants 30 and control 100 against the RTL
 were then run with the open formal tools (property-directed reachability on a
 miter of the unit and its mutated copy, four-valued, with every trace replayed
-on the full unit), outside the project's checks. Their scripts are not in the
-repository. Neither mutant is equivalent at its unit's ports.
+on the full unit), outside the project's checks. Their scripts were not
+committed, so the results below cannot be reproduced from the checkout and are
+not part of sign-off. Neither mutant is equivalent at its unit's ports.
 
 - Mutant 30 differs without any reset after the first cycle. After a
   three-beat frame, a frame of four or more beats loads ``cmd_last_q`` and
@@ -69,6 +72,6 @@ repository. Neither mutant is equivalent at its unit's ports.
   reset). With the reset held high after the first cycle, the comparison
   proved the mutant equivalent at the splitter's ports in four-valued terms.
 
-The script's own check was seen to fail on a mutant that is known to differ
+Outside the checkout as well, the comparison was seen to fail on a mutant that is known to differ
 (CRC_ERRORS saturating at 0xFFF7, undecided after 180 s), and to prove an
 unchanged copy of each unit equal to itself.

@@ -8,8 +8,11 @@ stitching and placement repair at SS_aged with ideal clocks.
 
 The outline was sized from the measured area for 52% utilization, counted as
 cells, taps and macros over the core. That gave a core of 302.6 x 151.2 um in
-place of the plan's first estimate of 280 x 140 um, because the synthesized
-cells take 10,536 um2 against the estimate's 7,500 um2 with buffers included.
+place of the first estimate of 280 x 140 um (the specification, section 5.1),
+because the synthesized cells take 10,536 um2 against the estimate's 7,500 um2
+with buffers included.
+
+Table 1 gives the placement figures against their targets.
 
 .. list-table:: Table 1. Placement figures
    :header-rows: 1
@@ -59,5 +62,7 @@ The floorplan conformance check passed on the floorplan and placed DEFs, and
 failed as it must on a copy with bank 3 turned R0 and on one with a
 ``mac_rx_tdata`` pin moved to the north edge.
 
-.. image:: place_r1.png
+.. figure:: place_r1.png
    :width: 600
+
+   Placed block of run P1

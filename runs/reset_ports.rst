@@ -1,5 +1,5 @@
 ==========================================
-Synthesis S4: reset ports on core_clk
+Synthesis S5: reset ports on core_clk
 ==========================================
 
 1 Cause and fix
@@ -21,7 +21,7 @@ section 2.2, derives the count.
 2 Runs
 ======
 
-S4 is ``make synth TOOLS_THREADS=2`` on the reset change. The reference is the
+S5 is ``make synth TOOLS_THREADS=2`` on the reset change. The reference is the
 same command on an export of commit 581362f. Both reset checks ran with
 ``scripts/check_reset_x.sh``, on the RTL and on each netlist. The testbench ran
 as ``tb/run_bench.sh test=resets test=reset_lengths test=registers
@@ -31,8 +31,8 @@ test=workload`` on the new RTL.
 
    581362f  reset_x: 1350 output samples over 50 cycles, 10 outputs unknown
    581362f  reset_x: FAIL netlist simulation exited with 2
-   S4       reset_x: 1350 output samples over 50 cycles, 0 outputs unknown
-   S4       reset_x: netlist passed
+   S5       reset_x: 1350 output samples over 50 cycles, 0 outputs unknown
+   S5       reset_x: netlist passed
 
 Table 1 compares the two syntheses. Slack is the synthesis tool's figure with
 ideal clocks and wires by fan-out.
@@ -43,7 +43,7 @@ ideal clocks and wires by fan-out.
 
    * - Figure
      - 581362f
-     - S4
+     - S5
      - Change
    * - Cells
      - 53,141
@@ -71,7 +71,7 @@ ideal clocks and wires by fan-out.
      -
 
 The two new registers are ``both_in_reset_q`` and ``held_q`` in ``u_clocks``.
-The slack change was not traced to its paths. With the S4 netlist and the
+The slack change was not traced to its paths. With the S5 netlist and the
 functional constraints at SS_aged, OpenSTA gives the cfg_rst_n port 489 ps of
 slack into the control unit's reset register and 537 ps into its core_clk
 sample, with ideal clocks.

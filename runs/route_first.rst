@@ -75,13 +75,15 @@ mac_tx_tuser[1] is the MAC's error flag, which the interface holds at 0; it is
 now listed with that reason. The record item needs a run with ``--record``.
 
 The drop was at the context SRAM in the north-west corner. Its nearest VSS feed
-point was 31 um away, because the bump points had been laid out for the plan's
-first 280 x 140 um outline with one point a bump and no VSS column on the east
+point was 31 um away, because the bump points had been laid out for the first
+estimate's 280 x 140 um outline (the specification, section 5.1) with one point a bump and no VSS column on the east
 side. The bumps now form a checkerboard over the measured die, 50 um apart for
 each rail with the rails offset by half a pitch both ways, and each bump is a
 13.6 um pad that feeds the M9 straps under it at three points
 (scripts/bump_sources.py writes the list). The drop check then passed on both
 rails (run IR2, power and ir only).
+
+Table 2 gives the static drop of both runs.
 
 .. list-table:: Table 2. Static drop
    :header-rows: 1
@@ -102,7 +104,7 @@ The other figures of SO1: worst setup slack +31.9 ps and worst hold slack
 skew 36 ps, power 86.0 mW on the workload (the SRAM powers are the
 specification's figures, so power and drop are estimates). DRC ran on 90 of
 the die's 450 windows and found nothing outside the rules that stock blocks
-break too. LVS traced every pin; the SRAMs are black boxes.
+break too. LVS traced every pin, with the SRAMs as black boxes.
 
 3 Sign-off run SO2
 ==================
@@ -133,5 +135,7 @@ the gate that it opens, and the kit's flop model never leaves X from an all-X
 start. Sign-off's gate simulation from random and all-ones starts passes. The
 miss is listed in signoff/pending, so the block is not signed off.
 
-.. image:: route_r1.png
+.. figure:: route_r1.png
    :width: 600
+
+   Routed block of run R1

@@ -6,8 +6,8 @@ Run R2 took the frozen netlist (53,129 synthesized cells) through the layout
 again once global routing had to end with no gcell edge over capacity. The
 first clean-checkout run of ``make signoff`` on it (commit 9aaab42) found one
 clock trunk off its layers, which the ECO stage now routes again. Run SO3 was
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 471560a:
-synthesis, every layout stage, the views, one whole recorded run of the
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 471560a.
+It ran synthesis, every layout stage, the views, one whole recorded run of the
 sign-off command and the project's own checks.
 
 1 Global-route overflow
@@ -27,6 +27,8 @@ capacity, so their hold-back went from 25% to 15%. That left one edge on M2 at
 (200.6, 51.9) um, where the cells fill 72% of a 6 um window. Placement that
 swells cells where global routes crowd, with the router's own capacities, then
 left none, at about the same timing. Both changes are kept.
+
+Table 1 compares the global route before and after these changes.
 
 .. list-table:: Table 1. Global route, before and after
    :header-rows: 1
@@ -99,7 +101,7 @@ found every row filled, the taps kept and every supply pin connected. The SLVT
 share fell from 4.6% to 3.8%.
 
 3 A clock trunk off its layers
-=============================
+==============================
 
 In the first clean-checkout run the sign-off command passed, but the own
 clock-layer check failed on one net. The router had moved the trunk of the
@@ -137,14 +139,15 @@ Three ways to break the loop in the design were weighed, and none was made.
   port path, an input buffer and two hold buffers, takes 47 ps at FF_aged and
   114 ps at SS_aged. An earlier or later clock on the register moves both
   bounds and keeps the gap, and the 5% OCV derate is not yet counted.
-- Holding the gate open during a core reset alone. Review finding R8 showed
-  that this gives the running cfg_clk domain a 1.0 ns cycle.
-- A synchronizer from the cfg_rst_n port into core_clk. The plan has no
-  asynchronous clock and no synchronizer, and a false path on the port would
-  make sign-off's crossing check take cfg_rst_n as an asynchronous input of
-  both domains. The change would need a review of the plan first.
+- Holding the gate open during a core reset alone. The design review
+  (section 1, R8) showed that this gives the running cfg_clk domain a 1.0 ns cycle.
+- A synchronizer from the cfg_rst_n port into core_clk. The specification
+  has no asynchronous clock and no synchronizer (section 2.1), and the change
+  would reopen that rule. A false path on the port would also make sign-off's
+  crossing check take cfg_rst_n as an asynchronous input of both domains.
 
-The miss stays in signoff/pending under ``reset_x_netlist``.
+The miss was listed in signoff/pending under ``reset_x_netlist`` until the
+reset ports moved to core_clk (Synthesis S5: reset ports on core_clk).
 
 5 Sign-off run SO3
 ==================
@@ -165,6 +168,8 @@ minutes on 8 cores, and runs/signoff.csv is written by it. Its last lines:
 The lock item found nothing to compare against in the clean checkout and was
 not applicable there. ``signoff run --only lock`` in the working tree of the
 same commit passed it (2 of 2 items).
+
+Table 3 compares the sign-off figures of SO2 and SO3.
 
 .. list-table:: Table 3. Sign-off figures, SO2 against SO3
    :header-rows: 1
@@ -239,5 +244,7 @@ pins, since the kit has no LVS deck.
      - core_cfg_phase and the nine cfg outputs unknown (section 4)
      - fail
 
-.. image:: route_r2.png
+.. figure:: route_r2.png
    :width: 600
+
+   Routed block of run R2

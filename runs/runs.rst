@@ -1,13 +1,18 @@
-=======Runs of wae
-=======
+===========
+Runs of wae
+===========
+
 Each run that decided something has a record beside this table. Slack is at
 SS_aged for setup and at FF and FF_aged for hold, with 5% OCV and the
 uncertainties in. Overflow is the global router's count of short gcell edges.
-A dash marks a figure that the run did not produce.
+A dash marks a figure that the run did not produce or that its record does not
+give.
+
+Table 1 lists every run with its figures and the title of its record.
 
 .. list-table:: Table 1. Runs
    :header-rows: 1
-   :widths: 12 16 10 10 10 10 10 10 12
+   :widths: 8 16 9 9 9 10 7 10 9 13
 
    * - Run
      - Stage reached
@@ -17,6 +22,7 @@ A dash marks a figure that the run did not produce.
      - Overflow
      - DRC
      - Area (um2)
+     - Cells
      - Record
    * - S1
      - synthesis, GROUPS 32
@@ -26,7 +32,8 @@ A dash marks a figure that the run did not produce.
      - -
      - -
      - 22,197
-     - synthesis_groups.rst
+     - 63,191
+     - Synthesis: cell count and GROUPS
    * - S2
      - synthesis, GROUPS 32
      - +4
@@ -35,7 +42,8 @@ A dash marks a figure that the run did not produce.
      - -
      - -
      - 21,880
-     - synthesis_groups.rst
+     - 58,600
+     - Synthesis: cell count and GROUPS
    * - S3
      - synthesis, GROUPS 16
      - -142
@@ -44,7 +52,8 @@ A dash marks a figure that the run did not produce.
      - -
      - -
      - 21,046
-     - synthesis_groups.rst
+     - 53,141
+     - Synthesis: cell count and GROUPS
    * - P1
      - placement, GROUPS 32
      - +20.2
@@ -52,17 +61,9 @@ A dash marks a figure that the run did not produce.
      - -
      - 14
      - -
-     - 12,474 cells
-     - placement_first.rst
-   * - S4
-     - synthesis, GROUPS 16
-     - +0.2 (estimate)
-     - 0
      - -
-     - -
-     - -
-     - 21,046
-     - synthesis_groups.rst
+     - 12,474
+     - Placement: first whole netlist
    * - R1
      - routed, ECO, GDS
      - +32.2
@@ -70,8 +71,9 @@ A dash marks a figure that the run did not produce.
      - +9.9
      - 5 (reduced capacity)
      - 0
-     - 11,901 cells
-     - route_first.rst
+     - -
+     - 11,901
+     - Route and sign-off: first full pass
    * - SO1
      - whole sign-off
      - +31.9
@@ -79,8 +81,9 @@ A dash marks a figure that the run did not produce.
      - +10.0
      - -
      - 0
-     - 11,901 cells
-     - route_first.rst
+     - -
+     - 11,901
+     - Route and sign-off: first full pass
    * - IR2
      - sign-off power and drop
      - -
@@ -89,7 +92,8 @@ A dash marks a figure that the run did not produce.
      - -
      - -
      - -
-     - route_first.rst
+     - -
+     - Route and sign-off: first full pass
    * - SO2
      - whole sign-off, recorded
      - +31.9
@@ -97,8 +101,9 @@ A dash marks a figure that the run did not produce.
      - +10.0
      - -
      - 0
-     - 11,901 cells
-     - route_first.rst
+     - -
+     - 11,901
+     - Route and sign-off: first full pass
    * - R2
      - routed, ECO, GDS
      - +30.8
@@ -106,8 +111,9 @@ A dash marks a figure that the run did not produce.
      - +11.2
      - 0
      - 0
-     - 11,872 cells
-     - route_second.rst
+     - -
+     - 11,872
+     - Route and sign-off: no global overflow
    * - SO3
      - make signoff, clean checkout, recorded
      - +36.6
@@ -115,9 +121,10 @@ A dash marks a figure that the run did not produce.
      - +10.3
      - 0
      - 0
-     - 11,872 cells
-     - route_second.rst
-   * - S4
+     - -
+     - 11,872
+     - Route and sign-off: no global overflow
+   * - S5
      - synthesis, reset ports on core_clk
      - -133
      - -3,358
@@ -125,7 +132,8 @@ A dash marks a figure that the run did not produce.
      - -
      - -
      - 21,052
-     - reset_ports.rst
+     - 53,154
+     - Synthesis S5: reset ports on core_clk
    * - V1
      - hand-off view checks on SO3
      - -
@@ -134,4 +142,5 @@ A dash marks a figure that the run did not produce.
      - -
      - -
      - -
-     - views.rst
+     - -
+     - Hand-off views: checks V1

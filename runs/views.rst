@@ -140,8 +140,8 @@ block captures on cfg_clk. The flat layout applies cfg_clk's 60 ps setup
 uncertainty to these paths, and a chip that times the view applies core_clk's
 30 ps, so the view is 30 ps optimistic on setup at every cfg input, at SS_aged
 and at FF alike. That is the check's open miss, listed in ``signoff/pending``.
-It is not fixed here: the view cannot carry an uncertainty of its own, and
-the cfg inputs have more than 900 ps of slack in the flat layout.
+It is not fixed here, because the view cannot carry an uncertainty of its own
+and the cfg inputs have more than 900 ps of slack in the flat layout.
 
 The FF view came from a session with the FF Liberty alone. Its clock-to-output
 is at most 0.52 of SS_aged's (mac_tx_tvalid 297.7 ps against 574.9 ps) and
@@ -206,7 +206,7 @@ gives the last entry of the first values row of the sample tables.
      - 1.0500
 
 The fresh FF corner reads the kit's FF files in place, and FF_aged raises
-their cell delays by 5%, as the grade rules of the specification give.
+their cell delays by 5% (the specification, section 6).
 
 6 Checks seen to fail
 =====================
