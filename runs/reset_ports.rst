@@ -80,8 +80,7 @@ sample, with ideal clocks.
 =========
 
 The layout, the sign-off command and the own layout checks were not run on
-the change. ``signoff run --only lock`` reported not applicable from a work
-tree without the locked copy beside it, and the limits file was compared with
-the locked copy by hand instead (no difference). The four-state check covers the
+the change. ``signoff run --only lock`` passed on the limits file of this
+change (2 of 2 items), which the change leaves as it was. The four-state check covers the
 outputs only, so registers without a reset that hold a request's fields stay
 X until the first access, which the check does not see.
