@@ -594,8 +594,10 @@ cycle 3, so no beat leaves after cycle 3.
 The twelve macros take 13,040 um2. About 50,000 instances at 0.13 um2 each, with 15% more
 for the tree, hold and repair buffers, take about 7,500 um2. At 52% utilization, counted
 as cells, taps and macros over the core, the core is about 39,500 um2, which gives a first
-outline of 280 x 140 um (2:1, west and east the short edges). The outline is fixed at RTL
-freeze from the measured area.
+outline of 280 x 140 um (2:1, west and east the short edges). The outline was fixed at RTL
+freeze from the measured area at 52%: a core of 294.732 x 147.420 um inside a die of
+296.892 x 149.580 um. Later changes keep that outline, so the utilization at the floorplan
+follows the netlist.
 
 5.2 Macro row
 -------------

@@ -28,7 +28,7 @@ set macro_masters          {fakeram_256x128 fakeram_256x64 fakeram7_256x34 faker
 set core_utilization       0.52
 set core_aspect            2.0
 set core_margin            1.08
-set core_size              {}
+set core_size              {294.732 147.420}
 set site_name              asap7sc7p5t
 
 # Macro row, west to east

@@ -74,7 +74,15 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$area / $core_area}]
 note [format "%s utilization %.1f%% (cells, taps and macros over a core of %.1f x %.1f um)" \
     $stage [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]]]
-if {$stage eq "floorplan" && abs($utilization - $core_utilization) > 0.01} {
+# Once the outline is frozen the core keeps its size, and utilization
+# follows the netlist
+if {[llength $core_size] == 2} {
+    lassign $core_size frozen_width frozen_height
+    if {abs([um [$core dx]] - $frozen_width) > 0.001 || abs([um [$core dy]] - $frozen_height) > 0.001} {
+        fail [format "core %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+            [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
+    }
+} elseif {$stage eq "floorplan" && abs($utilization - $core_utilization) > 0.01} {
     fail [format "utilization %.1f%% at the floorplan, target %.0f%%" \
         [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
