@@ -49,8 +49,8 @@ module wae_staging
 
   localparam int BANKS        = 8;
   localparam int RING_BITS    = 11;
-  localparam int FRAMES       = 16;
-  localparam int FRAME_BITS   = 4;
+  localparam int FRAMES       = 32;
+  localparam int FRAME_BITS   = 5;
   localparam int QUEUE_BEATS  = 4;
   localparam int READ_SLOTS   = QUEUE_BEATS + 1;
 
