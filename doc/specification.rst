@@ -334,7 +334,7 @@ beat leaves well within the latency bound. A data frame's payload is realigned t
 bytes: its 24-byte header leaves its first payload byte at byte 8 of the frame's second
 beat.
 
-The descriptor queue has FRAMES entries (16), one for each frame in the ring. An entry
+The descriptor queue has FRAMES entries (32), one for each frame in the ring. An entry
 holds 146 bits: the frame's end pointer (11 bits), closed, last-beat words (2 bits), bad and
 port, and the class with its header beat (130 bits). Room falls when the ring holds more
 than 2,032 beats or the queue more than FRAMES - 5 frames. The 16 beats and five frame
@@ -421,8 +421,7 @@ testbench's queue run (``+test=queue``) takes at ``mac_rx`` up to the first stal
 credit and the ring empty at the start. They include the few beats still in the ingress
 pipeline, so a full ring shows 2,042. Cells, registers and area are from synthesis at SS_aged (``make synth``),
 macros included. Both were run on the committed RTL for 16 entries and on a copy of the
-staging module with FRAMES and FRAME_BITS changed for 32, 64 and 128. Only the 16-entry
-queue has been placed.
+staging module with FRAMES and FRAME_BITS changed for 32, 64 and 128.
 
 .. list-table:: Table 8. Depth of the descriptor queue
    :header-rows: 1
@@ -472,14 +471,14 @@ slack at the egress's ``wan_tx_data`` registers is -1 ps at 16 entries, -14 ps a
 Synthesis meets 1,000 ps by its layout estimate at every depth, and at 64 the class read
 from ``egress_frame`` becomes the block's latest path, with 2 ps to spare.
 
-A depth of 64 is proposed. The ring then bounds admission for the workload's mix and for
-2,048-byte writes, and 512-byte writes fill 1,111 beats, 54% of the ring. It costs 12,578
-cells (24%) and 2,743 um2 (13%), which raises the utilization of the fixed outline from 52%
-to about 58%, so a placement at that outline must confirm it before the RTL changes. A
-depth of 128 costs 28,978 cells (55%) and 6,387 um2 (67% utilization), and its class read
-would be the worst path of the block, so it is not recommended for the 512-byte case. If
-64 does not place within the outline, 32 is the fallback. It costs 4,603 cells and 947 um2
-(54% utilization), and holds 1,751 beats of 2,048-byte writes and 1,465 of the mix.
+The queue has 32 entries. A depth of 64 would let the ring bound admission for the mix
+and for 2,048-byte writes, but at the frozen outline it did not route: after global-route
+repair the core stood at 67% utilization with 83 gcell edges over capacity and 9.3 ps of
+setup slack (run R4), before the host-abort logic was added. At 32 entries the same stage
+gave 61%, no edge over capacity and 13.8 ps (run R5). The 32-entry queue holds 1,751 beats
+of 2,048-byte writes (86% of the ring) and 1,465 of the mix (72%), against 679 and 710 at
+16 entries. Writes of one 512-byte frame still fill only 503 beats, a quarter of the ring,
+because the class header beat (130 of the 146 bits of an entry) is held in registers.
 
 3.5 Status and failure
 ----------------------
