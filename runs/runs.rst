@@ -144,3 +144,33 @@ Table 1 lists every run with its figures and the title of its record.
      - -
      - -
      - Hand-off views: checks V1
+   * - R3
+     - routed, ECO, GDS, reset ports on core_clk
+     - +51.2
+     - 0
+     - +10.4
+     - 0
+     - -
+     - -
+     - 76,704
+     - Layout runs R3 to R5: queue depth
+   * - R4
+     - global route, queue of 64 frames
+     - +9.3
+     - 0
+     - +10.0
+     - 83
+     - -
+     - -
+     - 102,119
+     - Layout runs R3 to R5: queue depth
+   * - R5
+     - routed, ECO, GDS, queue of 32 frames
+     - +20.6
+     - 0
+     - +11.5
+     - 0
+     - -
+     - -
+     - 93,478
+     - Layout runs R3 to R5: queue depth
