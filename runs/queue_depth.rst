@@ -54,7 +54,10 @@ FF and FF_aged, from the flow's own timing.
 The first attempt at 64 entries ran before the outline was pinned in the
 settings, and the floorplan rebuilt the core at 52% of the new netlist
 (315.63 x 157.95 um). The floorplan now takes the frozen core of
-294.732 x 147.420 um, and its check fails on any other size. At that outline
+294.732 x 147.420 um, and its check fails on any other size. Given a frozen
+outline of 300 x 150 um against R5's floorplan, it printed
+``check: FAIL core 294.732 x 147.420 um, frozen outline 300.000 x 150.000 um``,
+and it passes on R5 as built (54.4% at the floorplan, 58.9% placed). At that outline
 the 64-entry netlist placed at 59% and grew to 67% with the tree and the
 repair buffers. The global router left 83 gcell edges over capacity after its
 repair passes, and the stage stopped on its gate::
