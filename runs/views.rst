@@ -40,6 +40,10 @@ arrival of the view minus that of the flat layout for the same sample port.
      - the same, and clock-to-output against SS_aged's
      - fail
      - 34 of 36 within, cfg inputs 30 ps optimistic on setup, clock-to-output at most 0.52 of SS_aged's
+   * - Liberty (fixed)
+     - SS_aged and FF again, with cfg_clk's 30 ps added to the cfg inputs' setup arcs
+     - pass
+     - 0 of 36 outside at either corner, largest difference 8.1 ps (SS_aged) and 5.0 ps (FF)
    * - GDS
      - every reference resolved, outline equals the die, picture
      - pass
@@ -139,9 +143,14 @@ Every arc of the view refers to core_clk, also for the cfg ports, which the
 block captures on cfg_clk. The flat layout applies cfg_clk's 60 ps setup
 uncertainty to these paths, and a chip that times the view applies core_clk's
 30 ps, so the view is 30 ps optimistic on setup at every cfg input, at SS_aged
-and at FF alike. That is the check's open miss, listed in ``signoff/pending``.
-It is not fixed here, because the view cannot carry an uncertainty of its own
-and the cfg inputs have more than 900 ps of slack in the flat layout.
+and at FF alike. The view cannot carry an uncertainty of its own, so the views
+rule now adds the missing 30 ps to the setup tables of every input captured on
+cfg_clk (the AXI4-Lite inputs and cfg_rst_n) after the model is written. An
+early source latency of -30 ps on cfg_clk in the view's session was tried first
+and changed nothing, since the model ignores it. The SS_aged and FF views of
+SO3's layout were written again with the step, and the check then passed at
+both: the largest difference was 8.1 ps at SS_aged (within the 10 ps pessimism
+limit) and 5.0 ps at FF, with 0 of 36 measures outside the limits.
 
 The FF view came from a session with the FF Liberty alone. Its clock-to-output
 is at most 0.52 of SS_aged's (mac_tx_tvalid 297.7 ps against 574.9 ps) and
