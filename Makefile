@@ -46,7 +46,7 @@ bench:
 
 # Each step runs even when an earlier one failed, and the summary
 # line counts them.
-CI_STEPS := ci-function ci-flow ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function bench-sim ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
