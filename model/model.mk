@@ -3,7 +3,7 @@
 # =============================================================
 
 MODEL_DIR      := build/model
-MODEL_NAMES    := exchange sequencer
+MODEL_NAMES    := exchange exchange_reset exchange_failure sequencer
 MODEL_THREADS  := 2
 MODEL_SECONDS  := 300
 MODEL_VERIFIERS := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
@@ -33,6 +33,25 @@ model_tools:
 
 $(MODEL_DIR)/%.c: model/murphi/%.m | model_tools
 	mkdir -p $(MODEL_DIR)
+	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+# Exchange variants, each with other constants of the same model
+EXCHANGE_RESET   := s/^  RESETS     : 0;/  RESETS     : 1;/; s/^  BAD_FRAMES : 0;/  BAD_FRAMES : 1;/; s/^  FAILURES   : 1;/  FAILURES   : 0;/
+EXCHANGE_FAILURE := s/^  RESETS     : 0;/  RESETS     : 1;/; s/^  BAD_FRAMES : 0;/  BAD_FRAMES : 1;/; s/^  FAILURES   : 1;/  FAILURES   : 2;/; s/^  ABORTS     : 1;/  ABORTS     : 0;/
+
+$(MODEL_DIR)/exchange_reset.m: model/murphi/exchange.m
+	mkdir -p $(MODEL_DIR)
+	sed '$(EXCHANGE_RESET)' $< > $@.tmp
+	grep -q '^  RESETS     : 1;' $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_DIR)/exchange_failure.m: model/murphi/exchange.m
+	mkdir -p $(MODEL_DIR)
+	sed '$(EXCHANGE_FAILURE)' $< > $@.tmp
+	grep -q '^  ABORTS     : 0;' $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m | model_tools
 	rumur --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_VERIFIERS): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c

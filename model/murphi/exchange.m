@@ -8,9 +8,10 @@ const
   WRITES     : 3;
   FRAMES     : 2;
   SLOTS      : 2;
-  RESETS     : 1;
-  FAILURES   : 2;
-  BAD_FRAMES : 1;
+  RESETS     : 0;
+  FAILURES   : 1;
+  BAD_FRAMES : 0;
+  ABORTS     : 1;
 
 type
   context_t : scalarset(CONTEXTS);
@@ -25,13 +26,15 @@ type
   kind_t : enum {
     FCP_CMND, FCP_DATA,
     FCP_XFER_RDY, FCP_RSP,
+    FCP_ABTS, FCP_BA_ACC,
     MSG_FRAME, MSG_COMMAND, MSG_DATA, MSG_CANCEL,
-    MSG_GRANT, MSG_STATUS
+    MSG_GRANT, MSG_STATUS,
+    MSG_ABTS, MSG_BA_ACC
   };
 
   code_t : enum {
-    GOOD, CHECK_CONDITION, TASK_SET_FULL,
-    APPLIED, FAILED, CANCELLED
+    GOOD, CHECK_CONDITION, TASK_SET_FULL, SILENT,
+    APPLIED, FAILED, CANCELLED, ABORTED
   };
 
   -- One frame or WAN message; fields a kind does not use stay undefined
@@ -46,6 +49,7 @@ type
     number  : number_t;
     code    : code_t;
     bad     : boolean;
+    known   : boolean;
   end;
 
   queue_t : record
@@ -54,7 +58,8 @@ type
   end;
 
   host_state_t : enum {
-    HOST_IDLE, HOST_OPEN, HOST_GOOD, HOST_ERROR, HOST_PASSED, HOST_LOST
+    HOST_IDLE, HOST_OPEN, HOST_GOOD, HOST_ERROR, HOST_PASSED, HOST_LOST,
+    HOST_ABORTING, HOST_ABORTED
   };
 
   host_r : record
@@ -62,6 +67,7 @@ type
     sent    : 0..FRAMES;
     allowed : boolean;
     ctx     : context_t;
+    replied : boolean;
   end;
 
   context_state_t : enum { CTX_FREE, CTX_OPEN, CTX_CLOSED, CTX_RESPONDING };
@@ -77,6 +83,7 @@ type
     result  : code_t;
     walk    : boolean;
     cancel  : boolean;
+    aborted : boolean;
   end;
 
   mode_t : enum { SUSPENDED, ACTIVE, DRAINING };
@@ -104,10 +111,12 @@ var
   -- Host
   hosts          : array [write_t] of host_r;
   bad_left       : 0..BAD_FRAMES;
+  aborts_left    : 0..ABORTS;
 
   -- Links: MAC both ways, staging ring, WAN both ways
   mac_rx         : queue_t;
   mac_tx         : queue_t;
+  relay          : queue_t;
   ring           : queue_t;
   wan_tx         : queue_t;
   wan_rx         : queue_t;
@@ -225,11 +234,17 @@ begin
   return n;
 end;
 
+-- A frame passed unchanged, the host's ABTS among them
+function passed(m : message_t) : boolean;
+begin
+  return m.kind = MSG_FRAME | m.kind = MSG_ABTS;
+end;
+
 -- The message in flight has ended and no command or data is left
 function egress_stopped() : boolean;
 begin
   return !cut & forall i : slot_t do
-    i < ring.fill -> ring.entry[i].kind = MSG_FRAME
+    i < ring.fill -> passed(ring.entry[i])
   end;
 end;
 
@@ -243,6 +258,7 @@ begin
   contexts[c].expect  := false;
   contexts[c].walk    := false;
   contexts[c].cancel  := false;
+  contexts[c].aborted := false;
 end;
 
 procedure settle(g : group_t);
@@ -273,10 +289,13 @@ end;
 procedure close_context(c : context_t);
 var m : message_t;
 begin
-  m := message(FCP_RSP);
-  m.write := contexts[c].write;
-  m.code  := CHECK_CONDITION;
-  push(mac_tx, m);
+  -- The remote answers a host abort, so the host gets no response
+  if !contexts[c].aborted then
+    m := message(FCP_RSP);
+    m.write := contexts[c].write;
+    m.code  := CHECK_CONDITION;
+    push(mac_tx, m);
+  end;
   if contexts[c].sent then
     contexts[c].state  := CTX_CLOSED;
     contexts[c].cancel := true;
@@ -384,8 +403,36 @@ begin
     end;
   elsif m.kind = MSG_CANCEL then
     return remotes[m.ctx].state = REMOTE_PENDING;
+  elsif m.kind = MSG_ABTS then
+    return true;
   end;
   return false;
+end;
+
+-- The remote finds the write that an ABTS names by its exchange
+function abts_held(m : message_t) : boolean;
+var found : boolean;
+begin
+  found := false;
+  for c : context_t do
+    if remotes[c].state = REMOTE_PENDING & remotes[c].write = m.write then
+      assert !m.known | m.ctx = c "ABTS names another context";
+      found := true;
+    end;
+  end;
+  return found;
+end;
+
+-- A held write needs room for its status and the BA_ACC behind it
+function remote_room(m : message_t) : boolean;
+begin
+  if !remote_answers(m) then
+    return true;
+  end;
+  if m.kind = MSG_ABTS & abts_held(m) then
+    return wan_rx.fill + 2 <= SLOTS;
+  end;
+  return room(wan_rx);
 end;
 
 -- -------------------------------------------------------------
@@ -398,10 +445,12 @@ begin
   for w : write_t do
     hosts[w].state := HOST_IDLE;
   end;
-  bad_left := BAD_FRAMES;
+  bad_left    := BAD_FRAMES;
+  aborts_left := ABORTS;
 
   flush(mac_rx);
   flush(mac_tx);
+  flush(relay);
   flush(ring);
   flush(wan_tx);
   flush(wan_rx);
@@ -458,11 +507,32 @@ ruleset w : write_t do
     hosts[w].state   := HOST_OPEN;
     hosts[w].sent    := 0;
     hosts[w].allowed := false;
+    hosts[w].replied := false;
+  end;
+
+  -- RX_ID is known once a transfer-ready has arrived, FFFFh before
+  rule "host aborts the exchange"
+    hosts[w].state = HOST_OPEN & aborts_left > 0 & room(mac_rx)
+  ==>
+  var m : message_t;
+  begin
+    m := message(FCP_ABTS);
+    m.write := w;
+    m.known := hosts[w].allowed | hosts[w].sent > 0;
+    if m.known then
+      m.ctx := hosts[w].ctx;
+    end;
+    m.bad := false;
+    push(mac_rx, m);
+    hosts[w].state := HOST_ABORTING;
+    aborts_left    := aborts_left - 1;
   end;
 
   ruleset bad : boolean do
+    -- A frame that the host sends after its ABTS tests the engine only
     rule "host sends a data frame"
-      hosts[w].state = HOST_OPEN & hosts[w].allowed & room(mac_rx)
+      (hosts[w].state = HOST_OPEN | hosts[w].state = HOST_ABORTING)
+      & hosts[w].allowed & room(mac_rx)
       & (!bad | bad_left > 0)
     ==>
     var m : message_t;
@@ -483,36 +553,70 @@ ruleset w : write_t do
 
 end;
 
-rule "host takes a frame from the engine"
-  mac_tx.fill > 0
-==>
-var m : message_t;
-begin
-  m := mac_tx.entry[0];
-  pop(mac_tx);
-  alias h : hosts[m.write] do
-    switch m.kind
-    case FCP_XFER_RDY:
-      if h.state != HOST_OPEN | h.allowed | h.sent != m.frame then
-        error "transfer-ready that the exchange does not expect";
-      end;
-      h.allowed := true;
-      h.ctx     := m.ctx;
-    case FCP_RSP:
-      if h.state != HOST_OPEN then
-        error "response that the exchange does not expect";
-      end;
-      if m.code = GOOD then
-        assert applied[m.write] "GOOD response for a write the remote has not applied";
-        h.state := HOST_GOOD;
-      else
-        h.state := HOST_ERROR;
-      end;
-      undefine h.sent;
-      undefine h.allowed;
-      undefine h.ctx;
+-- Local and relayed frames merge in either order. After its ABTS the
+-- host discards the exchange's other frames (recovery qualifier), but
+-- takes at most one response for it.
+ruleset local : boolean do
+  rule "host takes a frame from the engine"
+    (local & mac_tx.fill > 0) | (!local & relay.fill > 0)
+  ==>
+  var m : message_t;
+  begin
+    if local then
+      m := mac_tx.entry[0];
+      pop(mac_tx);
     else
-      error "host receives a WAN message";
+      m := relay.entry[0];
+      pop(relay);
+    end;
+    alias h : hosts[m.write] do
+      switch m.kind
+      case FCP_XFER_RDY:
+        if h.state = HOST_OPEN then
+          if h.allowed | h.sent != m.frame then
+            error "transfer-ready that the exchange does not expect";
+          end;
+          h.allowed := true;
+          h.ctx     := m.ctx;
+        elsif h.state != HOST_ABORTING & h.state != HOST_ABORTED then
+          error "transfer-ready that the exchange does not expect";
+        end;
+      case FCP_RSP:
+        if h.state = HOST_OPEN | h.state = HOST_ABORTING | h.state = HOST_ABORTED then
+          if h.replied then
+            error "second response for an exchange";
+          end;
+          if m.code = GOOD then
+            assert applied[m.write] "GOOD response for a write the remote has not applied";
+          end;
+        else
+          error "response that the exchange does not expect";
+        end;
+        if h.state = HOST_OPEN then
+          if m.code = GOOD then
+            h.state := HOST_GOOD;
+          else
+            h.state := HOST_ERROR;
+          end;
+          undefine h.sent;
+          undefine h.allowed;
+          undefine h.ctx;
+          undefine h.replied;
+        else
+          h.replied := true;
+        end;
+      case FCP_BA_ACC:
+        if h.state = HOST_ABORTING then
+          h.state := HOST_ABORTED;
+          undefine h.sent;
+          undefine h.allowed;
+          undefine h.ctx;
+        elsif h.state != HOST_LOST & h.state != HOST_PASSED then
+          error "BLS answer that the exchange does not expect";
+        end;
+      else
+        error "host receives a WAN message";
+      end;
     end;
   end;
 end;
@@ -529,6 +633,7 @@ begin
   hosts[mac_rx.entry[0].write].state := HOST_PASSED;
   undefine hosts[mac_rx.entry[0].write].sent;
   undefine hosts[mac_rx.entry[0].write].allowed;
+  undefine hosts[mac_rx.entry[0].write].replied;
   pop(mac_rx);
   m := message(MSG_FRAME);
   m.bad := false;
@@ -610,13 +715,15 @@ end;
 function data_ours() : boolean;
 begin
   return enable & contexts[mac_rx.entry[0].ctx].state = CTX_OPEN
-         & contexts[mac_rx.entry[0].ctx].write = mac_rx.entry[0].write;
+         & contexts[mac_rx.entry[0].ctx].write = mac_rx.entry[0].write
+         & !contexts[mac_rx.entry[0].ctx].aborted;
 end;
 
 function data_dropped() : boolean;
 begin
   return enable & held_by(mac_rx.entry[0].ctx, mac_rx.entry[0].write)
-         & contexts[mac_rx.entry[0].ctx].state != CTX_OPEN;
+         & (contexts[mac_rx.entry[0].ctx].state != CTX_OPEN
+            | contexts[mac_rx.entry[0].ctx].aborted);
 end;
 
 rule "splitter stamps a first data frame"
@@ -681,6 +788,28 @@ begin
 end;
 
 -- -------------------------------------------------------------
+-- Splitter: host abort
+-- -------------------------------------------------------------
+
+-- Every ABTS passes east unchanged. One whose RX_ID names an open
+-- context of its exchange marks the context aborted.
+rule "splitter passes an ABTS"
+  mac_rx.fill > 0 & mac_rx.entry[0].kind = FCP_ABTS & room(ring)
+==>
+var m : message_t;
+begin
+  m := mac_rx.entry[0];
+  pop(mac_rx);
+  if enable & m.known then
+    if contexts[m.ctx].state = CTX_OPEN & contexts[m.ctx].write = m.write then
+      contexts[m.ctx].aborted := true;
+    end;
+  end;
+  m.kind := MSG_ABTS;
+  push(ring, m);
+end;
+
+-- -------------------------------------------------------------
 -- Egress
 -- -------------------------------------------------------------
 
@@ -701,7 +830,7 @@ end;
 
 rule "egress sends the ring head"
   ring.fill > 0 & !cut & !cancel_waiting() & room(wan_tx)
-  & (!stop | ring.entry[0].kind = MSG_FRAME)
+  & (!stop | passed(ring.entry[0]))
 ==>
 var m : message_t;
 begin
@@ -717,7 +846,7 @@ begin
 end;
 
 rule "egress discards the ring head after a failure"
-  ring.fill > 0 & !cut & stop & ring.entry[0].kind != MSG_FRAME
+  ring.fill > 0 & !cut & stop & !passed(ring.entry[0])
 ==>
 begin
   pop(ring);
@@ -748,17 +877,34 @@ end;
 -- -------------------------------------------------------------
 
 rule "remote takes a message"
-  wan_tx.fill > 0 & (!remote_answers(wan_tx.entry[0]) | room(wan_rx))
+  wan_tx.fill > 0 & remote_room(wan_tx.entry[0])
 ==>
 var m : message_t;
+    b : message_t;
 begin
   m := wan_tx.entry[0];
   pop(wan_tx);
-  if m.kind != MSG_FRAME & m.session != remote_session then
+  if !passed(m) & m.session != remote_session then
     m.kind := MSG_FRAME;
   end;
   switch m.kind
   case MSG_FRAME:
+
+  -- Void a held write as for an aborted DATA message, answer ABORTED,
+  -- then answer the host's ABTS
+  case MSG_ABTS:
+    for c : context_t do
+      if remotes[c].state = REMOTE_PENDING & remotes[c].write = m.write then
+        if remotes[c].numbered then
+          voided[remotes[c].group][remotes[c].number] := true;
+          advance(remotes[c].group);
+        end;
+        remote_status(c, ABORTED);
+      end;
+    end;
+    b := message(MSG_BA_ACC);
+    b.write := m.write;
+    push(wan_rx, b);
 
   case MSG_COMMAND:
     if !m.bad then
@@ -868,14 +1014,27 @@ end;
 -- Status handler and framer
 -- -------------------------------------------------------------
 
+rule "status handler relays a frame"
+  wan_rx.fill > 0 & wan_rx.entry[0].kind = MSG_BA_ACC & room(relay)
+==>
+var m : message_t;
+begin
+  m := message(FCP_BA_ACC);
+  m.write := wan_rx.entry[0].write;
+  pop(wan_rx);
+  push(relay, m);
+end;
+
 rule "status handler drops a stray grant"
   wan_rx.fill > 0 & wan_rx.entry[0].kind = MSG_GRANT
   & (wan_rx.entry[0].session != session
-     | contexts[wan_rx.entry[0].ctx].state != CTX_OPEN)
+     | contexts[wan_rx.entry[0].ctx].state != CTX_OPEN
+     | contexts[wan_rx.entry[0].ctx].aborted)
 ==>
 begin
   if wan_rx.entry[0].session = session
-     & contexts[wan_rx.entry[0].ctx].state != CTX_CLOSED then
+     & contexts[wan_rx.entry[0].ctx].state != CTX_CLOSED
+     & contexts[wan_rx.entry[0].ctx].state != CTX_OPEN then
     error "grant of the current session for a context that is neither open nor closed";
   end;
   pop(wan_rx);
@@ -884,7 +1043,8 @@ end;
 rule "status handler turns a grant into a transfer-ready"
   wan_rx.fill > 0 & wan_rx.entry[0].kind = MSG_GRANT
   & wan_rx.entry[0].session = session
-  & contexts[wan_rx.entry[0].ctx].state = CTX_OPEN & room(mac_tx)
+  & contexts[wan_rx.entry[0].ctx].state = CTX_OPEN
+  & !contexts[wan_rx.entry[0].ctx].aborted & room(mac_tx)
 ==>
 var m : message_t;
     g : message_t;
@@ -935,7 +1095,9 @@ begin
       switch x.state
       case CTX_OPEN:
         x.state := CTX_RESPONDING;
-        if s.code = APPLIED then
+        if x.aborted | s.code = ABORTED then
+          x.result := SILENT;
+        elsif s.code = APPLIED then
           x.result := GOOD;
         else
           x.result := CHECK_CONDITION;
@@ -952,20 +1114,26 @@ end;
 
 ruleset c : context_t do
 
+  -- A silent entry sends nothing, but still frees the context in
+  -- framer order
   rule "framer sends the response"
-    contexts[c].state = CTX_RESPONDING & room(mac_tx)
+    contexts[c].state = CTX_RESPONDING
+    & (contexts[c].result = SILENT | room(mac_tx))
   ==>
   var m : message_t;
   begin
-    m := message(FCP_RSP);
-    m.write := contexts[c].write;
-    m.code  := contexts[c].result;
-    push(mac_tx, m);
+    if contexts[c].result != SILENT then
+      m := message(FCP_RSP);
+      m.write := contexts[c].write;
+      m.code  := contexts[c].result;
+      push(mac_tx, m);
+    end;
     release(c);
   end;
 
   rule "failure walk visits a context"
-    contexts[c].walk & (contexts[c].state != CTX_OPEN | room(mac_tx))
+    contexts[c].walk
+    & (contexts[c].state != CTX_OPEN | contexts[c].aborted | room(mac_tx))
   ==>
   begin
     contexts[c].walk := false;
@@ -995,15 +1163,17 @@ rule "core reset"
 begin
   resets_left := resets_left - 1;
   for w : write_t do
-    if hosts[w].state = HOST_OPEN then
+    if hosts[w].state = HOST_OPEN | hosts[w].state = HOST_ABORTING then
       hosts[w].state := HOST_LOST;
       undefine hosts[w].sent;
       undefine hosts[w].allowed;
       undefine hosts[w].ctx;
+      undefine hosts[w].replied;
     end;
   end;
   flush(mac_rx);
   flush(mac_tx);
+  flush(relay);
   flush(ring);
   for c : context_t do
     release(c);
@@ -1041,8 +1211,9 @@ end;
 rule "all writes finished"
   forall w : write_t do
     hosts[w].state != HOST_IDLE & hosts[w].state != HOST_OPEN
+    & hosts[w].state != HOST_ABORTING
   end
-  & mac_rx.fill = 0 & mac_tx.fill = 0 & ring.fill = 0
+  & mac_rx.fill = 0 & mac_tx.fill = 0 & relay.fill = 0 & ring.fill = 0
   & wan_tx.fill = 0 & wan_rx.fill = 0
   & forall c : context_t do
       contexts[c].state = CTX_FREE & !contexts[c].cancel
@@ -1070,8 +1241,29 @@ invariant "a context is held by one exchange"
 
 invariant "an open context belongs to a live exchange"
   forall c : context_t do
-    contexts[c].state = CTX_OPEN -> hosts[contexts[c].write].state = HOST_OPEN
+    contexts[c].state = CTX_OPEN ->
+      (hosts[contexts[c].write].state = HOST_OPEN
+       | hosts[contexts[c].write].state = HOST_ABORTING
+       | hosts[contexts[c].write].state = HOST_ABORTED)
   end;
+
+invariant "a free context is owed nothing"
+  enable -> forall c : context_t do
+    contexts[c].state = CTX_FREE ->
+      !(remotes[c].state = REMOTE_PENDING & remotes[c].session = session)
+      & !(exists i : slot_t do
+            i < wan_rx.fill & wan_rx.entry[i].kind != MSG_BA_ACC
+            & wan_rx.entry[i].ctx = c & wan_rx.entry[i].session = session
+          end)
+  end;
+
+invariant "a quiet engine has every stamped number counted"
+  (enable & !stop & mac_rx.fill = 0 & ring.fill = 0 & wan_tx.fill = 0
+   & wan_rx.fill = 0
+   & forall c : context_t do
+       contexts[c].state = CTX_FREE & remotes[c].state != REMOTE_PENDING
+     end)
+  -> forall g : group_t do expected[g] = groups[g].next end;
 
 invariant "the remote holds no number that the engine will stamp again"
   (enable & !stop) -> forall g : group_t do
