@@ -98,7 +98,13 @@ protocol models (see the model record) were run with them.
 - It treats an aborted DATA message as voiding its write. It counts the write's sequence
   number as applied with no data whenever it knows that number, whichever of the write's
   messages was aborted, and it answers the context with CANCELLED.
-- A write that it fails or cancels releases its number, which is then not counted.
+- A write that it fails or cancels releases its number, which is then not counted. A
+  write that the host aborts is voided, so its number is counted.
+- It answers a host's ABTS, which reaches it in a FRAME message, as the interface
+  document, section 5.4, gives. For a write that it holds, it voids the write, sends the
+  STATUS with code ABORTED, and only then sends the BA_ACC, so that the engine has freed
+  the context before the host can reuse the exchange. It does not pass such an ABTS to
+  its own target.
 - It answers each CANCEL with a STATUS, CANCELLED where the write was not applied, and
   answers a CANCEL only for a write that it still holds.
 - It applies the writes of one group in sequence-number order.
@@ -120,7 +126,7 @@ reads each group's next expected number from the remote, which then drops every 
 at or above it, writes that number to the group, and sets the group active again. Every
 group's OUTSTANDING count is 0 at that point.
 
-A host abort (ABTS) of an accelerated write after its first data frame is passed east as
-an ordinary frame, and the engine keeps the exchange open until the remote's status
-arrives. The remote must answer such a write's status itself. This case is open and is
-listed in the design review.
+A host abort (ABTS) needs no action from the driver. The remote answers it, and the write
+costs no sequence number of its group. ABORTS counts the aborts that the engine took. An
+ABTS that the host sends before it has the first transfer-ready is not counted there,
+because the engine cannot match it, but the remote answers it all the same.

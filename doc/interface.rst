@@ -38,10 +38,11 @@ The engine reads these header fields. The byte offsets count from the start of t
 =========  ======  ==========================================================
 Field      Bytes   Use
 =========  ======  ==========================================================
-R_CTL      0       ``0x06`` FCP_CMND, ``0x01`` FCP_DATA, ``0x05`` XFER_RDY, ``0x07`` FCP_RSP
+R_CTL      0       ``0x06`` FCP_CMND, ``0x01`` FCP_DATA, ``0x05`` XFER_RDY, ``0x07`` FCP_RSP,
+                   ``0x81`` ABTS
 D_ID       1-3     destination address
 S_ID       5-7     source address
-TYPE       8       ``0x08`` for FCP
+TYPE       8       ``0x08`` for FCP, ``0x00`` for a basic link service (ABTS)
 F_CTL      9-11    passed unchanged
 OX_ID      16-17   originator exchange
 RX_ID      18-19   responder exchange, the context index of an accelerated write
@@ -267,7 +268,7 @@ Table 3 lists the messages that the engine accepts on ``wan_rx``.
    * - 2
      - STATUS
      - one beat: ``[7:0]`` context, ``[15:8]`` session, ``[21:16]`` group, ``[23:22]``
-       code (0 APPLIED, 1 FAILED, 2 CANCELLED), ``[127:64]`` sequence number
+       code (0 APPLIED, 1 FAILED, 2 CANCELLED, 3 ABORTED), ``[127:64]`` sequence number
    * - 3
      -
      - reserved: dropped and counted in UNKNOWN
@@ -276,7 +277,8 @@ A GRANT or STATUS is dropped and counted in STRAY when its session differs from 
 or when its context is not waiting for a status. A context waits for a status from the
 cycle in which its COMMAND message leaves ``wan_tx`` until its first STATUS is taken. A
 GRANT for a context that is not open (closed after a failure, for example) is dropped
-without being counted. A STATUS with the reserved code 3 is taken as CANCELLED.
+without being counted. ABORTED tells the engine that the remote took the host's ABTS for
+the write (section 5.4).
 
 5 Exchanges
 ===========
@@ -329,7 +331,8 @@ rest.
 
 A STATUS with code APPLIED whose group and the low 25 bits of whose sequence number match
 the write's stamp gives GOOD. A STATUS with code FAILED or CANCELLED gives CHECK CONDITION.
-A mismatched APPLIED gives CHECK CONDITION and raises the failure.
+A mismatched APPLIED gives CHECK CONDITION and raises the failure. A STATUS with code
+ABORTED, or any STATUS for a context that the host has aborted, gives no response.
 
 5.3 Failure and resume
 ----------------------
@@ -355,7 +358,46 @@ in the ring. A resume written in the first cycle of the stop is ignored too. Dra
 wait for WAN credit, because the abort beat and any frames ahead of the discarded ones need
 credit to leave.
 
-5.4 Outcome where requests meet
+5.4 Host abort
+--------------
+
+An ABTS is a frame on ``mac_rx`` with R_CTL ``0x81`` and TYPE ``0x00``. It is 28 bytes
+long (two beats) and carries no payload. The engine passes every ABTS east unchanged as a
+FRAME, in order with the frames around it, whatever it matches.
+
+The engine takes an ABTS when it matches a context exactly as a data frame does: the
+frame's FC port, S_ID and D_ID select a login entry, RX_ID is below ``0x0100`` and names a
+context that is open and holds that login index and OX_ID, the frame's CRC is good, and
+the MAC's error flag is clear. Taking it sets the context's aborted flag and counts it in
+ABORTS. An ABTS with RX_ID ``0xFFFF``, which the host sends before it has the
+transfer-ready, is not taken, because the engine holds no index by OX_ID.
+
+While the aborted flag is set, the engine handles the exchange as follows:
+
+- an FCP_DATA frame of the exchange is discarded, and none is stamped;
+- a GRANT for the context is dropped and not counted in STRAY;
+- a STATUS of the current session frees the context and gives no response. A FAILED
+  status still sets ENGINE.stop, and a mismatched APPLIED still raises the failure;
+- at a failure, the context gets no CHECK CONDITION. It is closed and gets a CANCEL if its
+  COMMAND has left, and is freed at once otherwise.
+
+A STATUS with code ABORTED frees an open context with no response whether or not the
+flag is set. The host's answer to its ABTS is the remote's BA_ACC, which arrives as a
+FRAME on ``wan_rx`` and is relayed to ``mac_tx``. The engine never builds a BA_ACC or
+BA_RJT itself.
+
+The remote matches an ABTS that it receives in a FRAME to a write that it holds by the
+S_ID, D_ID and OX_ID of the write's FCP_CMND, which it received in the COMMAND message.
+RX_ID is either ``0xFFFF`` or the context index. For a write that it holds, the remote
+voids the write as it voids one whose DATA message ended with abort: it counts the write's
+sequence number as applied with no data if it knows the number. It then sends the
+context's STATUS with code ABORTED, and after that the BA_ACC. For an accelerated exchange
+whose write it no longer holds, it sends the BA_ACC alone. It sends ABORTED for no other
+reason. The BA_ACC carries the host's OX_ID, the RX_ID of the ABTS, and the SEQ_CNT range
+``0x0000`` to ``0xFFFF`` with SEQ_ID marked invalid, so that the whole exchange is
+aborted.
+
+5.5 Outcome where requests meet
 -------------------------------
 
 Table 5 gives the outcome where two requests meet on one resource in one cycle.
@@ -382,6 +424,13 @@ Table 5 gives the outcome where two requests meet on one resource in one cycle.
      - sources alternate at frame boundaries while both wait. The order is free otherwise
    * - a CONTROL message and a frame at ``wan_tx``
      - the CONTROL message goes out between frames, ahead of the next frame
+   * - an ABTS and a STATUS for one context, close together
+     - the order is free. If the STATUS is taken first, the response is sent and the ABTS
+       passes without setting the flag. If the ABTS is taken first, the STATUS frees the
+       context with no response
+   * - an ABTS and a GRANT for one context, close together
+     - the order is free. A transfer-ready built from a GRANT taken before the flag is set
+       still reaches the host, which discards it
    * - an AXI4-Lite read and write in one cycle
      - the write is served first
 
@@ -451,6 +500,10 @@ the registers.
      - UNKNOWN
      - RO
      - [15:0] messages of kind 3, saturating
+   * - 0x0210
+     - ABORTS
+     - RO
+     - [15:0] ABTS frames taken (section 5.4), saturating
    * - 0x0300
      - FRAMES
      - RO

@@ -232,8 +232,9 @@ Bits       Field
 A context is free, open, closed or responding. It is open from its command until its
 status. It responds while the framer builds its FCP_RSP, and it returns to the free list
 only after the framer has read it. It is closed after a failure has answered its host
-while the remote still owes a status. Two flags per context record whether its first data
-frame was stamped and whether its COMMAND message has left ``wan_tx``.
+while the remote still owes a status. Three flags per context record whether its first
+data frame was stamped, whether its COMMAND message has left ``wan_tx``, and whether the
+host has aborted the exchange (section 3.6).
 
 The group of each write is read from the volume table when its command arrives and kept
 in the context, so a data frame needs only the context read. A data frame is the
@@ -287,7 +288,8 @@ context raises the failure.
 
 A failure status decoded at the ``wan_rx`` register sets the stop register. From the next
 cycle the egress sends no new beat and ends a message in flight with abort, and no write
-is stamped. The engine then answers every open exchange with CHECK CONDITION, discards the
+is stamped. The engine then answers every open exchange that the host has not aborted with
+CHECK CONDITION, discards the
 COMMAND and DATA frames in the ring, and refuses new writes, while passed frames keep
 flowing. A context whose COMMAND never left is freed at once. Every other closed context
 gets a CANCEL message, which the remote answers with a status that frees it. Software
@@ -310,6 +312,93 @@ The protocol models settled these rules, which the RTL keeps:
   been high for a cycle, and the egress reports that the message cut at the stop has had
   its abort beat and no COMMAND or DATA frame from before the stop is left in the ring.
 
+3.6 Host abort
+--------------
+
+A host ends a write early with an ABTS, the basic link service frame that aborts an
+exchange. The engine passes every ABTS east unchanged as a FRAME, and the remote site
+answers it, because the remote is the one party that knows whether the write was applied
+and which number it carries. The ABTS leaves through the ring behind every frame that the
+host sent before it, so by the time it reaches the remote, every stamped data message of
+the write has arrived there. The remote voids a write that it still holds, counting its
+number as applied with no data as it does for an aborted DATA message, answers the context
+with a STATUS of code ABORTED, and then answers the host with BA_ACC in a FRAME, which the
+engine relays to ``mac_tx``. One aborted write therefore costs that write and never its
+group, which goes on with the next number.
+
+The engine's own part is to take no number and send the host nothing for the exchange
+after its ABTS. The ingress decodes an ABTS from R_CTL ``0x81`` and TYPE ``0x00``, and the
+splitter matches it exactly as it matches a data frame: RX_ID names a context whose login
+index and OX_ID are the frame's, and the CRC is good. An ABTS that matches an open context
+sets that context's aborted flag. An aborted context drops the exchange's later data
+frames without stamping them, drops its grants without counting them, and is freed
+without an FCP_RSP by its STATUS, whatever the code. The failure walk closes it without an
+FCP_RSP. A STATUS of code ABORTED frees any context without an FCP_RSP, which covers an
+ABTS that the engine could not match.
+
+Table 6 gives the handling at each point of a write's life. "Held" means that the remote
+has taken the write's COMMAND and not yet sent its STATUS.
+
+.. list-table:: Table 6. Host abort by point of the write
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Point of the ABTS
+     - Engine
+     - Remote
+   * - (a) before the host has the first transfer-ready
+     - RX_ID is ``0xFFFF``, so the ABTS matches no context and no flag is set. The host
+       sends no data and discards the transfer-ready that reaches it after its ABTS, so
+       no number is stamped
+     - holds the write with no number. It answers ABORTED and then BA_ACC, and the
+       ABORTED status frees the context with no response
+   * - (b) after the transfer-ready, before the first data frame
+     - the ABTS matches and sets the flag, so no later data frame is stamped
+     - holds the write with no number, answers ABORTED and then BA_ACC
+   * - (c) after the stamp, data in the ring or on the WAN
+     - the ABTS sets the flag and follows the data through the ring
+     - receives the first data message before the ABTS, so it knows the number. It
+       marks the number void, which counts it as applied, answers ABORTED and then
+       BA_ACC
+   * - (d) after the last data frame
+     - as (c)
+     - as (c). A write that waits for its turn is voided, and the group moves past it
+   * - (e) while the STATUS is due
+     - if the STATUS arrives before the ABTS is taken, the host gets the response and
+       the ABTS passes with no flag. If it arrives after, it frees the aborted context
+       with no response. A FAILED status still raises the failure
+     - if the ABTS finds the write no longer held, the STATUS has already left. The
+       remote answers BA_ACC alone
+
+The host sees exactly one answer to its ABTS, the remote's BA_ACC, which the status
+handler passes to the westbound merge like any relayed frame. The engine builds no
+transfer-ready and no FCP_RSP for a context after it has taken the context's ABTS. A
+transfer-ready or response that it queued before can still reach the host, before or after
+the BA_ACC, because the merge alternates its sources freely, and the host discards it
+under the recovery qualifier that its ABTS set up.
+
+Frames of the exchange that arrive after the ABTS are handled as follows. A data frame
+that the host still sends is dropped while the context is held, and passes east as a
+FRAME once the context is free, because it then names no open context of its exchange. A
+GRANT that the remote sent before it took the ABTS is dropped without being counted. The
+remote sends one STATUS for the write, which frees the context. A second ABTS from the
+host finds the context aborted or no longer open, passes east, and is answered with
+BA_ACC again.
+
+A context is freed only by its STATUS, or by the failure walk where its COMMAND never left.
+The host sends nothing after its ABTS, and the remote sends nothing after the STATUS, so
+nothing more can arrive for the context once it is free. The STATUS of an aborted context
+is taken into the framer as a silent entry, which sends nothing and frees the context in
+framer order, so a transfer-ready queued for the context is read before the context
+returns to the free list. After a failure, the walk closes an aborted open context whose
+COMMAND left and sends it a CANCEL, and frees one whose COMMAND never left, returning its
+stamp. The remote answers whichever of the CANCEL and the ABTS reaches it first, and the
+other finds no held write.
+
+The match adds no cycle to a data frame's latency. An ABTS is two beats long, so it reads
+the context RAM at beat 1 like a data frame, and a frame that follows it reaches the match
+stage two cycles later at the earliest, after the flag has been written.
+
 4 Latency
 =========
 
@@ -317,12 +406,12 @@ The protocol models settled these rules, which the RTL keeps:
 -------------------
 
 The plan bounds a write's first data beat to 14 cycles from the west port to the east port,
-with credit and no contention. Table 6 gives the budget, counted from the cycle in which
+with credit and no contention. Table 7 gives the budget, counted from the cycle in which
 the data frame's first beat is accepted at ``mac_rx``. The data beat and the header run
 side by side, and the header must leave first. RX_ID arrives in the second beat, so the
 context read starts a cycle after the frame.
 
-.. list-table:: Table 6. Latency budget of a write's first data beat
+.. list-table:: Table 7. Latency budget of a write's first data beat
    :header-rows: 1
    :widths: 44 16 20 20
 
@@ -397,9 +486,9 @@ freeze from the measured area.
 Every macro has its pins on its left edge, with the clock, address and enables at the top.
 All macros stand in one row along the north edge and are flipped about x, MX where the pins
 face west and R180 where they face east, so that the clock and control pins lie next to the
-logic band below. Table 7 gives the row from west to east.
+logic band below. Table 8 gives the row from west to east.
 
-.. list-table:: Table 7. Macro row
+.. list-table:: Table 8. Macro row
    :header-rows: 1
    :widths: 30 20 30 20
 
@@ -433,7 +522,7 @@ westbound merge in the east region. The control unit sits near the south pins.
 --------
 
 Each interface forms one group in bit order next to the unit that registers it, and no pin
-lies on the north edge. Table 8 places the pins.
+lies on the north edge. Table 9 places the pins.
 
 =====  ==================================================================  =====
 Edge   Interfaces                                                          Layer
@@ -474,9 +563,9 @@ net with a shape below M6 more than 1.5 um from its pins.
 ===================
 
 The long-life grade is applied by the grade scripts to the installed kit at build time,
-and no kit file is changed. Table 9 lists the corners.
+and no kit file is changed. Table 10 lists the corners.
 
-.. list-table:: Table 9. Corners
+.. list-table:: Table 10. Corners
    :header-rows: 1
    :widths: 14 12 54 20
 
@@ -524,7 +613,7 @@ byte.
 The testbench is written from this specification and the interface document. Its
 workload run prints these figures, which the limits bind.
 
-.. list-table:: Table 10. Testbench figures
+.. list-table:: Table 11. Testbench figures
    :header-rows: 1
    :widths: 34 14 52
 
