@@ -8,13 +8,16 @@ status and failure pipeline cycle by cycle. Both are explicit-state models
 run by Rumur at the smallest sizes at which requests collide. Both check four
 properties:
 
-- ownership: a context is held by one exchange at a time, and the remote
-  never receives a COMMAND for a context whose write it still holds;
+- ownership: a context is held by one exchange at a time, the remote never
+  receives a COMMAND for a context whose write it still holds, and a free
+  context is owed no STATUS or GRANT;
 - data: every transfer-ready, stamp result, status and response reaches the
   exchange that owns the context, and an APPLIED status matches the
   scoreboard;
 - order: the numbers of a group reach the remote and are applied in
-  increasing order with no gap other than a voided or cancelled write;
+  increasing order with no gap other than a voided or cancelled write, and
+  whenever the engine runs with nothing in flight, the remote's next
+  expected number equals the group's next number;
 - deadlock: every failure under load ends in a state from which software
   can resume, and every run ends with all contexts free and all counts zero.
 
@@ -32,24 +35,43 @@ the second burst, applies writes in number order, and may fail any write that
 it holds. Software resumes after a failure and configures the engine after a
 core reset.
 
+The host may abort an open write with an ABTS at any point of its life. The
+ABTS carries the context once the host has had a transfer-ready and stands for
+RX_ID ``0xFFFF`` before. After its ABTS the host may still send a data frame
+that it was granted, which a conforming host does not, and it discards
+transfer-readies and takes at most one response. It expects exactly one
+BA_ACC. The splitter passes every ABTS into the ring and sets the aborted flag
+of an open context that it names. The remote voids a write that the ABTS
+names, answers ABORTED and then BA_ACC, and answers BA_ACC alone for a write
+that it no longer holds. The status handler relays the BA_ACC into a queue of
+its own, and the host takes frames from that queue and from the framer's in
+either order, as the westbound merge allows.
+
 A core reset clears the engine and both MAC links, and marks every open host
 exchange lost. The WAN keeps the messages it holds. A failure may find the
 head of the ring on the wire, and that message then leaves with abort.
 
-Table 1 gives the sizes that make model checks.
+The model runs in three configurations, which differ only in their
+constants, because all the behaviours together run past the five-minute
+limit. Table 1 gives them. ``exchange`` is the file's own constants, and
+make model writes the other two from it with sed and checks that the change
+took. ``exchange_failure`` has the sizes that the model was checked at before
+host aborts were added, with aborts turned off, and reaches the same number
+of states as that model did.
 
-=================  =====  ==============================================
-Constant           Value  Meaning
-=================  =====  ==============================================
-CONTEXTS           2      contexts (a scalarset, so symmetry is reduced)
-GROUPS             1      consistency groups
-WRITES             3      host write exchanges, started in index order
-FRAMES             2      data frames a write, one a burst
-SLOTS              2      entries in each link and in the ring
-RESETS             1      core resets
-FAILURES           2      writes that the remote may fail
-BAD_FRAMES         1      host frames with a bad CRC
-=================  =====  ==============================================
+=================  ========  ==============  ================  ==============================================
+Constant           exchange  exchange_reset  exchange_failure  Meaning
+=================  ========  ==============  ================  ==============================================
+CONTEXTS           2         2               2                 contexts (a scalarset, so symmetry is reduced)
+GROUPS             1         1               1                 consistency groups
+WRITES             3         3               3                 host write exchanges, started in index order
+FRAMES             2         2               2                 data frames a write, one a burst
+SLOTS              2         2               2                 entries in each link, the relay queue and the ring
+RESETS             0         1               1                 core resets
+FAILURES           1         0               2                 writes that the remote may fail
+BAD_FRAMES         0         1               1                 host frames with a bad CRC
+ABORTS             1         1               0                 host aborts (ABTS)
+=================  ========  ==============  ================  ==============================================
 
 2 Sequencer model
 -----------------
@@ -93,26 +115,48 @@ FAILURES           2      writes that the remote may fail
 ---------
 
 make model (target in model/model.mk) generates each verifier with two
-threads into build/model, compiles it with gcc -O2 -mcx16 and runs it. It
-installs the Debian package rumur when the command is missing, and fails when
-a verifier reports an error or runs past 300 s. Table 3 gives the run on the
-project machine with Rumur 2025.02.02.
+threads into build/model, compiles it with gcc -O2 -mcx16 and runs them one
+after another. It installs the Debian package rumur when the command is
+missing, and fails when a verifier reports an error or runs past 300 s, or
+when sed did not change a variant's constants. Table 3 gives the run of
+``make model`` on the project machine with Rumur 2025.02.02, at commit
+168d012 of the exchange model (3 min 25 s in all). The states, rules and
+times are that run's. The memory is the peak resident size that
+/usr/bin/time gave for the same verifiers run once more on their own.
 
-===========  ==========  ===========  ======  =======  ========
-Model        States      Rules fired  Time     Memory  Result
-===========  ==========  ===========  ======  =======  ========
-exchange     3,444,550   13,892,199   40 s     280 MB  no error
-sequencer    116,918     545,416      36 s     10 MB   no error
-===========  ==========  ===========  ======  =======  ========
+================  ==========  ===========  ======  =======  ========
+Model             States      Rules fired  Time     Memory  Result
+================  ==========  ===========  ======  =======  ========
+exchange          6,197,213   24,056,025   74 s     483 MB  no error
+exchange_reset    1,192,151   3,878,099    15 s      97 MB  no error
+exchange_failure  3,444,550   13,892,199   45 s     307 MB  no error
+sequencer         116,918     545,416      29 s      10 MB  no error
+================  ==========  ===========  ======  =======  ========
 
-Larger sizes were each checked once, with one constant changed at a time
-(Table 4). They are left out of make model because they take longer and
-found nothing that the default sizes miss. Four writes in the exchange
-model take 320 s, which is over the limit of one run.
+Larger sizes were each checked once, with one constant changed at a time.
+They are left out of make model because they take longer and found nothing
+that the default sizes miss. Table 4 gives the runs of the exchange model
+with host aborts, each changed from the constants of ``exchange``. Two
+aborts with three writes did not finish in 240 s (39.5 million states
+explored, 1.1 million still queued), so two aborts are checked with two
+writes only.
 
-===========  ==========================  ============  =======  ========
-Model        Change from Table 1 or 2          States     Time  Result
-===========  ==========================  ============  =======  ========
+===========  ==========================  ============  =======  ============
+Model        Change from exchange              States     Time  Result
+===========  ==========================  ============  =======  ============
+exchange     BAD_FRAMES 1                  17,505,191    221 s  no error
+exchange     GROUPS 2                       5,258,192     71 s  no error
+exchange     ABORTS 2, WRITES 2             1,880,431     20 s  no error
+exchange     ABORTS 2                     over 39.5 M    240 s  not finished
+===========  ==========================  ============  =======  ============
+
+Table 5 gives the runs made before host aborts were added, each changed from
+the constants that ``exchange_failure`` now has, or from Table 2. Four
+writes take 320 s, which is over the limit of one run.
+
+===========  ==========================  ============  =======  ============
+Model        Change                            States     Time  Result
+===========  ==========================  ============  =======  ============
 exchange     GROUPS 2                       2,935,968     39 s  no error
 exchange     WRITES 4                      26,663,681    320 s  no error
 exchange     RESETS 2                       7,914,731     88 s  no error
@@ -123,7 +167,7 @@ sequencer    GROUPS 2                         105,845     27 s  no error
 sequencer    CONTEXTS 3, WRITES 3             167,793    116 s  no error
 sequencer    FAILURES 3                       149,961     37 s  no error
 sequencer    WRITES 5                         419,393    145 s  no error
-===========  ==========================  ============  =======  ========
+===========  ==========================  ============  =======  ============
 
 4 What the models leave out
 ---------------------------
@@ -131,12 +175,25 @@ sequencer    WRITES 5                         419,393    145 s  no error
 - Beats, CRC, tkeep, realignment, credits as pulses and the skid buffers.
   A message moves whole, and a link with no free slot stands for a lack of
   credit.
-- Host abort (ABTS), host time-out and retry. A host exchange that a core
-  reset cuts off is marked lost, and its recovery is not modelled. A host
-  abort after the first data frame is still open (S3).
+- Host time-out and retry. A host exchange that a core reset cuts off is
+  marked lost, and its recovery is not modelled.
+- In the host abort: an ABTS with a bad CRC, a second ABTS for one exchange
+  (checked once at ABORTS 2, Table 4), BA_RJT, and the reuse of an OX_ID
+  after the BA_ACC. Writes never share an exchange identity in the model, so
+  the reasons for the remote's order of STATUS before BA_ACC and for the
+  host's recovery qualifier are not checked, only that they keep the rest
+  correct. The engine's match by login index and OX_ID is taken as exact.
+- The framer's queue. A responding context is framed and freed in one step,
+  so the silent framer entry of an aborted context, which keeps a queued
+  transfer-ready ahead of the release, is not checked by the model. The first
+  transfer-ready enters the framer's output with the context's take.
+- A host abort together with a failure is checked with one failure and no
+  core reset, and a host abort together with a core reset with no failure.
 - Login, volume and LUN lookup, TASK SET FULL framing details, and frames
   that are never accelerated, other than a data frame that is not ours.
-- Relayed westbound frames and the westbound merge.
+- Relayed westbound frames other than the BA_ACC, and the merge's
+  alternation. The host takes the framer's frames and the relayed ones in
+  any order.
 - The configuration bridge and cfg_clk, the register file, the staged high
   word of a sequence number (one write stands for the pair) and AXI4-Lite
   errors.
@@ -157,9 +214,13 @@ sequencer    WRITES 5                         419,393    145 s  no error
 Each finding below is a counterexample that a model reached on the rules as
 first written. The models now hold the fix, and each fix was checked by
 running the model without it (the same error returns). The sequences are
-kept as test cases in the list of model counterexamples under tests/cases.
+kept as test cases in the lists of model counterexamples under tests/cases.
+A1 and A2 were reached on the host abort rules as first written, and both
+are faults of the rules' checks, which the fix turns into decisions of the
+specification. A3 was reached by running the model with the aborted flag
+taken out of the splitter, which the first rules already held.
 
-.. list-table:: Table 5. Findings
+.. list-table:: Table 6. Findings
    :header-rows: 1
    :widths: 6 12 42 40
 
@@ -243,12 +304,35 @@ kept as test cases in the list of model counterexamples under tests/cases.
      - A CANCEL requested by the walk outlives its context and cancels
        the next write on it (four writes).
      - A CANCEL request is withdrawn when the context is freed.
+   * - A1
+     - exchange
+     - With acceleration off, a write passes east and its host then sends an
+       ABTS. The ABTS passes too, and the remote's BA_ACC reaches a host
+       whose exchange the rules had counted as finished.
+     - An ABTS of an exchange that is not accelerated passes east and its
+       answer is relayed like any frame of that exchange. The engine takes no
+       part in it.
+   * - A2
+     - exchange
+     - A GRANT that the remote sent before it took the ABTS reaches an open
+       context whose aborted flag is set. The status handler took it as a
+       grant of the current session for a context in a wrong state.
+     - A GRANT for an aborted context is dropped and not counted, as one for
+       a closed context is.
+   * - A3
+     - exchange
+     - The host sends a data frame after its ABTS. Without the aborted flag
+       the splitter stamps it after the ABTS has left. The remote has
+       already voided the write with no number, ignores the data, and the
+       number is never counted.
+     - An ABTS that names an open context sets its aborted flag, and the
+       exchange's later data frames are dropped unstamped.
 
 6 Decisions for the specification
 ---------------------------------
 
 Writing the models took these decisions. Each stands in the specification
-(section 3.5) or the integration notes (sections 3.3 and 4), because the
+(sections 3.5 and 3.6) or the integration notes (sections 3.3 and 4), because the
 first rules left it open or said otherwise.
 
 1. Voiding. An aborted DATA message voids its write. The remote counts the
@@ -303,3 +387,13 @@ first rules left it open or said otherwise.
 10. Remote order. The remote sends a context's grants before its status,
     never sends a grant after the status, and answers a CANCEL only for a
     write that it still holds.
+11. Host abort. Every ABTS passes east as a FRAME in ring order, and the
+    remote answers it, because only the remote knows whether the write was
+    applied and the ABTS reaches it behind every data message of the write.
+    The remote voids a held write, counting a known number as applied,
+    answers ABORTED and then BA_ACC (A1).
+12. Aborted flag. An ABTS that names an open context sets the flag, which
+    drops the exchange's later data frames unstamped (A3) and its grants
+    uncounted (A2), and makes the context's STATUS and the failure walk free
+    or close it with no response. An ABTS with RX_ID ``0xFFFF`` sets no
+    flag, and the ABORTED code keeps its context from getting a response.
