@@ -10,71 +10,241 @@ the driver software must do for the engine to work as the specification says.
 ================
 
 The block is handed over as the views in Table 1. ``make views`` builds them from a clean
-checkout.
+checkout, and ``make views-check`` checks each one (run record "Hand-off views").
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 78
 
    * - View
      - Content
    * - GDS
-     - the routed block merged with the kit's cells and the macros' layouts
+     - the routed block merged with the kit's standard cells. The four SRAM masters
+       (fakeram_256x128, fakeram_256x64, fakeram7_256x34, fakeram7_256x32) are empty
+       cells, because the kit ships no layout for them, and the chip merges the
+       memories' own layouts
    * - LEF abstract
-     - outline, pins and obstructions, with M8 and M9 supply pins
+     - the die outline, signal pins on M4 (west and east) and M5 (south), VDD and VSS
+       pins on the M9 straps, and obstructions over M1 to M7 across the whole die
    * - Liberty
      - one timing view for each corner (SS_aged, TT, FF, FF_aged), each written in a
-       session of its own from constraints without the driving-cell lines
+       session of its own from the functional constraints without the driving-cell lines.
+       Every arc refers to core_clk, and the setup arcs of the inputs captured on cfg_clk
+       carry cfg_clk's extra 30 ps of uncertainty
    * - Netlist
-     - the final Verilog netlist with scan stitched
+     - the final Verilog netlist with scan stitched, the one that sign-off timed
    * - SPEF
-     - extracted parasitics at each RC corner
+     - the final layout's parasitics, one extraction that sign-off reads at every corner
    * - SDC
-     - constraints/wae_func.sdc and constraints/wae_shift.sdc
+     - the functional and scan shift modes (``wae_func.sdc`` and ``wae_shift.sdc``, which
+       read ``wae_flow.sdc`` and ``wae_electrical.sdc``)
 
 2 Chip level
 ============
 
-2.1 Clock and resets
---------------------
-
-core_clk enters at the south-centre pin. The engine's insertion delay is at most 350 ps
-on core_clk and 420 ps on cfg_clk, which the chip's tree balances against. The AXI4-Lite
-master runs on a clock of twice the core_clk period and takes its phase from
-``core_cfg_phase``: its rising edges fall at the end of each core_clk cycle in which
-``core_cfg_phase`` is high.
-
-Both resets come from the chip's reset controller, which must drive them from core_clk
-registers. Each must arrive at its pin within 400 ps of the core_clk edge, measured from
-the mean clock arrival at the engine's port registers, and must hold until the edge has
-passed. cfg_rst_n is sampled by core_clk registers like core_rst_n, so it does not
-share the 900 ps budget of the AXI4-Lite ports and must not be driven from the master's
-clock.
-
-At power-up both resets are asserted together for at least 8 core_clk cycles and may be
-released in either order. Once both have been asserted for two cycles, the divider's gate
-is held open, so cfg_clk runs at the core_clk rate and ``core_cfg_phase`` is high in every
-cycle. After either reset ends, ``core_cfg_phase`` stays high for one more cycle and the
-2 ns phase runs from there. Afterwards each reset may be asserted alone for at least 8
-core_clk cycles, and neither moves a cfg_clk edge. Two resets that overlap for two cycles
-or more hold the gate open again, and the master takes its phase afresh from
-``core_cfg_phase`` after they end.
-
-2.2 Power
+2.1 Clock
 ---------
 
-The supplies reach the block on its M9 straps. The chip places a bump over the straps at
-least every 50 um for each rail. The block's own static drop stays within the 3% of the
-specification. Where the chip's grid adds a drop of its own, the two add up and the chip
-shares the budget out between the levels.
+core_clk enters at the south-centre pin and is the block's only clock input. cfg_clk is
+made inside the block by a clock gate that passes every second core_clk pulse, so its
+rising edges fall on alternate core_clk rising edges. ``core_cfg_phase`` is a registered
+output that is high in each core_clk cycle that ends on a cfg_clk rising edge. The chip's
+AXI4-Lite master runs on core_clk and takes its phase from ``core_cfg_phase``, so that it
+changes its outputs only at cfg_clk edges. The chip's tree balances against the block's
+insertion delay. Table 2 gives the block's clock figures from sign-off run SO3, at SS_aged.
 
-2.3 Test
+.. list-table:: Table 2. Clock figures of the block
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Result
+     - Run
+   * - Insertion delay, core_clk
+     - 350 ps
+     - 299.9 ps
+     - SO3, own check
+   * - Insertion delay, cfg_clk
+     - 420 ps
+     - 289.6 ps
+     - SO3, own check
+   * - Skew within core_clk
+     - 80 ps
+     - 30.0 ps
+     - SO3, own check
+   * - Skew at the port registers
+     - none
+     - 15.5 ps
+     - SO3
+   * - Clock transition
+     - 70 ps
+     - 60.7 ps
+     - SO3, own check
+
+2.2 Resets
+----------
+
+Both resets come from the chip's reset controller, which drives them from core_clk
+registers. Both are active low and synchronous, and both are timed against core_clk with
+the 400 ps budget of the south pins, measured from the mean clock arrival at the block's
+port registers. cfg_rst_n is sampled by core_clk registers and by the control unit's
+cfg_clk reset register, so it does not share the 900 ps budget of the AXI4-Lite ports and
+must not be driven from the master's phase. Table 3 gives the lengths and what each reset
+alone does.
+
+.. list-table:: Table 3. Resets
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Minimum length
+     - Alone
+   * - core_rst_n
+     - 8 core_clk cycles
+     - resets the core domain. ``mac_link_up`` and ``wan_link_up`` fall, the AXI4-Lite
+       slave holds core-side accesses until two cycles after the reset ends, and cfg_clk
+       keeps its phase
+   * - cfg_rst_n
+     - 8 core_clk cycles
+     - resets the AXI4-Lite slave and the cfg side of the bridge. Traffic runs on the last
+       configuration, and cfg_clk keeps its phase
+   * - both
+     - 8 core_clk cycles
+     - at power-up. Once both have been asserted for two cycles the divider's gate is held
+       open, cfg_clk runs at the core_clk rate and ``core_cfg_phase`` is high in every
+       cycle
+
+The two resets may be released in either order. When either is released after holding
+the gate, ``core_cfg_phase`` stays high for one more cycle and the 2.0 ns phase runs from
+there, so the master takes its phase afresh from ``core_cfg_phase``. A reset of one domain alone never moves a cfg_clk edge.
+
+2.3 Port budgets
+----------------
+
+Table 4 gives the budgets that the chip must meet at the block's pins in each mode. Input
+and output delays count from the mean clock arrival at the block's port registers, and
+every minimum delay is 0 ps. In scan shift both clocks are core_clk at 100 MHz.
+
+.. list-table:: Table 4. Port budgets
+   :header-rows: 1
+   :widths: 10 42 14 17 17
+
+   * - Edge
+     - Ports
+     - Clock
+     - Functional in / out
+     - Shift in / out
+   * - West
+     - mac_rx_*, mac_tx_*, mac_link_up
+     - core_clk
+     - 400 / 400 ps
+     - 3,000 / 3,000 ps
+   * - East
+     - wan_tx_*, wan_rx_*, wan_link_up
+     - core_clk
+     - 500 / 500 ps
+     - 3,000 / 3,000 ps
+   * - South
+     - AXI4-Lite (cfg_aw*, cfg_w*, cfg_b*, cfg_ar*, cfg_rvalid, cfg_rready, cfg_rdata,
+       cfg_rresp) and cfg_irq
+     - cfg_clk
+     - 900 / 900 ps
+     - 3,000 / 3,000 ps
+   * - South
+     - core_rst_n, cfg_rst_n, core_cfg_phase, scan_en, test_mode, scan_in, scan_out
+     - core_clk
+     - 400 / 400 ps
+     - 3,000 / 3,000 ps
+
+2.4 Test
 --------
 
-The 16 scan chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``. Shift runs at 100 MHz
-with scan_en and test_mode high. ASAP7's scan flops have an inverting output, so a chain
-inverts its data once for each such register it passes. The scan record in ``runs/`` gives
-each chain's length and inversion count.
+Table 5 gives the scan structure. Every register of the block is on a chain, clock gates
+are held open by test_mode, and the chains shift on core_clk alone.
+
+.. list-table:: Table 5. Scan
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Chains
+     - 16, from ``scan_in[15:0]`` to ``scan_out[15:0]``
+   * - Length
+     - 1,050 or 1,051 registers (16,803 in all, run R5)
+   * - Shift
+     - 100 MHz, with scan_en and test_mode high
+   * - Functional
+     - scan_en and test_mode low
+   * - Inversion
+     - the kit's scan flop has an inverting output, so a chain inverts its data once for
+       each register it passes
+
+2.5 Power
+---------
+
+The supplies reach the block on its M9 straps, 1.6 um wide at a 10 um pitch, VDD and
+VSS alternating 5 um apart, from which stacked vias feed M8, M5 and the M1 rails. M6 and
+M7 carry no straps. Table 6 gives the feed that the static drop was read with and the
+block's share of the chip's budget.
+
+.. list-table:: Table 6. Power and drop
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Supply pins
+     - VDD and VSS on M9, every strap of the die
+   * - Bumps
+     - 13.6 um pads at a 50 um pitch for each rail, the VDD array from (15.0, 12.5) um and
+       the VSS array from (40.0, 37.5) um
+   * - Feed points in the analysis
+     - three points along each strap under a bump, 5 um apart
+   * - Power
+     - 86.3 mW at TT with the workload run's activity, 63.9 mW of it in the SRAMs
+       (SO3, an estimate)
+   * - Current per rail
+     - about 123 mA (86.3 mW at 0.7 V, SO3, an estimate)
+   * - Static drop
+     - 2.54% on VDD and 2.62% on VSS (SO3), within the 3% for the block
+
+The drop adds to the chip grid's own drop from the bumps, so the chip shares its budget
+out between the levels. The figures hold for the bump pattern above; a sparser pattern
+raises the block's drop.
+
+2.6 Routing layers
+------------------
+
+Table 7 gives the layers that the block uses. The abstract blocks M1 to M7 across the
+whole die, so the chip routes over the block on M8 and M9 only, away from the block's
+straps.
+
+.. list-table:: Table 7. Layers inside the block
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Use
+   * - M1
+     - cell rails and pins
+   * - M2 to M5
+     - signal routing, with M5 power straps every 5.4 um
+   * - M6 and M7
+     - signal routing and the clock trunks above the leaf buffers
+   * - M8
+     - power straps at a 10 um pitch
+   * - M9
+     - power straps at a 10 um pitch, the block's supply pins
+
+2.7 Estimates
+-------------
+
+The kit gives the SRAMs one typical view (0.7 V, 25 C), which the block's corners scale.
+Every figure that rests on an SRAM's timing or power is an estimate: the paths that start
+or end at an SRAM pin, the SRAM share of the power and of the current, and the static
+drop that those currents cause.
 
 3 Neighbours
 ============
