@@ -7,7 +7,8 @@ reported only the faults that it could show, and the plan was then fixed. A
 second review of the exchange protocol followed, and the specification and the
 interface document carry its fixes. The findings of the protocol models are in
 the model record, section 5. A later change of the reset scheme, which moved
-cfg_rst_n onto core_clk, got the same review (section 3).
+cfg_rst_n onto core_clk, got the same review (section 3), and so did the
+handling of a host abort (section 4).
 
 1 First review
 --------------
@@ -185,8 +186,8 @@ Table 2 gives the cases of the second review and their disposition.
      - serious
      - Fixed for bad frames: the DATA message ends with abort, and the
        remote voids the write's number and answers CANCELLED (see E3). A
-       host abort (ABTS) after the first data frame is not handled and
-       stays open.
+       host abort (ABTS) is passed to the remote, which voids the write's
+       number (specification, section 3.6, and section 4 below).
      - +test=errors, Murphi exchange model
    * - S4
      - After a core reset an old status could complete a new write.
@@ -273,3 +274,92 @@ timed against core_clk. Table 3 gives the findings of the review of that change.
        pins, and the locked limits give it an entry of its own ahead of the
        cfg\_ group.
      - signoff run --only lock, sign-off port budgets
+
+4 Host abort
+------------
+
+A host's ABTS of a stamped write left its group's number unfinished (case S3).
+The engine now passes every ABTS to the remote, which voids a write that it
+holds and answers the context with STATUS ABORTED before the host's BA_ACC. The
+engine marks a matched context aborted, so that no later data frame is stamped
+and the context is freed by its STATUS without a response. A review that had
+no part in the change read the specification, the interface document, the
+integration notes and the model record, and worked cases through them. It
+found the engine's side sound, with two writes of one group aborted at each
+point, an ABTS racing a STATUS, a GRANT or the failure walk, a core reset
+between the ABTS and the STATUS, late data and a second ABTS. Table 4 gives
+its findings, all in the rules that the remote site must keep.
+
+.. list-table:: Table 4. Host abort
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S3.1
+     - The remote matched an ABTS by S_ID, D_ID and OX_ID alone. Two FC ports
+       with the same addresses and one OX_ID on each let it void the other
+       port's write before its number was known. That write's first data
+       frame was then stamped and its number never counted, so the group
+       stalled.
+     - serious
+     - The remote matches by WAN link, FC port, S_ID, D_ID and OX_ID, and by
+       RX_ID as the context index where it is not FFFFh.
+     - Remote rule (integration notes, section 3.3); interface, section 5.4
+   * - S3.2
+     - A write that the remote had begun to apply at its target was voided,
+       and the group's next write could complete at the target before it,
+       so the mirror held older data than the primary.
+     - serious
+     - Such a write is settled at the target first, and the group's next
+       number is released only after that outcome.
+     - Remote rule (integration notes, section 3.3); specification, Table 9
+   * - S3.3
+     - An ABTS for an exchange that the remote holds no COMMAND for (a passed
+       exchange, a refused command, a COMMAND discarded at a failure) could
+       not be classified.
+     - medium
+     - The last command that the remote received for the key decides. A
+       COMMAND means the remote answers, anything else goes to its own target.
+       The engine adds no mark to the ABTS.
+     - Remote rule; interface, section 5.4
+   * - S3.4
+     - An ABTS lost to a bad CRC left a stamped write waiting for data at the
+       remote, and the host's next recovery step had no remote rule.
+     - medium
+     - LOGO, PRLO and task management commands void the writes that they
+       cover as an ABTS does, and the remote voids a numbered write whose data
+       stops after its own time-out. A bad FRAME leaves with abort.
+     - Remote rule; interface, Table 2
+   * - S3.5
+     - The stated reason for sending the STATUS before the BA_ACC (the context
+       is free before the host can reuse the exchange) does not hold, because
+       the silent framer entry can still be queued.
+     - low
+     - The specification states the invariant that holds: a context is taken
+       again only after the framer has freed it.
+     - Specification, section 3.6
+   * - S3.6
+     - A BA_ACC with RX_ID FFFFh in case (a) left a later transfer-ready
+       outside the host's recovery qualifier.
+     - low
+     - The remote's BA_ACC carries the context index as RX_ID.
+     - Remote rule; interface, section 5.4
+   * - S3.7
+     - No rule covered the host's RRQ after the BA_ACC.
+     - low
+     - The remote answers it with LS_ACC.
+     - Remote rule
+   * - S3.8
+     - A host with FCP retry could abort one sequence and continue, while the
+       engine and the remote end the whole exchange.
+     - low
+     - FCP retry is disabled at process login on both FC ports.
+     - Integration notes, section 3.1
+
+The remote's rules are kept by the testbench's remote agent and by the exchange
+model, which applies a write in one step, so S3.2 and S3.4 rest on the rules
+alone. The engine's side is covered by +test=abort.

@@ -256,7 +256,9 @@ The MAC sends whole frames on ``mac_rx``, from header to CRC, with ``tuser[0]`` 
 FC port on every beat. After ``mac_link_up`` rises, its first beat is the first beat of a
 frame. While ``mac_link_up`` is low it discards any frame left open on ``mac_tx`` and sends
 nothing on ``mac_rx``. First burst must be disabled at process login on both FC ports,
-because the engine answers the first transfer-ready itself.
+because the engine answers the first transfer-ready itself. FCP retry (sequence-level
+error recovery) must be disabled there too, because the engine and the remote take every
+ABTS as an abort of the whole exchange.
 
 3.2 Transport engine
 --------------------
@@ -280,10 +282,18 @@ protocol models (see the model record) were run with them.
 - A write that it fails or cancels releases its number, which is then not counted. A
   write that the host aborts is voided, so its number is counted.
 - It answers a host's ABTS, which reaches it in a FRAME message, as the interface
-  document, section 5.4, gives. For a write that it holds, it voids the write, sends the
-  STATUS with code ABORTED, and only then sends the BA_ACC, so that the engine has freed
-  the context before the host can reuse the exchange. It does not pass such an ABTS to
-  its own target.
+  document, section 5.4, gives. It matches the ABTS by WAN link, FC port, S_ID, D_ID and
+  OX_ID, and by RX_ID as the context index where RX_ID is not FFFFh, and the last command
+  that it received for that key decides the answer. A write that it holds and has not
+  begun to apply is voided, and the STATUS with code ABORTED goes out before the BA_ACC.
+  A write that it has begun to apply at its target is settled there first, and the
+  group's next number is released only after that outcome. The BA_ACC carries the context
+  index as RX_ID. An ABTS for an exchange that it holds no COMMAND for goes to its own
+  target. It answers RRQ for an exchange whose ABTS it answered with LS_ACC.
+- It voids every held write that a LOGO, a PRLO or a task management command (ABORT TASK
+  SET, CLEAR TASK SET, LUN RESET, TARGET RESET) covers, as for an ABTS, before it passes
+  that frame on, and it voids a numbered write whose data stops arriving after its own
+  time-out, so that a lost ABTS never blocks a group.
 - It answers each CANCEL with a STATUS, CANCELLED where the write was not applied, and
   answers a CANCEL only for a write that it still holds.
 - It applies the writes of one group in sequence-number order.

@@ -208,7 +208,8 @@ Table 2 lists the messages that the engine sends on ``wan_tx``.
      - Content
    * - 0
      - FRAME
-     - a Fibre Channel frame passed unchanged, header to CRC
+     - a Fibre Channel frame passed unchanged, header to CRC. ``abort`` is set on the
+       ``eop`` beat when the frame failed its CRC or carried the MAC's error flag
    * - 1
      - COMMAND
      - a header beat, then the FCP_CMND frame of an accelerated write unchanged
@@ -387,16 +388,33 @@ flag is set. The host's answer to its ABTS is the remote's BA_ACC, which arrives
 FRAME on ``wan_rx`` and is relayed to ``mac_tx``. The engine never builds a BA_ACC or
 BA_RJT itself.
 
-The remote matches an ABTS that it receives in a FRAME to a write that it holds by the
-S_ID, D_ID and OX_ID of the write's FCP_CMND, which it received in the COMMAND message.
-RX_ID is either ``0xFFFF`` or the context index. For a write that it holds, the remote
-voids the write as it voids one whose DATA message ended with abort: it counts the write's
-sequence number as applied with no data if it knows the number. It then sends the
-context's STATUS with code ABORTED, and after that the BA_ACC. For an accelerated exchange
-whose write it no longer holds, it sends the BA_ACC alone. It sends ABORTED for no other
-reason. The BA_ACC carries the host's OX_ID, the RX_ID of the ABTS, and the SEQ_CNT range
-``0x0000`` to ``0xFFFF`` with SEQ_ID marked invalid, so that the whole exchange is
-aborted.
+The remote matches an ABTS that it receives in a FRAME by the WAN link, the FC port
+(``bytes[0]`` of the FRAME's ``sop`` beat), S_ID, D_ID and OX_ID, and by RX_ID as the
+context index whenever RX_ID is not ``0xFFFF``. The COMMAND message gives the same fields
+of each write (FC port in bit 21, the context index, and the FCP_CMND's addresses and
+OX_ID). The last command that the remote received for that key decides the answer:
+
+- A COMMAND message whose write it holds and has not begun to apply: it voids the write
+  as it voids one whose DATA message ended with abort, counting the write's sequence
+  number as applied with no data if it knows the number. It sends the context's STATUS
+  with code ABORTED and then the BA_ACC.
+- A COMMAND message whose write it has begun to apply at its target: it waits for that
+  write's outcome, or aborts it at the target and waits for that outcome, and only then
+  sends the STATUS (APPLIED or ABORTED) and the BA_ACC. The group's next number is
+  released only after that outcome, so writes of one group never overtake each other at
+  the target.
+- A COMMAND message whose STATUS it has already sent: the BA_ACC alone.
+- An FCP_CMND in a FRAME (an exchange that the engine passed), or no command at all (a
+  COMMAND that a failure discarded, or a refused command): it passes the ABTS to its own
+  target, whose answer returns in a FRAME.
+
+It sends ABORTED for no other reason. A BA_ACC from the remote carries the host's OX_ID,
+the context index as RX_ID (also when the ABTS carried ``0xFFFF``, so that the host's
+recovery qualifier covers every frame that the engine built for the exchange), and the
+SEQ_CNT range ``0x0000`` to ``0xFFFF`` with SEQ_ID marked invalid, so that the whole
+exchange is aborted. The remote answers an RRQ for an exchange whose ABTS it answered with
+LS_ACC itself. A FRAME that failed its CRC or carried the MAC's error flag leaves with
+``abort`` on its ``eop`` beat, and the remote discards it.
 
 5.5 Outcome where requests meet
 -------------------------------

@@ -567,7 +567,9 @@ has taken the write's COMMAND and not yet sent its STATUS.
        BA_ACC
    * - (d) after the last data frame
      - as (c)
-     - as (c). A write that waits for its turn is voided, and the group moves past it
+     - as (c). A write that waits for its turn is voided, and the group moves past it.
+       A write that the remote has begun to apply is settled at its target first, and
+       the group's next number waits for that outcome (STATUS APPLIED or ABORTED)
    * - (e) while the STATUS is due
      - if the STATUS arrives before the ABTS is taken, the host gets the response and
        the ABTS passes with no flag. If it arrives after, it frees the aborted context
@@ -575,12 +577,17 @@ has taken the write's COMMAND and not yet sent its STATUS.
      - if the ABTS finds the write no longer held, the STATUS has already left. The
        remote answers BA_ACC alone
 
-The host sees exactly one answer to its ABTS, the remote's BA_ACC, which the status
-handler passes to the westbound merge like any relayed frame. The engine builds no
-transfer-ready and no FCP_RSP for a context after it has taken the context's ABTS. A
-transfer-ready or response that it queued before can still reach the host, before or after
-the BA_ACC, because the merge alternates its sources freely, and the host discards it
-under the recovery qualifier that its ABTS set up.
+The host sees one answer to its ABTS. For an accelerated write that the remote holds or
+has answered, it is the remote's BA_ACC, which carries the context index as RX_ID and
+which the status handler passes to the westbound merge like any relayed frame. For an
+exchange that the remote holds no COMMAND for (a passed exchange, a refused command, or a
+COMMAND that a failure discarded from the ring), it is the answer of the remote's own
+target. The engine builds no transfer-ready and no FCP_RSP for a context after it has
+taken the context's ABTS. A transfer-ready or response that it queued before can still
+reach the host, before or after the BA_ACC, because the merge alternates its sources
+freely, and the host discards it under the recovery qualifier that its ABTS set up. A
+context is taken again only after the framer has freed it, so a frame of the old exchange
+that arrives later names no open context with its login and OX_ID.
 
 Frames of the exchange that arrive after the ABTS are handled as follows. A data frame
 that the host still sends is dropped while the context is held, and passes east as a
