@@ -1,12 +1,12 @@
 Design review
 =============
 
-The architecture was reviewed before design work, with only the requirements
-and the plan to hand. The review worked concrete cases through the plan and
-reported only the faults that it could show, and the plan was then fixed. A
+The architecture was reviewed before design work. The review worked concrete
+cases through it and reported only the faults that it could show, and the
+architecture was then fixed. A
 second review of the exchange protocol followed, and the specification and the
 interface document carry its fixes. The findings of the protocol models are in
-the model record, section 5. A later change of the reset scheme, which moved
+Protocol models, section 5. A later change of the reset scheme, which moved
 cfg_rst_n onto core_clk, got the same review (section 3), and so did the
 handling of a host abort (section 4).
 
@@ -136,7 +136,7 @@ covers it. Testbench runs are named by their plusarg.
      - The latency table counted from the wrong beat and gave the bank
        write and read too few edges.
      - minor
-     - Recounted: header in cycle 10, first data beat in cycle 11 of 14.
+     - Recounted: header in cycle 9, first data beat in cycle 11 of 14.
      - +test=workload (latency_write_cycles)
    * - R17
      - The volume index was a bit slice of the LUN, so two targets shared
@@ -284,7 +284,7 @@ holds and answers the context with STATUS ABORTED before the host's BA_ACC. The
 engine marks a matched context aborted, so that no later data frame is stamped
 and the context is freed by its STATUS without a response. A review that had
 no part in the change read the specification, the interface document, the
-integration notes and the model record, and worked cases through them. It
+integration notes and the protocol models, and worked cases through them. It
 found the engine's side sound, with two writes of one group aborted at each
 point, an ABTS racing a STATUS, a GRANT or the failure walk, a core reset
 between the ABTS and the STATUS, late data and a second ABTS. Table 4 gives

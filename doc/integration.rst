@@ -271,7 +271,7 @@ full window after ``wan_link_up`` rises, and discards any message left open when
 ---------------
 
 The remote extender must keep these rules, which the specification relies on. The
-protocol models (see the model record) were run with them.
+protocol models (Protocol models) were run with them.
 
 - It answers every COMMAND that it received with exactly one STATUS, and never sends a
   STATUS for a context twice.

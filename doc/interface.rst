@@ -290,7 +290,7 @@ the write (section 5.4).
 
 An FCP_CMND with WRDATA set is accelerated when CONTROL.enable is 1, a valid login entry
 matches its FC port, S_ID and D_ID, its LUN is below the entry's LUN count, and the volume
-entry at the entry's base plus the LUN is valid with a group below GROUPS (32). The lowest
+entry at the entry's base plus the LUN is valid with a group below GROUPS (16). The lowest
 matching login entry wins. A command that fails any of these passes east as a FRAME.
 
 An accelerated command takes a context. It leaves east as a COMMAND message, and the

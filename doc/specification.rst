@@ -308,8 +308,8 @@ and passes east, where the remote rejects it.
 3.3 Sequencer
 -------------
 
-The sequencer keeps a state for each of GROUPS consistency groups (32, and 16 to 48
-accepted). Each state holds a 64-bit next sequence number, a 9-bit count of outstanding
+The sequencer keeps a state for each of GROUPS consistency groups (16, set at RTL
+freeze from the accepted 16 to 48). Each state holds a 64-bit next sequence number, a 9-bit count of outstanding
 writes and a mode (active, suspended or draining). A write is stamped when its first data
 frame is classified, so an exchange that ends before its data uses no number. The stamp
 reads, increments and writes back the next number in one cycle, so back-to-back first
@@ -617,7 +617,7 @@ stage two cycles later at the earliest, after the flag has been written.
 4.1 First data beat
 -------------------
 
-The plan bounds a write's first data beat to 14 cycles from the west port to the east port,
+A write's first data beat must reach the east port within 14 cycles of the west port,
 with credit and no contention. Table 10 gives the budget, counted from the cycle in which
 the data frame's first beat is accepted at ``mac_rx``. The data beat and the header run
 side by side, and the header must leave first. RX_ID arrives in the second beat, so the
@@ -669,8 +669,8 @@ context read starts a cycle after the frame.
      - cycle 11 of 14
 
 The volume table is not read on the data path, because the group is kept in the context.
-That frees the two cycles the plan gave to the volume read, and leaves three cycles of
-margin on the bound.
+That saves the two cycles of a volume read, and leaves three cycles of margin on the
+bound.
 
 4.2 Failure stop
 ----------------
@@ -744,13 +744,13 @@ Edge   Interfaces                                                          Layer
 West   mac_rx, mac_tx, mac_link_up, below the macro row                    M4
 East   wan_tx, wan_rx, wan_link_up, below the macro row                    M4
 South  AXI4-Lite and cfg_irq, core_clk at the centre, then core_rst_n,     M5
-       cfg_rst_n, core_cfg_phase, scan and test_mode
+       cfg_rst_n, core_cfg_phase, test_mode and scan
 =====  ==================================================================  =====
 
 5.4 Power grid and routing
 --------------------------
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails,
+Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails,
 M5 straps, and M8 and M9 straps, with no supply straps on M6 or M7, which the clock trunks
 use. M5 straps cross each macro to reach its M4 supply pins. The block is fed at bump sites
 on its M9 straps, 50 um apart for each rail, and the static drop must stay within 3% of the
@@ -768,7 +768,8 @@ Every clock net above the leaf buffers is routed on M6 and M7, apart from pin ac
 a root at the south-centre clock pin through an H-tree. The SRAM clock pins are joined to
 the register tree after the tree is built, so that the macros are clocked with their
 registers and not on a tree of their own. The tree is sized at SS_aged, where the 70 ps
-limit binds (a leaf carries about 48 fF), and that also meets the 60 ps that sign-off holds
+limit binds (a leaf can drive about 48 fF for 70 ps, and the fanout limit of 24 holds it
+near 35 fF), and that also meets the 60 ps that sign-off holds
 clock pins to at TT. The skew target is 80 ps within core_clk. The detailed router can
 change tracks on a trunk through the layers below, so the ECO stage routes again any trunk
 net with a shape below M6 more than 1.5 um from its pins.
@@ -816,7 +817,7 @@ both modes. SLVT cells make up at most 32% of the cells, and LVT and RVT are fre
 ----------
 
 The exchange protocol and the sequencer pipeline are each checked in a Murphi model at the
-smallest size at which requests collide (see the model record). The reference model in
+smallest size at which requests collide (Protocol models). The reference model in
 ``model/`` predicts every frame at ``mac_tx`` and every message at ``wan_tx`` from the
 traffic and register writes at the inputs, and the testbench checks each one byte for
 byte.
