@@ -371,7 +371,7 @@ The engine takes an ABTS when it matches a context exactly as a data frame does:
 frame's FC port, S_ID and D_ID select a login entry, RX_ID is below ``0x0100`` and names a
 context that is open and holds that login index and OX_ID, the frame's CRC is good, and
 the MAC's error flag is clear. Taking it sets the context's aborted flag and counts it in
-ABORTS. An ABTS with RX_ID ``0xFFFF``, which the host sends before it has the
+ABORTS. A second ABTS for a context that is still open is taken and counted again. An ABTS with RX_ID ``0xFFFF``, which the host sends before it has the
 transfer-ready, is not taken, because the engine holds no index by OX_ID.
 
 While the aborted flag is set, the engine handles the exchange as follows:
