@@ -240,17 +240,18 @@ timed against core_clk. Table 3 gives the findings of the review of that change.
      - A reset of either domain alone neither repeats nor invents an access.
        The acknowledge level follows the request while the cfg domain is in
        reset and keeps its value through a core reset.
-     - +test=resets and +test=reset_lengths (each reset alone after one and
-       after two completed accesses, register file against the model, no
-       response without a request)
+     - +test=resets and +test=reset_accesses (each reset alone after one and
+       after two completed accesses, register file against the model), and
+       the bench's bridge probe (no core-side access without a request)
    * - R20
      - core_cfg_phase is a core_clk output, and a core reset alone would make
        it invalid while the cfg_clk domain and the AXI4-Lite master run on.
      - medium
      - The registers of u_clocks take neither reset, so core_cfg_phase is
        valid in every cycle of either reset.
-     - Bench assertion on core_cfg_phase against cfg_clk in every reset
-       sequence, make check-reset-x
+     - core_cfg_phase checked against the specification's edge counts in
+       every run, and against cfg_clk by the bench's clock probe;
+       make check-reset-x
    * - R21
      - With the core in reset, cfg_rst_n asserted at a cfg_clk edge opened
        the gate one cycle later, so the cfg_clk registers loaded a next state
@@ -262,9 +263,10 @@ timed against core_clk. Table 3 gives the findings of the review of that change.
        samples are asserted, by which time every cfg_clk register has taken
        its reset on 2.0 ns cycles. The control unit's reset register stays
        asserted while the gate is held, so it is released on a 2.0 ns cycle.
-     - Bench assertion of no cfg_clk edges 1 ns apart while a cfg_clk
-       register is out of reset (+test=reset_lengths), make check-reset-x on
-       the RTL and the synthesized netlist
+     - The bench's clock probe (no cfg_clk edges 1 ns apart while the
+       control unit's reset is released) in every run of make bench, with
+       +test=reset_offsets placing each reset at every offset of a bridge
+       access; make check-reset-x on the RTL and the synthesized netlist
    * - R22
      - Constraints or pin scripts that group ports by the cfg\_ prefix give
        cfg_rst_n the 900 ps cfg_clk budget, which leaves about 70 ps to its
