@@ -22,7 +22,8 @@ test=ring_full
 test=queue
 test=resets
 test=reset_lengths
-test=registers"
+test=registers
+test=abort"
 
 # Runs named on the command line, as "test=traffic,seed=2", replace the list
 if [ $# -gt 0 ]; then
