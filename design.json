@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=traffic +seed=1",
-      "+test=traffic +seed=2",
+      "+test=abort",
       "+test=errors",
       "+test=failure",
       "+test=failure_offsets",
