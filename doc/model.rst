@@ -218,7 +218,10 @@ kept as test cases in the lists of model counterexamples under tests/cases.
 A1 and A2 were reached on the host abort rules as first written, and both
 are faults of the rules' checks, which the fix turns into decisions of the
 specification. A3 was reached by running the model with the aborted flag
-taken out of the splitter, which the first rules already held.
+taken out of the splitter, which the first rules already held. The
+testbench's abort run (``+test=abort``) replays A1, A2 and A3 on the RTL,
+each as a case of its own, and checks every frame at mac_tx, every message at
+wan_tx and the ABORTS counter against the reference model.
 
 .. list-table:: Table 6. Findings
    :header-rows: 1
