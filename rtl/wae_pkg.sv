@@ -27,6 +27,7 @@ package wae_pkg;
   localparam logic [1:0] STATUS_APPLIED   = 2'd0;
   localparam logic [1:0] STATUS_FAILED    = 2'd1;
   localparam logic [1:0] STATUS_CANCELLED = 2'd2;
+  localparam logic [1:0] STATUS_ABORTED   = 2'd3;
 
   // Frame classes from the splitter
   localparam logic [1:0] CLASS_RELAY   = 2'd0;
@@ -40,8 +41,9 @@ package wae_pkg;
   localparam logic [1:0] MODE_DRAINING  = 2'd2;
 
   // Ack results to the splitter
-  localparam logic [1:0] RESULT_GOOD   = 2'd0;
-  localparam logic [1:0] RESULT_ERROR  = 2'd1;
-  localparam logic [1:0] RESULT_FINAL  = 2'd2;
+  localparam logic [1:0] RESULT_GOOD    = 2'd0;
+  localparam logic [1:0] RESULT_ERROR   = 2'd1;
+  localparam logic [1:0] RESULT_FINAL   = 2'd2;
+  localparam logic [1:0] RESULT_ABORTED = 2'd3;
 
 endpackage

@@ -408,6 +408,8 @@ module wae_status
       match_event[74] = 1'b1;
       if (match_code == STATUS_APPLIED && match_equal) begin
         match_event[73:72] = RESULT_GOOD;
+      end else if (match_code == STATUS_ABORTED) begin
+        match_event[73:72] = RESULT_ABORTED;
       end else begin
         match_event[73:72] = RESULT_ERROR;
       end
