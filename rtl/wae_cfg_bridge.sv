@@ -90,6 +90,7 @@ module wae_cfg_bridge
   logic hit_ingress;
   logic hit_login;
   logic hit_contexts;
+  logic hit_aborts;
   logic hit_group;
   logic hit_volume;
   logic hit_own;
@@ -105,10 +106,11 @@ module wae_cfg_bridge
   assign hit_ingress   = aligned && (cbus_addr[15:3] == 13'h0060);
   assign hit_login     = aligned && (cbus_addr[15:9] == 7'h08) && (cbus_addr[3:2] != 2'd3);
   assign hit_contexts  = (cbus_addr == 16'h1200);
+  assign hit_aborts    = (cbus_addr == 16'h0210);
   assign hit_group     = aligned && (cbus_addr[15:12] == 4'h2) && (cbus_addr[11:4] < 8'(GROUPS));
   assign hit_volume    = aligned && (cbus_addr[15:12] == 4'h4);
   assign hit_own       = hit_control || hit_session || hit_burst;
-  assign hit_splitter  = hit_login || hit_contexts;
+  assign hit_splitter  = hit_login || hit_contexts || hit_aborts;
   assign hit_sequencer = hit_group || hit_volume;
   assign hit_unit      = hit_ingress || hit_splitter || hit_sequencer || hit_status;
 

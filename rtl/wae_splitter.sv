@@ -109,6 +109,7 @@ module wae_splitter
   localparam logic [1:0] TRIG_OTHER = 2'd0;
   localparam logic [1:0] TRIG_DATA  = 2'd1;
   localparam logic [1:0] TRIG_CMD   = 2'd2;
+  localparam logic [1:0] TRIG_ABORT = 2'd3;
 
   // Framer status codes
   localparam logic [1:0] STATUS_CHECK = 2'd1;
@@ -141,6 +142,7 @@ module wae_splitter
   logic        ctx_stamped_q [CONTEXTS];
   logic        ctx_sent_q    [CONTEXTS];
   logic        ctx_first_q   [CONTEXTS];
+  logic        ctx_aborted_q [CONTEXTS];
 
   logic        accept;
   logic [7:0]  accept_ctx;
@@ -148,6 +150,8 @@ module wae_splitter
   logic [7:0]  stamp_ctx;
   logic        first_take;
   logic [7:0]  first_index;
+  logic        abort_take;
+  logic [7:0]  abort_ctx;
   logic        e2_valid_q;
   logic [2:0]  e2_kind_q;
   logic [7:0]  e2_ctx_q;
@@ -162,6 +166,7 @@ module wae_splitter
         ctx_stamped_q[c] <= 1'b0;
         ctx_sent_q[c]    <= 1'b0;
         ctx_first_q[c]   <= 1'b0;
+        ctx_aborted_q[c] <= 1'b0;
       end else begin
         if (accept & (accept_ctx == 8'(c))) begin
           ctx_state_q[c] <= CTX_OPEN;
@@ -187,6 +192,12 @@ module wae_splitter
           ctx_first_q[c] <= 1'b1;
         end else if (first_take & (first_index == 8'(c))) begin
           ctx_first_q[c] <= 1'b0;
+        end
+
+        if (accept & (accept_ctx == 8'(c))) begin
+          ctx_aborted_q[c] <= 1'b0;
+        end else if (abort_take & (abort_ctx == 8'(c))) begin
+          ctx_aborted_q[c] <= 1'b1;
         end
       end
     end
@@ -288,17 +299,28 @@ module wae_splitter
   // and the fixed pipeline keeps them in frame order.
   logic       hdr_cmd_q;
   logic       hdr_data_q;
+  logic       hdr_abort_q;
+  logic       hdr_read_q;
+  logic       head_data;
+  logic       head_abort;
   logic       trigger;
   logic [1:0] trigger_kind;
   logic       data_read;
 
+  assign head_data  = (ing_hdr_rctl == 8'h01) & (ing_hdr_type == 8'h08);
+  assign head_abort = (ing_hdr_rctl == 8'h81) & (ing_hdr_type == 8'h00);
+
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      hdr_cmd_q  <= 1'b0;
-      hdr_data_q <= 1'b0;
+      hdr_cmd_q   <= 1'b0;
+      hdr_data_q  <= 1'b0;
+      hdr_abort_q <= 1'b0;
+      hdr_read_q  <= 1'b0;
     end else if (ing_hdr_valid) begin
-      hdr_cmd_q  <= (ing_hdr_rctl == 8'h06) & (ing_hdr_type == 8'h08);
-      hdr_data_q <= (ing_hdr_rctl == 8'h01) & (ing_hdr_type == 8'h08);
+      hdr_cmd_q   <= (ing_hdr_rctl == 8'h06) & (ing_hdr_type == 8'h08);
+      hdr_data_q  <= head_data;
+      hdr_abort_q <= head_abort;
+      hdr_read_q  <= head_data | head_abort;
     end
   end
 
@@ -311,6 +333,8 @@ module wae_splitter
       trigger = 1'b1;
       if (hdr_data_q) begin
         trigger_kind = TRIG_DATA;
+      end else if (hdr_abort_q & ing_ids_last) begin
+        trigger_kind = TRIG_ABORT;
       end
     end else if (ing_cmd_valid & hdr_cmd_q) begin
       trigger      = 1'b1;
@@ -318,8 +342,8 @@ module wae_splitter
     end
   end
 
-  // A data frame reads its context in the cycle RX_ID arrives
-  assign data_read = ing_ids_valid & hdr_data_q;
+  // A data frame or an ABTS reads its context in the cycle RX_ID arrives
+  assign data_read = ing_ids_valid & hdr_read_q;
 
   // -----------------------------------------------------------
   // Context RAM
@@ -456,13 +480,16 @@ module wae_splitter
   logic [5:0]  s2_entry_group_q;
   logic [1:0]  s2_state_q;
   logic        s2_stamped_q;
+  logic        s2_aborted_q;
+  logic        s2_good_q;
   logic        s2_hit_q;
   logic [4:0]  s2_login_q;
   logic        s2_eligible_q;
   logic        cmd_eligible;
 
   // The command's last beat is on the beat stream one cycle after its
-  // beat-3 record, so its CRC verdict is on ing_bad now.
+  // beat-3 record, so its CRC verdict is on ing_bad now. So is that of an
+  // ABTS, whose last beat is beat 1.
   assign cmd_eligible = cmd_write_q & cmd_full_q & cmd_last_q & (ing_words == 2'd2) & !ing_bad;
 
   always_ff @(posedge clk) begin
@@ -483,6 +510,8 @@ module wae_splitter
       s2_stale_q   <= s1_stale_q;
       s2_state_q   <= ctx_state_q[s1_ctx_q];
       s2_stamped_q <= ctx_stamped_q[s1_ctx_q];
+      s2_aborted_q <= ctx_aborted_q[s1_ctx_q];
+      s2_good_q    <= !ing_bad;
       s2_hit_q      <= login_hit;
       s2_login_q    <= login_index;
       s2_eligible_q <= cmd_eligible;
@@ -490,7 +519,7 @@ module wae_splitter
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid_q & (s1_kind_q == TRIG_DATA)) begin
+    if (s1_valid_q & ((s1_kind_q == TRIG_DATA) | (s1_kind_q == TRIG_ABORT))) begin
       s2_entry_login_q <= ram_rdata[4:0];
       s2_entry_oxid_q  <= ram_rdata[20:5];
       s2_entry_group_q <= ram_rdata[35:30];
@@ -498,14 +527,16 @@ module wae_splitter
   end
 
   logic       data_match;
+  logic       data_open;
   logic       data_ours;
   logic       data_held;
   logic       data_first;
   logic [1:0] s2_class;
 
   assign data_match = cfg_enable & s2_low_q & !s2_stale_q & s2_hit_q & (s2_entry_login_q == s2_login_q) & (s2_entry_oxid_q == s2_oxid_q);
-  assign data_ours  = data_match & (s2_state_q == CTX_OPEN);
-  assign data_held  = data_match & ((s2_state_q == CTX_CLOSED) | (s2_state_q == CTX_RESPONDING));
+  assign data_open  = data_match & (s2_state_q == CTX_OPEN);
+  assign data_ours  = data_open & !s2_aborted_q;
+  assign data_held  = (data_open & s2_aborted_q) | (data_match & ((s2_state_q == CTX_CLOSED) | (s2_state_q == CTX_RESPONDING)));
   assign data_first = data_ours & !s2_stamped_q;
 
   always_comb begin
@@ -520,6 +551,13 @@ module wae_splitter
 
   assign stamp_set = s2_valid_q & (s2_kind_q == TRIG_DATA) & data_first;
   assign stamp_ctx = s2_ctx_q;
+
+  // An ABTS stays a relayed frame. One that matches an open context sets
+  // its aborted flag, which needs no bypass, because the next frame that
+  // reads a context is at least two beats behind and reaches stage 1 only
+  // after the write.
+  assign abort_take = s2_valid_q & (s2_kind_q == TRIG_ABORT) & data_open & s2_good_q;
+  assign abort_ctx  = s2_ctx_q;
 
   logic                  stamp_valid_q;
   logic [GROUP_BITS-1:0] stamp_group_q;
@@ -885,9 +923,12 @@ module wae_splitter
   // -----------------------------------------------------------
 
   // The write of the event ahead is bypassed. No event names a context in
-  // the cycle it is taken, so the taking needs no bypass.
+  // the cycle it is taken, so the taking needs no bypass. An ABTS taken
+  // in the cycle of the read counts as later than the event, so the
+  // aborted flag is read without one too.
   logic [1:0]  e1_state;
   logic        e1_sent;
+  logic        e2_aborted_q;
   logic [1:0]  e2_code_q;
   logic [31:0] e2_offset_q;
   logic [31:0] e2_length_q;
@@ -917,13 +958,14 @@ module wae_splitter
 
   always_ff @(posedge clk) begin
     if (e1_valid_q) begin
-      e2_kind_q   <= e1_kind_q;
-      e2_ctx_q    <= e1_ctx_q;
-      e2_code_q   <= e1_code_q;
-      e2_offset_q <= e1_offset_q;
-      e2_length_q <= e1_length_q;
-      e2_state_q  <= e1_state;
-      e2_sent_q   <= e1_sent;
+      e2_kind_q    <= e1_kind_q;
+      e2_ctx_q     <= e1_ctx_q;
+      e2_code_q    <= e1_code_q;
+      e2_offset_q  <= e1_offset_q;
+      e2_length_q  <= e1_length_q;
+      e2_state_q   <= e1_state;
+      e2_sent_q    <= e1_sent;
+      e2_aborted_q <= ctx_aborted_q[e1_ctx_q];
     end
   end
 
@@ -934,6 +976,7 @@ module wae_splitter
   logic       e2_sent;
   logic       framer_xfer;
   logic       framer_error;
+  logic       framer_silent;
 
   assign e2_sent = e2_sent_q | (egr_cmd_sent & (egr_cmd_ctx == e2_ctx_q));
 
@@ -944,6 +987,7 @@ module wae_splitter
     framer_push   = 1'b0;
     framer_xfer   = 1'b0;
     framer_error  = 1'b1;
+    framer_silent = 1'b0;
     msg_load      = 1'b0;
     if (e2_valid_q) begin
       case (e2_kind_q)
@@ -960,13 +1004,14 @@ module wae_splitter
             e2_next_state = CTX_RESPONDING;
             framer_push   = 1'b1;
             framer_error  = e2_code_q != RESULT_GOOD;
+            framer_silent = e2_aborted_q | (e2_code_q == RESULT_ABORTED);
           end else if (e2_state_q == CTX_CLOSED) begin
             e2_write      = 1'b1;
             e2_next_state = CTX_FREE;
           end
         end
         EVENT_GRANT: begin
-          if (e2_state_q == CTX_OPEN) begin
+          if ((e2_state_q == CTX_OPEN) & !e2_aborted_q) begin
             framer_push = 1'b1;
             framer_xfer = 1'b1;
           end
@@ -976,6 +1021,7 @@ module wae_splitter
             e2_write      = 1'b1;
             e2_next_state = CTX_RESPONDING;
             framer_push   = 1'b1;
+            framer_silent = e2_aborted_q;
           end
         end
         default: begin
@@ -1144,6 +1190,7 @@ module wae_splitter
     .event_push    (framer_push),
     .event_xfer    (framer_xfer),
     .event_error   (framer_error),
+    .event_silent  (framer_silent),
     .event_ctx     (e2_ctx_q),
     .event_offset  (e2_offset_q),
     .event_length  (e2_length_q),
@@ -1168,6 +1215,26 @@ module wae_splitter
     .tx_port       (spl_tx_port),
     .tx_ready      (mtx_spl_ready)
   );
+
+  // -----------------------------------------------------------
+  // ABORTS counter
+  // -----------------------------------------------------------
+
+  // Counted a cycle after the take, off the match path
+  logic        abort_q;
+  logic [15:0] abort_count_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      abort_q       <= 1'b0;
+      abort_count_q <= '0;
+    end else begin
+      abort_q <= abort_take;
+      if (abort_q & (abort_count_q != 16'hFFFF)) begin
+        abort_count_q <= abort_count_q + 16'd1;
+      end
+    end
+  end
 
   // -----------------------------------------------------------
   // Configuration bus
@@ -1202,6 +1269,8 @@ module wae_splitter
       if (req_valid_q & !req_write_q) begin
         if (req_addr_q == 16'h1200) begin
           rdata_q <= {7'h00, closed_count_q, 7'h00, free_count_q};
+        end else if (req_addr_q == 16'h0210) begin
+          rdata_q <= {16'h0000, abort_count_q};
         end else if (login_select) begin
           case (req_addr_q[3:2])
             2'd0:    rdata_q <= {row_valid, 6'h00, row_port, framer_host};

@@ -26,6 +26,7 @@ module wae_splitter_framer (
   input  logic         event_push,
   input  logic         event_xfer,
   input  logic         event_error,
+  input  logic         event_silent,
   input  logic [7:0]   event_ctx,
   input  logic [31:0]  event_offset,
   input  logic [31:0]  event_length,
@@ -195,6 +196,7 @@ module wae_splitter_framer (
 
   logic        slot_xfer_q     [EVENTS];
   logic        slot_error_q    [EVENTS];
+  logic        slot_silent_q   [EVENTS];
   logic [7:0]  slot_ctx_q      [EVENTS];
   logic [31:0] slot_offset_q   [EVENTS];
   logic [31:0] slot_length_q   [EVENTS];
@@ -224,6 +226,7 @@ module wae_splitter_framer (
     if (event_push) begin
       slot_xfer_q[event_write_q]   <= event_xfer;
       slot_error_q[event_write_q]  <= event_error;
+      slot_silent_q[event_write_q] <= event_silent;
       slot_ctx_q[event_write_q]    <= event_ctx;
       slot_offset_q[event_write_q] <= event_offset;
       slot_length_q[event_write_q] <= event_length;
@@ -364,6 +367,7 @@ module wae_splitter_framer (
   logic         take_refuse;
   logic         take_first;
   logic         take_event;
+  logic         skip_event;
   frame_t       refuse_frame;
   frame_t       first_frame;
   frame_t       event_frame;
@@ -384,11 +388,15 @@ module wae_splitter_framer (
   assign build_free   = !build_valid_q | build_to_cur;
   assign take_refuse  = build_free & (refuse_count != 2'd0);
   assign take_first   = build_free & (refuse_count == 2'd0) & first_ready & !login_busy;
-  assign take_event   = build_free & (refuse_count == 2'd0) & !first_ready & event_ready & !login_busy;
+  assign take_event   = build_free & (refuse_count == 2'd0) & !first_ready & event_ready & !login_busy & !slot_silent_q[event_read_q];
   assign refuse_pop   = take_refuse;
   assign first_pop    = take_first;
-  assign event_pop    = take_event;
   assign login_entry  = first_ready ? first_login_q[first_read_q] : slot_login_q[event_read_q];
+
+  // A silent entry, for an aborted exchange, frees its context at its fetch
+  // like a response and then leaves the queue without a frame.
+  assign skip_event = event_ready & slot_silent_q[event_read_q];
+  assign event_pop  = take_event | skip_event;
 
   // A refused command is answered with RX_ID FFFF
   always_comb begin
