@@ -532,9 +532,9 @@ engine relays to ``mac_tx``. One aborted write therefore costs that write and ne
 group, which goes on with the next number.
 
 The engine's own part is to take no number and send the host nothing for the exchange
-after its ABTS. The ingress decodes an ABTS from R_CTL ``0x81`` and TYPE ``0x00``, and the
-splitter matches it exactly as it matches a data frame: RX_ID names a context whose login
-index and OX_ID are the frame's, and the CRC is good. An ABTS that matches an open context
+after its ABTS. The splitter decodes an ABTS from the R_CTL (``0x81``) and TYPE (``0x00``)
+that the ingress parses, and matches one of two beats exactly as it matches a data frame:
+RX_ID names a context whose login index and OX_ID are the frame's, and the CRC is good. An ABTS that matches an open context
 sets that context's aborted flag. An aborted context drops the exchange's later data
 frames without stamping them, drops its grants without counting them, and is freed
 without an FCP_RSP by its STATUS, whatever the code. The failure walk closes it without an
