@@ -21,6 +21,9 @@ test=contexts
 test=ring_full
 test=resets
 test=reset_lengths
+test=reset_offsets,seed=1,verilator+rand+reset+2,verilator+seed+1
+test=reset_offsets,seed=2,verilator+rand+reset+2,verilator+seed+2
+test=reset_accesses,seed=1,verilator+rand+reset+2,verilator+seed+3
 test=registers"
 
 # Runs named on the command line, as "test=traffic,seed=2", replace the list
@@ -28,7 +31,8 @@ if [ $# -gt 0 ]; then
   runs=$(printf '%s\n' "$@")
 fi
 
-# Sources: the package first, then the units, the macro models and the bench
+# Sources: the package first, then the units, the macro models and the bench.
+# The probes reach inside the design, so only this script compiles them.
 {
   echo "$rtl/wae_pkg.sv"
   ls "$rtl"/*.sv | grep -v "^$rtl/wae_pkg.sv\$"
@@ -37,6 +41,7 @@ fi
   echo tb/wae_agents.sv
   echo tb/wae_bench.sv
   echo tb/wae_tb.sv
+  echo tb/wae_probes.sv
 } > "$build/files.f"
 
 verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -53,7 +58,7 @@ for run in $runs; do
   log="$build/$(echo "$run" | tr '=,' '__').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/Vwae_tb" $args +period_ns=1 > "$log" 2>&1
+  "$build/obj/Vwae_tb" $args +probes +period_ns=1 > "$log" 2>&1
   end=$(date +%s.%N)
   last=$(grep -v '^- \|^$' "$log" | tail -1)
   seconds=$(echo "$end - $start" | bc)
