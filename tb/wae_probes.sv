@@ -143,8 +143,10 @@ module wae_probes
 
 endmodule
 
-// The bench script compiles this file, so that sign-off's runs of the bench
-// stay outside the design
+// Only the bench script compiles this file. The bench that sign-off runs
+// must not reach inside the design, and a netlist has none of these names.
+// The control unit's reset register resets every cfg_clk register, those of
+// the bridge's cfg side included.
 bind wae_tb wae_probes #(
   .CFG_RESETS (1)
 ) u_probes (
