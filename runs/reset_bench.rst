@@ -84,8 +84,8 @@ outside the repository. Table 2 gives the first miss of each.
    * - Gate held open from the first cycle of both resets
      - test=reset_offsets, seed 1
      - cycle 77435: cfg_clk rising edges 1 ns apart (resets 0, at the edge
-       before 1). Cycle 282680, with cfg_rst_n asserted while core_rst_n is
-       held: the same
+       before 1). Cycle 282680 gives the same miss where cfg_rst_n is
+       asserted while core_rst_n is held
    * - Control reset register not kept asserted while the gate is held
      - test=reset_offsets, seed 1
      - cycle 10: cfg_clk rising edges 1 ns apart (resets 1, at the edge
