@@ -23,12 +23,12 @@ Table 1 gives the runs that exercise the resets.
      - Time (s)
      - Result
    * - test=reset_offsets, seed 1
-     - 417,432
-     - 20.4
+     - 418,056
+     - 20.5
      - pass
    * - test=reset_offsets, seed 2
-     - 417,934
-     - 19.0
+     - 417,370
+     - 20.0
      - pass
    * - test=reset_accesses, seed 1
      - 21,282
@@ -36,17 +36,17 @@ Table 1 gives the runs that exercise the resets.
      - pass
    * - test=resets
      - 73,014
-     - 3.3
+     - 3.8
      - pass
    * - test=reset_lengths
      - 117,834
-     - 5.2
+     - 5.1
      - pass
 
 In reset_offsets a core-side write took 18 cycles from its issue to its
 response. Each reset alone and both together were therefore asserted at 28
-offsets, from 8 cycles before the write's issue to 19 after it, starting and
-ending at both phases of cfg_clk. Both together were asserted and released at
+offsets, from 8 cycles before the issue of a core-side write or read to 19
+after it, starting and ending at both phases of cfg_clk. Both together were asserted and released at
 once, released one after the other in either order, and asserted one after the
 other in either order, 1 to 4 cycles apart. That gives 196 resets at the least
 length in each run.
@@ -83,8 +83,8 @@ outside the repository. Table 2 gives the first miss of each.
        divider's gate is held open
    * - Gate held open from the first cycle of both resets
      - test=reset_offsets, seed 1
-     - cycle 77435: cfg_clk rising edges 1 ns apart (resets 0, at the edge
-       before 1). Cycle 282680 gives the same miss where cfg_rst_n is
+     - cycle 78013: cfg_clk rising edges 1 ns apart (resets 0, at the edge
+       before 1). Cycle 283944 gives the same miss where cfg_rst_n is
        asserted while core_rst_n is held
    * - Control reset register not kept asserted while the gate is held
      - test=reset_offsets, seed 1
