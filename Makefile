@@ -16,6 +16,7 @@ DATED := $(shell python3 scripts/keep_mtimes.py build/mtimes.json >&2)
 
 include grade/grade.mk
 include tools/tools.mk
+include tools/mutants.mk
 include flow/flow.mk
 include model/model.mk
 -include scripts/checks.mk
