@@ -15,6 +15,9 @@ module fakeram_256x128 (
 
   // An unknown enable, write or address spoils the whole array, as
   // the kit model does, so that such an access cannot pass unseen.
+  // A write reads out an unknown word instead of the kit model's old
+  // one. The staging ring never takes a bank's output from a write, so
+  // a stray write that lands on a read shows up in the data.
   always_ff @(posedge clk) begin
     if (ce_in === 1'b0) begin
       rd_out <= 'x;
@@ -23,10 +26,10 @@ module fakeram_256x128 (
         memory[i] <= 'x;
       end
       rd_out <= 'x;
+    end else if (we_in) begin
+      memory[addr_in] <= wd_in;
+      rd_out          <= 'x;
     end else begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-      end
       rd_out <= memory[addr_in];
     end
   end
