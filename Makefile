@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/mutants.mk
 include flow/flow.mk
 include model/model.mk
+include tests/formal/mutants.mk
 -include scripts/checks.mk
 
 SIGNOFF        ?= signoff
