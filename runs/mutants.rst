@@ -44,31 +44,150 @@ that mutant with ``read 0304 gave ... 0000fff7, expected ... 0000ffff``. In
 run SO3 the sign-off's draw caught 28 of 30 mutants over all modules and 19 of
 20 over control logic, with mutants 8, 30 and control 100 left.
 
-Three survivors remain, and the bars allow for them. Mutant 8 writes bank 2 on
-every write, but the extra write lands only on the row being read, which the
-macro model returns before writing, and that row is rewritten before it is read
-again. Mutants 30 and control 100 load a register on more cycles than the RTL
-does. A reading of the RTL found the value the same at every later use, and the
-comparisons below show that this does not hold at the units' ports for
-mutant 30.
+The exact change of each survivor was read from the sign-off's mutant list
+(``mutants/mutants.csv`` of its run) and from the mutated netlist beside it.
+Two of them are not the changes that an earlier reading took them for.
+Mutant 30 holds the data input of the ingress's ``cmd_last_q`` at 1 and leaves
+its enable alone, and control 100 holds the enable of ``vol_login_q`` alone,
+so ``spl_vol_index`` is never changed. The module-level comparisons recorded
+earlier had modelled the enable of line 208 and both registers of line 608,
+and their findings do not apply to these mutants. Table 2 lists the three
+changes and what now answers each.
 
-Module-level formal comparisons of mutants 30 and control 100 against the RTL
-were then run with the open formal tools (property-directed reachability on a
-miter of the unit and its mutated copy, four-valued, with every trace replayed
-on the full unit), outside the project's checks. Their scripts are not in the
-repository. Neither mutant is equivalent at its unit's ports.
+.. list-table:: Table 2. Survivors of SO3
+   :header-rows: 1
+   :widths: 10 34 22 34
 
-- Mutant 30 differs without any reset after the first cycle. After a
-  three-beat frame, a frame of four or more beats loads ``cmd_last_q`` and
-  ``cmd_full_q`` at its beat 2, so ``ing_cmd_last`` is 0 instead of 1 in the
-  cycle between beat 2 and beat 3. Whether the splitter reads it in that cycle
-  was not shown, so this mutant still needs a test at the block's ports or a
-  proof over the ingress and splitter together.
-- Control 100 differs only when a core reset is asserted one cycle after a
-  command's second header record (``spl_vol_index`` 0x180 instead of 0x000 in
-  reset). With the reset held high after the first cycle, the comparison
-  proved the mutant equivalent at the splitter's ports in four-valued terms.
+   * - Mutant
+     - Change, as RTL
+     - Answer
+     - Result
+   * - 8
+     - ``bank_write[2] <= ing_valid`` (``wae_staging.sv`` line 233), so
+       every write also writes bank 2
+     - testbench, with the staging SRAM model made stricter
+     - all 12 runs fail
+   * - 30
+     - ``cmd_last_q <= 1'b1`` in place of ``mac_rx_tlast``
+       (``wae_ingress.sv`` line 210)
+     - formal check under the tkeep rule
+     - proved (abc pdr, 89 s), and fails at step 10 without the rule
+   * - control 100
+     - ``vol_login_q <= v2_login_q`` in every cycle
+       (``wae_splitter.sv`` line 610)
+     - formal check
+     - proved (abc pdr, 6 s)
 
-The script's own check was seen to fail on a mutant that is known to differ
-(CRC_ERRORS saturating at 0xFFF7, undecided after 180 s), and to prove an
-unchanged copy of each unit equal to itself.
+Mutant 8 writes bank 2 only in a cycle in which bank 2 is enabled for a
+read, so its extra write lands on the row being read. The ring writes that
+row again before it reads it, and the kit's SRAM model returns the old word
+on a write, so no bench run could see the mutant. The bench's model of the
+256x128 macro now reads out an unknown word on a write, as a single-port
+SRAM may. The ring never takes a bank's output from a write, so all 12 runs
+still pass on the RTL (``make bench``, 89 s), and every run fails on the
+mutant. The first miss of the traffic run with seed 1 was::
+
+    BENCH MISS 1 at cycle 2327 (2327.0 ns): wan_tx: kind 0 message (serial 0):
+      beat 2 is 00000000000000000000000000000000, expected 8ffe96f0353ed1fc90e0ea8a01000000
+
+It came from ``BENCH_RTL=build/mutants-bench/8/rtl
+BENCH_BUILD=build/mutants-bench/8/bench sh tb/run_bench.sh``, with the
+mutant's patch from ``tests/cases`` applied to that copy.
+
+Mutant 30 shows at the block's ports only for an FCP_CMND whose beat 3 is
+not its last beat and keeps byte 8 but not byte 12. The splitter then
+sees ``cmd_last`` set with three words on the beat stream and accelerates
+the command, where the RTL passes it east. The interface specification
+(section 1.2, Fibre Channel frames) rules such a beat out, because ``tkeep``
+is ``16'hFFFF`` on every beat without ``tlast``. The formal check proves the
+mutant equal to the RTL with that rule written as logic in front of the
+ingress port register. Without the rule the same check fails at step 10
+with ``tkeep`` ``16'h0100`` on a beat 3 without ``tlast``, which is the
+difference above, so the check is seen to fail on a mutant that differs.
+No bench run was added, because the reference model has no answer for a
+beat that the interface forbids.
+
+Control 100 differs only after a core reset that arrives while
+``v1_valid_q`` is high. The reset clears ``v2_valid_q`` but ``v2_login_q``
+still loads, so the mutant's ``vol_login_q`` then holds the new login and
+the RTL's the old one. An accepted command reads ``vol_login_q`` only while
+``held_ok_q`` is high, and ``held_ok_q`` rises only on a volume answer. That
+answer follows a ``v2_valid_q``, which loads both alike. The formal check
+proves this from the power-up reset on, with the sequencer's lookup in the
+proof.
+
+Both formal checks run with ``make mutant-formal`` on the whole block, with
+the units outside each proof cut out as boxes whose outputs are free in
+every cycle. This covers every behaviour of the real units. Each proof patch
+in ``tests/cases`` keeps the mutant's changed register beside the RTL's and
+asserts that the two agree wherever the RTL reads that register: while
+``held_ok_q`` is high for ``vol_login_q`` (its two readers are taken under
+``accept``, which needs ``held_ok_q``), and at a stage-1 command for the
+eligibility (the only one whose eligibility reaches a decision). Because the
+mutant differs from the RTL in that register alone, agreement there keeps
+every other register and every output equal. The list of readers comes from
+the RTL and is not checked by the tool. The units' core reset is held low
+for the first two cycles and is free afterwards.
+
+The equivalence tool was tried first, on each mutated RTL synthesized and
+proved against the RTL with the macros compared at their pins
+(``make mutant-proofs``, after an 8-cycle power-up reset). It pairs
+registers by name, and a mutant whose register holds another value in a
+reachable state leaves it no register relation to prove. The jobs ran with
+one or two threads each and budgets of 1200 to 1800 s. Table 3 gives the
+results, so ``make mutant-proofs`` fails and stays as a listed miss.
+
+.. list-table:: Table 3. Equivalence runs (make mutant-proofs)
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Job
+     - Expected
+     - Result
+   * - control_100
+     - equivalent
+     - no answer (exit 2) after 1287 s, ``vol_login_q`` named as the suspect
+   * - 30_keep_rule
+     - equivalent
+     - no answer (exit 2) after 1094 s, ``cmd_last_q`` named as the suspect
+   * - 30
+     - not equivalent
+     - no answer (exit 2) after 1314 s, ``cmd_last_q`` named as the suspect,
+       no trace
+   * - 8
+     - not equivalent
+     - not equivalent (exit 1), first difference at
+       ``u_staging.u_bank_2.u_macro.we_in``
+
+The sign-off's mutant check was then run alone on this RTL with the new SRAM
+model (``signoff run --only mutants -j 3 --out /tmp/mutants-final
+signoff/wae.toml``, 13 min 22 s). Its summary lines were::
+
+    PASS  mutants      2 of 2 items passed, 798 s
+    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 4 set aside)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The traffic run with seed 2 caught mutant 8. Mutants 30 and control 100 still
+count as survivors there, because the sign-off's own proof does not know the
+tkeep rule or the reset, and the formal checks above answer them. Mutants
+14, 18, 19 and 20 were set aside by the sign-off's rule and redrawn. Table 4
+compares the two runs.
+
+.. list-table:: Table 4. Mutant check before and after
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run
+     - All modules
+     - Control logic
+   * - SO3
+     - 28 of 30, survivors 8 and 30
+     - 19 of 20, survivor 100
+   * - mutants alone, this record
+     - 29 of 30, survivor 30 (proved under the tkeep rule)
+     - 19 of 20, survivor 100 (proved)
+
+With the new SRAM model, all 12 runs also pass in the four-state simulator
+(``tb/run_bench.sh`` with ``FOUR_STATE_SIM`` set). The whole sign-off was not
+run for this record, and the formal and equivalence checks of the mutants
+run outside CI.
