@@ -77,6 +77,6 @@ mutant-formal: $(foreach job,$(FORMAL_JOBS),$(FORMAL_DIR)/$(job)/status)
 	  status=$$(cat $(FORMAL_DIR)/$$job/status); \
 	  if [ "$$status" = "$$expect" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-4s  %-14s  %s, expected %s\n' $$result $$job "$$status" $$expect; \
-	  grep -m 2 'returned \|failed assertion' $(FORMAL_DIR)/$$job/sby.log | sed 's/^/      /'; \
+	  grep -m 2 'summary: engine_0 (\|failed assertion' $(FORMAL_DIR)/$$job/sby.log | sed 's/^/      /'; \
 	done; \
 	test $$failed -eq 0
