@@ -127,7 +127,9 @@ eligibility (the only one whose eligibility reaches a decision). Because the
 mutant differs from the RTL in that register alone, agreement there keeps
 every other register and every output equal. The list of readers comes from
 the RTL and is not checked by the tool. The units' core reset is held low
-for the first two cycles and is free afterwards.
+for the first two cycles and is free afterwards. With that assumption taken
+out by hand, the check of control 100 fails at step 2, so its assertion is
+not empty.
 
 The equivalence tool was tried first, on each mutated RTL synthesized and
 proved against the RTL with the macros compared at their pins
