@@ -3,8 +3,8 @@ Write-acceleration engine: integration notes
 ===============================================
 
 The engine is one flat hard block that the chip instantiates twice, once for each WAN
-link. This note gives what the chip, the MAC, the transport engine, the remote site and
-the driver software must do for the engine to work as the specification says.
+link. The chip, the MAC, the transport engine, the remote site and the driver software
+must each keep the rules below for the engine to work as the specification says.
 
 1 Hand-off views
 ================

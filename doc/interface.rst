@@ -5,8 +5,7 @@ Write-acceleration engine: interface
 The write-acceleration engine (``wae``) has one clock input, two resets, a MAC-side
 pair of AXI4-Stream interfaces on its west edge, a pair of valid/ready streams toward
 the WAN transport engine on its east edge, and an AXI4-Lite slave on its south edge.
-This document gives what is seen at the ports and in the registers, fully enough to
-verify the block from. The specification gives the internal organisation.
+The specification gives the internal organisation.
 
 1 Conventions
 =============

@@ -10,14 +10,14 @@ properties:
 
 - ownership: a context is held by one exchange at a time, the remote never
   receives a COMMAND for a context whose write it still holds, and a free
-  context is owed no STATUS or GRANT;
+  context is owed no STATUS or GRANT.
 - data: every transfer-ready, stamp result, status and response reaches the
   exchange that owns the context, and an APPLIED status matches the
-  scoreboard;
+  scoreboard.
 - order: the numbers of a group reach the remote and are applied in
   increasing order with no gap other than a voided or cancelled write, and
   whenever the engine runs with nothing in flight, the remote's next
-  expected number equals the group's next number;
+  expected number equals the group's next number.
 - deadlock: every failure under load ends in a state from which software
   can resume, and every run ends with all contexts free and all counts zero.
 
@@ -80,19 +80,19 @@ model/murphi/sequencer.m advances every register on each core_clk edge from
 the values of the cycle before. It holds these tables and registers:
 
 - sequencer: each group's next number, outstanding count and mode, the
-  two-cycle volume lookup and the stamp result register (seq_stamp_*);
+  two-cycle volume lookup and the stamp result register (seq_stamp_*).
 - status handler: the scoreboard (read in the port cycle, data one cycle
   later), the expect vector, the wan_rx port register, the decode stage,
-  the result register and sts_stop;
+  the result register and sts_stop.
 - splitter: each context's state, stamped, pending, sent and cancel flags,
   the free-list choice, the failure walk and the decrement register that
-  returns stamps;
+  returns stamps.
 - software: ENGINE.resume, then each group's next number, then MODE.
 
 The stalls and bypasses are those of the specification, with those that the
 findings of section 5 added. The egress may report a COMMAND sent up to the
 second cycle in which sts_stop is high, and discards the rest of its ring in
-the third. The remote is abstract: the first data of a
+the third. The remote is abstract. The first data of a
 stamped and sent write reaches it while the engine runs, and it applies
 writes in number order. Each cycle can carry a new command, a first data
 frame, a status beat, a command-sent pulse, a framer read and a software

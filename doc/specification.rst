@@ -277,16 +277,18 @@ the base plus the LUN, below the entry's LUN count. Each context holds one open 
 Its 64-bit entry in ``u_ctx_ram`` holds the fields that the responses need, and flops hold
 its state, so that a reset frees every context at once. Table 6 gives the entry.
 
-=========  =====================================
-Bits       Field
-=========  =====================================
-[4:0]      login index
-[20:5]     OX_ID
-[29:21]    volume index
-[35:30]    group
-[59:36]    FCP_DL, low 24 bits
-[60]       FC port
-=========  =====================================
+.. table:: Table 6. Context entry
+
+   =========  =====================================
+   Bits       Field
+   =========  =====================================
+   [4:0]      login index
+   [20:5]     OX_ID
+   [29:21]    volume index
+   [35:30]    group
+   [59:36]    FCP_DL, low 24 bits
+   [60]       FC port
+   =========  =====================================
 
 A context is free, open, closed or responding. It is open from its command until its
 status. It responds while the framer builds its FCP_RSP, and it returns to the free list
@@ -738,14 +740,16 @@ westbound merge in the east region. The control unit sits near the south pins.
 Each interface forms one group in bit order next to the unit that registers it, and no pin
 lies on the north edge. Table 12 places the pins.
 
-=====  ==================================================================  =====
-Edge   Interfaces                                                          Layer
-=====  ==================================================================  =====
-West   mac_rx, mac_tx, mac_link_up, below the macro row                    M4
-East   wan_tx, wan_rx, wan_link_up, below the macro row                    M4
-South  AXI4-Lite and cfg_irq, core_clk at the centre, then core_rst_n,     M5
-       cfg_rst_n, core_cfg_phase, test_mode and scan
-=====  ==================================================================  =====
+.. table:: Table 12. Pins
+
+   =====  ==================================================================  =====
+   Edge   Interfaces                                                          Layer
+   =====  ==================================================================  =====
+   West   mac_rx, mac_tx, mac_link_up, below the macro row                    M4
+   East   wan_tx, wan_rx, wan_link_up, below the macro row                    M4
+   South  AXI4-Lite and cfg_irq, core_clk at the centre, then core_rst_n,     M5
+          cfg_rst_n, core_cfg_phase, test_mode and scan
+   =====  ==================================================================  =====
 
 5.4 Power grid and routing
 --------------------------
