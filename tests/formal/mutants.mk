@@ -20,12 +20,17 @@ FORMAL_DESIGN  := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # The proof patch keeps the mutant's register beside the RTL's and asserts
 # that the two agree wherever the RTL reads it. A job passes when the
 # engine ends as expected: PASS for a mutant claimed equivalent, FAIL for
-# the control, which is known to differ. A time-out or an error fails.
-FORMAL_JOBS := control_100 30_keep_rule 30
+# a variant known to differ. A time-out or an error fails.
+FORMAL_JOBS := control_100 control_100_no_reset 30_keep_rule 30 30_enable
 
 formal_patches_control_100  := proof_control_100
 formal_boxes_control_100    := wae_ingress
 formal_expect_control_100   := PASS
+
+# Without the power-up reset the registers start unequal
+formal_patches_control_100_no_reset := proof_control_100 proof_control_100_no_reset
+formal_boxes_control_100_no_reset   := wae_ingress
+formal_expect_control_100_no_reset  := FAIL
 
 # The MAC sends tkeep 16'hFFFF on every beat without tlast
 formal_patches_30_keep_rule := mac_rx_keep_rule proof_mutant_30
@@ -35,6 +40,11 @@ formal_expect_30_keep_rule  := PASS
 formal_patches_30           := proof_mutant_30
 formal_boxes_30             :=
 formal_expect_30            := FAIL
+
+# Mutant 30 read as the enable loading at every beat 2
+formal_patches_30_enable    := proof_mutant_30_enable
+formal_boxes_30_enable      :=
+formal_expect_30_enable     := PASS
 
 # Cut out in every job
 FORMAL_BOXES := wae_clocks wae_splitter_login wae_staging wae_egress wae_status wae_mac_tx \
@@ -76,7 +86,7 @@ mutant-formal: $(foreach job,$(FORMAL_JOBS),$(FORMAL_DIR)/$(job)/status)
 	  job=$${pair%%:*}; expect=$${pair#*:}; \
 	  status=$$(cat $(FORMAL_DIR)/$$job/status); \
 	  if [ "$$status" = "$$expect" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-4s  %-14s  %s, expected %s\n' $$result $$job "$$status" $$expect; \
+	  printf '%-4s  %-20s  %s, expected %s\n' $$result $$job "$$status" $$expect; \
 	  grep -m 2 'summary: engine_0 (\|failed assertion' $(FORMAL_DIR)/$$job/sby.log | sed 's/^/      /'; \
 	done; \
 	test $$failed -eq 0
