@@ -195,3 +195,109 @@ With the new SRAM model, all 12 runs also pass in the four-state simulator
 (``tb/run_bench.sh`` with ``FOUR_STATE_SIM`` set). The whole sign-off was not
 run for this record, and the formal and equivalence checks of the mutants
 run outside CI.
+
+Run SO4, from a clean checkout of commit 0cb5ace, drew the mutants afresh
+and passed the mutant check with these lines::
+
+    93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 4 set aside)
+    95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Its survivors were mutants 22 and 30 and control 101. Two of them are
+changes already answered in SO3 under other labels or numbers, as read
+from the mutated netlist of that run. Table 5 lists what answers each.
+
+.. list-table:: Table 5. Survivors of SO4
+   :header-rows: 1
+   :widths: 10 34 24 32
+
+   * - Mutant
+     - Change, as RTL
+     - Answer
+     - Result
+   * - 22
+     - ``abort_ctx == 8'(c)`` stuck at 1 in the logic of
+       ``ctx_aborted_q`` (``wae_splitter.sv`` line 199)
+     - abort run, case with other writes open
+     - figures are added with that case
+   * - 30
+     - ``cmd_last_q <= 1'b1`` in place of ``mac_rx_tlast``
+       (``wae_ingress.sv`` line 210), the change of SO3's mutant 30
+     - formal job ``30_keep_rule``
+     - proved (abc pdr, 178 s), and job ``30`` fails at step 10
+       without the tkeep rule
+   * - control 101
+     - ``vol_login_q <= v2_login_q`` in every cycle
+       (``wae_splitter.sv`` line 648), the change of SO3's control 100
+     - formal job ``control_100``
+     - proved (abc pdr, 7 s), and job ``control_100_no_reset`` fails
+       at step 2
+
+The mutant list places mutant 30 on the ``if`` of line 208, with
+``mac_rx_tlast`` stuck at 1. In the mutated netlist the forced net
+(``mac_rx_tlast | on[30]``) feeds only the data input of the enable
+multiplexer of ``cmd_last_q``, and the enable still takes the port's
+``mac_rx_tlast``. The mutant therefore differs at the ports only for a beat
+3 without ``tlast`` whose ``tkeep`` is not ``16'hFFFF``, which the
+interface specification (section 1.2) forbids. The failure of job ``30``
+shows that beat, with ``tkeep`` ``16'h0100``. No sequence of
+legal frames shows the mutant, so no bench case was added.
+
+The label can also be read as a change of the enable, in which
+``cmd_last_q`` loads ``mac_rx_tlast`` at every beat 2. After a three-beat
+frame, a longer frame then shows ``ing_cmd_last`` low between its beats 2
+and 3. The splitter reads ``ing_cmd_last`` only with ``ing_cmd_valid``,
+which is low in that cycle, and job ``30_enable`` proves this reading
+equivalent with no input rule (abc pdr, 293 s). Its assertion is that of
+job ``30``, which fails on a mutant that differs.
+
+Control 101 forces the enable of ``vol_login_q`` alone
+(``v2_valid_q | on[101]``). The host abort moved that register by 38 lines
+and added no reader of it, and its proof holds on this RTL. The job
+``control_100_no_reset`` takes the power-up reset out of that proof and
+replaces the hand edit described above.
+
+The patches in ``tests/cases`` were refreshed against this RTL before the
+run. The ingress hunk of ``proof_mutant_30`` had applied with fuzz 50 lines
+early, among the declarations, and the control-100 patches 38 lines late.
+Each now applies with no offset and adds the same logic. The command
+``make -j 3 mutant-formal`` took 5 min 2 s and ended with::
+
+    pass  control_100           PASS, expected PASS
+    pass  control_100_no_reset  FAIL, expected FAIL
+          failed assertion ... wae_splitter.sv:675.7-675.46 step 2
+    pass  30_keep_rule          PASS, expected PASS
+    pass  30                    FAIL, expected FAIL
+          failed assertion ... wae_splitter.sv:518.7-518.52 step 10
+    pass  30_enable             PASS, expected PASS
+
+Table 6 gives the formal checks on both RTL versions.
+
+.. list-table:: Table 6. Formal checks, SO3's RTL against SO4's
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Job
+     - SO3 (before the host abort)
+     - SO4 (commit 0cb5ace)
+   * - control_100
+     - proved, 6 s
+     - proved, 7 s
+   * - control_100_no_reset
+     - fails at step 2, by hand
+     - fails at step 2
+   * - 30_keep_rule
+     - proved, 89 s
+     - proved, 178 s
+   * - 30
+     - fails at step 10
+     - fails at step 10
+   * - 30_enable
+     - not run
+     - proved, 293 s
+
+Tables 2 to 4 stand for SO3's draw and the RTL before the host abort. The
+jobs keep SO3's numbers, so job ``control_100`` now also answers control
+101. The equivalence runs of Table 3 and the sign-off's mutant check were
+not run again on this RTL, so ``make mutant-proofs`` stays a listed miss.
+The readers that each proof patch checks were taken from the RTL, and the
+tool does not confirm that list.
