@@ -215,10 +215,14 @@ from the mutated netlist of that run. Table 5 lists what answers each.
      - Answer
      - Result
    * - 22
-     - ``abort_ctx == 8'(c)`` stuck at 1 in the logic of
-       ``ctx_aborted_q`` (``wae_splitter.sv`` line 199)
-     - abort run, case with other writes open
-     - figures are added with that case
+     - ``abort_ctx == 8'(c)`` stuck at 1 for context 50 (the compare
+       with ``6'h32`` in the mutated netlist), so any taken ABTS also sets
+       context 50's aborted flag (``wae_splitter.sv`` line 199)
+     - abort run, case with other writes open: an ABTS taken while every
+       other context is open, each of which must then end with GOOD
+     - fails with the change at context 200 (``no response for OX_ID
+       01e3``), which the abort run before the case passed; all 17 runs
+       pass on the RTL
    * - 30
      - ``cmd_last_q <= 1'b1`` in place of ``mac_rx_tlast``
        (``wae_ingress.sv`` line 210), the change of SO3's mutant 30
