@@ -51,7 +51,7 @@ rising edges fall on alternate core_clk rising edges. ``core_cfg_phase`` is a re
 output that is high in each core_clk cycle that ends on a cfg_clk rising edge. The chip's
 AXI4-Lite master runs on core_clk and takes its phase from ``core_cfg_phase``, so that it
 changes its outputs only at cfg_clk edges. The chip's tree balances against the block's
-insertion delay. Table 2 gives the block's clock figures from sign-off run SO3, at SS_aged.
+insertion delay. Table 2 gives the block's clock figures from sign-off run SO4, at SS_aged.
 
 .. list-table:: Table 2. Clock figures of the block
    :header-rows: 1
@@ -63,24 +63,24 @@ insertion delay. Table 2 gives the block's clock figures from sign-off run SO3, 
      - Run
    * - Insertion delay, core_clk
      - 350 ps
-     - 299.9 ps
-     - SO3, own check
+     - 319.9 ps
+     - SO4, own check
    * - Insertion delay, cfg_clk
      - 420 ps
-     - 289.6 ps
-     - SO3, own check
+     - 313.4 ps
+     - SO4, own check
    * - Skew within core_clk
      - 80 ps
-     - 30.0 ps
-     - SO3, own check
+     - 29.9 ps
+     - SO4, own check
    * - Skew at the port registers
-     - none
-     - 15.5 ps
-     - SO3
+     - 50 ps
+     - 12.2 ps
+     - SO4
    * - Clock transition
      - 70 ps
-     - 60.7 ps
-     - SO3, own check
+     - 56.6 ps
+     - SO4, own check
 
 2.2 Resets
 ----------
@@ -172,7 +172,7 @@ are held open by test_mode, and the chains shift on core_clk alone.
    * - Chains
      - 16, from ``scan_in[15:0]`` to ``scan_out[15:0]``
    * - Length
-     - 1,050 or 1,051 registers (16,803 in all, run R5)
+     - 1,067 or 1,068 registers (17,085 in all, run SO4)
    * - Shift
      - 100 MHz, with scan_en and test_mode high
    * - Functional
@@ -203,12 +203,12 @@ block's share of the chip's budget.
    * - Feed points in the analysis
      - three points along each strap under a bump, 5 um apart
    * - Power
-     - 86.3 mW at TT with the workload run's activity, 63.9 mW of it in the SRAMs
-       (SO3, an estimate)
+     - 87.8 mW at TT with the workload run's activity, 63.9 mW of it in the SRAMs
+       (SO4, an estimate)
    * - Current per rail
-     - about 123 mA (86.3 mW at 0.7 V, SO3, an estimate)
+     - about 125 mA (87.8 mW at 0.7 V, SO4, an estimate)
    * - Static drop
-     - 2.54% on VDD and 2.62% on VSS (SO3), within the 3% for the block
+     - 2.54% on VDD and 2.69% on VSS (SO4), within the 3% for the block
 
 The drop adds to the chip grid's own drop from the bumps, so the chip shares its budget
 out between the levels. The figures hold for the bump pattern above; a sparser pattern

@@ -174,3 +174,33 @@ Table 1 lists every run with its figures and the title of its record.
      - -
      - 93,478
      - Layout runs R3 to R5: queue depth
+   * - P1
+     - sign-off on R5's layout, stopped at the mutants
+     - +30.7
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - -
+     - 93,478
+     - Sign-off SO4: reset ports and host abort
+   * - R6
+     - routed, ECO, GDS, host abort
+     - +60.1
+     - 0
+     - +9.5
+     - 0
+     - -
+     - -
+     - 88,610
+     - Sign-off SO4: reset ports and host abort
+   * - SO4
+     - make signoff, clean checkout of 0cb5ace, recorded
+     - +68.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 13,475
+     - 88,610
+     - Sign-off SO4: reset ports and host abort
