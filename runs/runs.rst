@@ -204,3 +204,13 @@ Table 1 lists every run with its figures and the title of its record.
      - 13,475
      - 88,610
      - Sign-off SO4: reset ports and host abort
+   * - V2
+     - hand-off view checks on SO4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Hand-off views: checks V1

@@ -217,7 +217,39 @@ gives the last entry of the first values row of the sample tables.
 The fresh FF corner reads the kit's FF files in place, and FF_aged raises
 their cell delays by 5% (the specification, section 6).
 
-6 Checks seen to fail
+6 The views of SO4
+==================
+
+``make signoff`` runs ``make views-check`` among its own checks, so the clean
+checkout of commit 0cb5ace (run SO4) built every view afresh and checked it.
+All five checks passed. Table 3 gives their figures.
+
+.. list-table:: Table 3. View checks on SO4
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Result
+   * - LEF
+     - 296.892 x 149.580 um, equal to the die. 299 pins west and 279 east on
+       M4, 152 and core_clk south on M5. M1 to M7 blocked over 100% of the
+       die. 54 of 54 bump points per rail on the M9 VDD and VSS shapes
+   * - Liberty
+     - 0 of 36 measures outside the limits at SS_aged (largest difference
+       6.6 ps) and at FF (5.3 ps). FF's clock-to-output at most 0.52 of
+       SS_aged's
+   * - GDS
+     - 310 cells referenced, top cell box equal to the die, the four SRAM
+       masters without layout as listed
+   * - Netlist and SPEF
+     - 88,622 instances and 90,820 nets, as in the netlist that sign-off
+       timed. 90,307 D_NET entries, and the 513 nets without one each have
+       a single connection
+   * - Grade
+     - the aged Liberty rebuilt from the kit equals the build's, with cell
+       delays 1.05 times the kit's at SS_aged and FF_aged
+
+7 Checks seen to fail
 =====================
 
 Each check was run once on a bad input and failed:
@@ -232,7 +264,7 @@ Each check was run once on a bad input and failed:
 - Grade: an aging factor of 1.04 given to the comparison (six sample tables
   off).
 
-7 Not checked
+8 Not checked
 =============
 
 Only the SS_aged and FF Liberty views were compared with flat timing, at 18
