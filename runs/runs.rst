@@ -214,3 +214,13 @@ Table 1 lists every run with its figures and the title of its record.
      - -
      - -
      - Hand-off views: checks V1
+   * - SO5
+     - make signoff, clean checkout of 514c8bd (release 1.0), recorded
+     - +68.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 13,475
+     - 88,610
+     - Release 1.0
