@@ -48,10 +48,28 @@ RX_ID      18-19   responder exchange, the context index of an accelerated write
 PARAMETER  20-23   relative offset of a data frame
 =========  ======  ==========================================================
 
-An FCP_CMND payload has 32 bytes: FCP_LUN in bytes 0 to 7, FCP_CNTL in bytes 8 to 11
-(bit 0 of byte 11 is WRDATA), FCP_CDB in bytes 12 to 27 and FCP_DL in bytes 28 to 31.
-A command frame is therefore four beats long. The engine takes the LUN from the first
-level of FCP_LUN, ``{byte0[5:0], byte1}``, so the addressing-method bits are ignored.
+An FCP_CMND payload holds FCP_LUN in bytes 0 to 7 and FCP_CNTL in bytes 8 to 11, where
+bit 0 of byte 11 is WRDATA, bit 1 is RDDATA and bits 7:2 are the ADDITIONAL FCP_CDB
+LENGTH *L*, in 4-byte words (0 to 63). The CDB of 16 + 4L bytes follows from byte 12, and
+FCP_DL follows the CDB. In the frame, FCP_DL therefore takes bytes 52 + 4L to 55 + 4L,
+which is word (13 + L) mod 4 of beat floor((13 + L) / 4), and the CRC ends a command frame
+of 60 + 4L bytes. A bidirectional command (RDDATA and WRDATA both set) carries
+FCP_BIDIRECTIONAL_READ_DL behind FCP_DL and is 4 bytes longer. The engine takes the LUN
+from the first level of FCP_LUN, ``{byte0[5:0], byte1}``, so the addressing-method bits are
+ignored. The layouts at the boundaries of the beats are these.
+
+=====  ================  ==============  ======  =====================
+L      CDB               FCP_DL bytes    Beats   Last beat's words
+=====  ================  ==============  ======  =====================
+0      16 bytes          52-55           4       3
+1      20 bytes          56-59           4       4
+2      24 bytes          60-63           5       1
+3      28 bytes          64-67           5       2
+4      32 (WRITE(32))    68-71           5       3
+5      36 bytes          72-75           5       4
+6      40 bytes          76-79           6       1
+63     268 bytes         304-307         20      2
+=====  ================  ==============  ======  =====================
 
 2 Ports
 =======
@@ -287,10 +305,20 @@ the write (section 5.4).
 5.1 Accelerated writes
 ----------------------
 
-An FCP_CMND with WRDATA set is accelerated when CONTROL.enable is 1, a valid login entry
-matches its FC port, S_ID and D_ID, its LUN is below the entry's LUN count, and the volume
-entry at the entry's base plus the LUN is valid with a group below GROUPS (16). The lowest
-matching login entry wins. A command that fails any of these passes east as a FRAME.
+An FCP_CMND with WRDATA set is a write for a listed volume when CONTROL.enable is 1, the
+frame's CRC is good, a valid login entry matches its FC port, S_ID and D_ID, its LUN is
+below the entry's LUN count, and the volume entry at the entry's base plus the LUN is valid
+with a group below GROUPS (16). The lowest matching login entry wins. Such a write is
+accelerated when its frame is exactly 60 + 4L bytes long (section 1.2), for every L from
+0 to 63, and it is otherwise refused. Any other FCP_CMND passes east as a FRAME, as does
+a command frame of two or three beats, which is too short to hold FCP_DL and is not read
+as a command.
+
+A write for a listed volume never leaves east as a FRAME, because the remote would apply
+it outside its group's order. A write of the wrong length (a bidirectional command, or a
+frame that is padded or cut short) is therefore refused with CHECK CONDITION, as a write
+to an inactive group is, and the host can reissue it as a plain write. A command with a
+bad CRC leaves as a FRAME with ``abort`` set, which the remote discards.
 
 An accelerated command takes a context. It leaves east as a COMMAND message, and the
 engine answers the host at once with an XFER_RDY for relative offset 0 and a burst of
@@ -299,10 +327,15 @@ messages. Each FCP_DATA frame whose RX_ID names an open context with the same lo
 and OX_ID leaves as a DATA message. The first one is stamped with the group's next
 sequence number. A STATUS then ends the exchange, and the engine sends the host an FCP_RSP.
 
-A command is refused with an FCP_RSP when its group is not active or the engine is
-stopped (CHECK CONDITION), or when no context is free (TASK SET FULL). A refused command
-does not leave east. Its response carries the command's addresses swapped, its OX_ID and
-RX_ID ``0xFFFF``.
+A command is refused with an FCP_RSP when its length does not follow its L, its group is
+not active or the engine is stopped (CHECK CONDITION), or when no context is free (TASK SET
+FULL). A refused command does not leave east. Its response carries the command's addresses
+swapped, its OX_ID and RX_ID ``0xFFFF``. The framer holds two refusals. A refusal that
+finds both places taken is dropped without a response, and the host's command timer
+recovers the exchange.
+
+The COMMAND message carries the whole command frame, so the remote finds FCP_DL as
+section 1.2 gives it, from the L in byte 11 of the payload.
 
 5.2 Frames the engine sends to the host
 ---------------------------------------

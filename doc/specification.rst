@@ -297,6 +297,17 @@ while the remote still owes a status. Three flags per context record whether its
 data frame was stamped, whether its COMMAND message has left ``wan_tx``, and whether the
 host has aborted the exchange (section 3.6).
 
+The ingress reads a command by the additional CDB length *L* that FCP_CNTL carries in
+beat 2 (interface, section 1.2). It takes FCP_DL from word 13 + L of the frame, and at the
+frame's last beat it checks that the CRC ends the frame at word 14 + L. Its beat counter
+holds at 31, so a command of up to 20 beats (L = 63) is read whole. The splitter decides at
+the command's last beat, so a longer CDB delays the decision and the first XFER_RDY by its
+extra beats only. A write whose length does not follow its L is refused, because passed
+east it would reach the remote's target unstamped. A command frame of three beats enters
+the class pipeline as a frame of another kind. The splitter holds a command's fields for
+four cycles after its record, and a command record three beats behind would overwrite
+them before the decision.
+
 The group of each write is read from the volume table when its command arrives and kept
 in the context, so a data frame needs only the context read. A data frame is the
 engine's when its RX_ID names an open context whose login index and OX_ID match the
@@ -347,7 +358,7 @@ pipeline.
 While WAN credit is held back, nothing leaves the ring, and admission stops at whichever
 limit is reached first. A frame of n payload bytes takes (n + 28) / 16 beats, rounded up,
 because the ring holds the 24-byte header and the CRC. A write is one command frame of
-4 beats (a 32-byte FCP_CMND) and one data frame for every 2,048 bytes or part of them. The
+4 beats (a 16-byte CDB, or 5 beats for the 32-byte CDB of WRITE(32)) and one data frame for every 2,048 bytes or part of them. The
 ring bounds admission when the queue still has room at 2,032 beats, that is when FRAMES - 5
 is at least 2,032 beats divided by the mean beats per frame. Table 7 gives the mean for the
 write lengths of the testbench's workload run, all sent within the 16 KB first burst. Its
