@@ -107,3 +107,10 @@ equiv: $(EQ_NETLIST) $(GRADE_SS_AGED)
 	    -e "s|@GOLDEN_X@|$$x|" -e 's|@THREADS@|$(TOOLS_THREADS)|' tools/equiv.yaml > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > equiv.log 2>&1; \
 	    status=$$?; grep "Verdict" equiv.log; exit $$status
+
+# --------------------------------------------------------------
+# Functional ECO (laypnr)
+# --------------------------------------------------------------
+
+# The netlist step of an ECO stage, sourced by its layout script
+ECO_NETLIST_HOOK := tools/eco_netlist.tcl
