@@ -18,6 +18,7 @@ include grade/grade.mk
 include tools/tools.mk
 include tools/mutants.mk
 include flow/flow.mk
+include eco/eco.mk
 include model/model.mk
 include tests/formal/mutants.mk
 -include scripts/checks.mk
