@@ -78,7 +78,9 @@ Every input goes straight into a register and every output comes straight from o
 ready inputs of output streams (``mac_tx_tready``, ``wan_tx_ready``, ``cfg_bready``,
 ``cfg_rready``) are the exception: each drives the enable of its output register and of a
 two-entry skid buffer, because a ready seen one cycle late cannot keep one beat per cycle.
-Table 1 lists the ports.
+The command parse adds two short paths from ``mac_rx``: FCP_DL passes a word select whose
+select comes from a register, and the last beat's ``tkeep`` is compared with a registered
+word count. Both are timed against the port budgets. Table 1 lists the ports.
 
 .. list-table:: Table 1. Ports
    :header-rows: 1
@@ -305,20 +307,24 @@ the write (section 5.4).
 5.1 Accelerated writes
 ----------------------
 
-An FCP_CMND with WRDATA set is a write for a listed volume when CONTROL.enable is 1, the
-frame's CRC is good, a valid login entry matches its FC port, S_ID and D_ID, its LUN is
-below the entry's LUN count, and the volume entry at the entry's base plus the LUN is valid
-with a group below GROUPS (16). The lowest matching login entry wins. Such a write is
-accelerated when its frame is exactly 60 + 4L bytes long (section 1.2), for every L from
-0 to 63, and it is otherwise refused. Any other FCP_CMND passes east as a FRAME, as does
-a command frame of two or three beats, which is too short to hold FCP_DL and is not read
-as a command.
+An FCP_CMND frame of four beats or more with WRDATA set is a write for a listed volume
+when CONTROL.enable is 1, the frame's CRC is good and the MAC's error flag is clear, a
+valid login entry matches its FC port, S_ID and D_ID, its LUN is below the entry's LUN
+count, and the volume entry at the entry's base plus the LUN is valid with a group below
+GROUPS (16). The lowest matching login entry wins. Such a write is accelerated when its
+frame is exactly 60 + 4L bytes long (section 1.2) and RDDATA is clear, for every L from 0
+to 63, and it is refused otherwise. Any other FCP_CMND passes east as a FRAME.
 
 A write for a listed volume never leaves east as a FRAME, because the remote would apply
-it outside its group's order. A write of the wrong length (a bidirectional command, or a
-frame that is padded or cut short) is therefore refused with CHECK CONDITION, as a write
-to an inactive group is, and the host can reissue it as a plain write. A command with a
-bad CRC leaves as a FRAME with ``abort`` set, which the remote discards.
+it outside its group's order. A write of the wrong length (a frame that is padded or cut
+short, or a bidirectional command with FCP_BIDIRECTIONAL_READ_DL) and a write with RDDATA
+set are therefore refused with CHECK CONDITION, as a write to an inactive group is, and the
+host can reissue it as a plain write. A command with a bad CRC or the MAC's error flag
+leaves as a FRAME with ``abort`` set, which the remote discards. A command frame of two or
+three beats (28 to 48 bytes) holds less than the 32 bytes of the shortest FCP_CMND
+payload, so it is no command. It passes east as a FRAME, which the remote's target must
+reject as a malformed command, and its volume lookup is overridden by that of any command
+behind it.
 
 An accelerated command takes a context. It leaves east as a COMMAND message, and the
 engine answers the host at once with an XFER_RDY for relative offset 0 and a burst of
@@ -327,12 +333,16 @@ messages. Each FCP_DATA frame whose RX_ID names an open context with the same lo
 and OX_ID leaves as a DATA message. The first one is stamped with the group's next
 sequence number. A STATUS then ends the exchange, and the engine sends the host an FCP_RSP.
 
-A command is refused with an FCP_RSP when its length does not follow its L, its group is
-not active or the engine is stopped (CHECK CONDITION), or when no context is free (TASK SET
-FULL). A refused command does not leave east. Its response carries the command's addresses
-swapped, its OX_ID and RX_ID ``0xFFFF``. The framer holds two refusals. A refusal that
-finds both places taken is dropped without a response, and the host's command timer
-recovers the exchange.
+A command is refused with an FCP_RSP when its length does not follow its L, RDDATA is set,
+its group is not active or the engine is stopped (CHECK CONDITION), or when no context is
+free (TASK SET FULL). CHECK CONDITION takes precedence. A refused command does not leave
+east. Its response carries the command's addresses swapped, its OX_ID and RX_ID
+``0xFFFF``. Refusals wait in a queue of two entries, and the framer takes the oldest
+whenever it can build a frame. A refusal that finds both entries taken is dropped without a
+response, and the host's command timer recovers the exchange. This happens only while
+``mac_tx`` is held back or busy with other frames. How many refusals of a burst are
+answered then depends on what the framer and ``mac_tx`` already hold, and the answered
+ones leave in command order.
 
 The COMMAND message carries the whole command frame, so the remote finds FCP_DL as
 section 1.2 gives it, from the L in byte 11 of the payload.
@@ -471,14 +481,21 @@ Table 5 gives the outcome where two requests meet on one resource in one cycle.
        entry, the lookup may return either value (the order is free)
    * - a software write to a group's number or mode while the group is active
      - ignored, with an OKAY response
+   * - a software write to a volume entry or a group's mode and a command for that volume
+     - the command sees the entry as read 4 cycles and the mode as read 5 cycles after its
+       beat 1 is accepted, and ENGINE.stop as read at its decision, 5 cycles after its last
+       beat. A write that lands in between is not seen by that command
+   * - a refusal and a full refusal queue
+     - the refusal is dropped without a response (section 5.1)
    * - local frames and relayed frames at ``mac_tx``
      - sources alternate at frame boundaries while both wait. The order is free otherwise
    * - a CONTROL message and a frame at ``wan_tx``
      - the CONTROL message goes out between frames, ahead of the next frame
    * - an ABTS and a STATUS for one context, close together
-     - the order is free. If the STATUS is taken first, the response is sent and the ABTS
-       passes without setting the flag. If the ABTS is taken first, the STATUS frees the
-       context with no response
+     - the order is free, and exactly one of the two outcomes occurs. If the STATUS is taken
+       first, the response is sent and the ABTS passes without setting the flag or counting
+       in ABORTS. If the ABTS is taken first, it is counted and the STATUS frees the context
+       with no response
    * - an ABTS and a GRANT for one context, close together
      - the order is free. A transfer-ready built from a GRANT taken before the flag is set
        still reaches the host, which discards it

@@ -286,7 +286,7 @@ its state, so that a reset frees every context at once. Table 6 gives the entry.
    [20:5]     OX_ID
    [29:21]    volume index
    [35:30]    group
-   [59:36]    FCP_DL, low 24 bits
+   [59:36]    FCP_DL, held at 0xFFFFFF from 16 MB up
    [60]       FC port
    =========  =====================================
 
@@ -306,7 +306,10 @@ extra beats only. A write whose length does not follow its L is refused, because
 east it would reach the remote's target unstamped. A command frame of three beats enters
 the class pipeline as a frame of another kind. The splitter holds a command's fields for
 four cycles after its record, and a command record three beats behind would overwrite
-them before the decision.
+them before the decision. Such a frame still starts a volume lookup at beat 1, and its
+answer can meet the start of the lookup of a command right behind it, so the newer lookup
+wins. The volume entry is read 4 cycles and the group's mode 5 cycles after a command's
+beat 1, and ENGINE.stop at its decision.
 
 The group of each write is read from the volume table when its command arrives and kept
 in the context, so a data frame needs only the context read. A data frame is the
