@@ -16,7 +16,10 @@ ECO1_CONFIG  := signoff/wae_eco1.toml
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_SOURCES := $(shell git ls-files rtl model tb sim 2>/dev/null)
 
-.PHONY: eco1 eco1-views eco1-signoff eco1-function
+# The copy's RTL, read from its design file when a recipe runs
+ECO1_FILES    = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
+
+.PHONY: eco1 eco1-views eco1-signoff eco1-equiv eco1-function eco1-picture
 
 eco1: $(ECO1_FLOW)/wae.gds
 
@@ -34,8 +37,7 @@ $(ECO1_DESIGN): $(ECO1_PATCHES) design.json $(ECO1_SOURCES) scripts/eco_design.p
 # The synthesis rule of the release, run again on the copy's sources
 ifneq ($(SYNTH_DIR),$(ECO1_DIR)/synth)
 $(ECO1_SYNTH): $(ECO1_DESIGN) tools/synth.tcl constraints/wae_flow.sdc constraints/wae_electrical.sdc
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth \
-	    DESIGN_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))"
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_FILES="$(ECO1_FILES)"
 endif
 
 # ==============================================================
@@ -82,9 +84,21 @@ eco1-signoff: eco1-views $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	@status=0; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco1-equiv || status=1; \
 	exit $$status
+
+# The project's own equivalence run: the ECO database's netlist against the
+# patched RTL
+eco1-equiv: $(ECO1_FLOW)/6_final.odb $(ECO1_SYNTH)
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO1_FLOW)/6_final.v EQ_DIR=$(ECO1_DIR)/equiv \
+	    EQ_STAGES=$(ECO1_DIR)/synth/stages DESIGN_FILES="$(ECO1_FILES)"
 
 # The patched copy's design and bench, for CI
 eco1-function: $(ECO1_DESIGN) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out build/signoff/ci-eco1-function
+
+# The routed block with the ECO's added cells highlighted
+eco1-picture: $(ECO1_FLOW)/6_final.odb
+	LAYOUT_DEF=$(ECO1_FLOW)/6_final.def ECO_CELLS=$(ECO1_FLOW)/eco_cells.txt LAYOUT_PNG=$(ECO1_DIR)/eco1_cells.png \
+	    LAYOUT_WIDTH=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/eco_picture.tcl

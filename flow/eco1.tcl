@@ -45,6 +45,19 @@ foreach inst [$block getInsts] {
     dict set nets_before $name $nets
 }
 
+# Input ports that reach the logic through one buffer
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [repeater_kind [[[[lindex $loads 0] getInst] getMaster] getName]] eq "buffer"} {
+        dict set port_buffers [$bterm getName] [[lindex $loads 0] getInst]
+    }
+}
+
 # Chains as they run, with the inverters in front of each SI pin
 set record [open $chains_file w]
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -86,6 +99,23 @@ global_route -start_incremental
 # The netlist step keeps every cell and wire that still serves, adds the
 # gates of the changed logic and places them near their nets
 source $::env(ECO_NETLIST_HOOK)
+
+# New loads of an input port move behind the port's buffer, as the
+# release's loads are
+set moved_loads 0
+dict for {port buffer} $port_buffers {
+    set net [[$block findBTerm $port] getNet]
+    set buffered [[$buffer getFirstOutput] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $buffer} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $buffered
+        incr moved_loads
+    }
+}
+puts "eco: $moved_loads new loads of input ports moved behind their buffers"
 
 # ==============================================================
 # New registers on the chains

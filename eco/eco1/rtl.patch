@@ -38,7 +38,7 @@ index 2add35d..8158b16 100644
      .ing_cmd_dl       (ing_cmd_dl),
      .spl_cls_valid    (spl_cls_valid),
 diff --git a/rtl/wae_ingress.sv b/rtl/wae_ingress.sv
-index c5668a0..c6d29ad 100644
+index c5668a0..79efe3d 100644
 --- a/rtl/wae_ingress.sv
 +++ b/rtl/wae_ingress.sv
 @@ -42,10 +42,10 @@ module wae_ingress (
@@ -91,18 +91,19 @@ index c5668a0..c6d29ad 100644
        rx_eop_q  <= mac_rx_tlast;
        rx_user_q <= mac_rx_tuser;
      end
-@@ -157,8 +157,9 @@ module wae_ingress (
+@@ -157,8 +157,10 @@ module wae_ingress (
    logic [13:0] ids_lun_q;
    logic        cmd_valid_q;
    logic        cmd_full_q;
 -  logic        cmd_last_q;
 +  logic        cmd_long_q;
    logic        cmd_write_q;
++  logic        cmd_read_q;
 +  logic [5:0]  cmd_cdb_words_q;
    logic [31:0] cmd_dl_q;
  
    always_ff @(posedge clk) begin
-@@ -167,15 +168,15 @@ module wae_ingress (
+@@ -167,15 +169,15 @@ module wae_ingress (
        ids_valid_q <= 1'b0;
        cmd_valid_q <= 1'b0;
      end else begin
@@ -122,7 +123,7 @@ index c5668a0..c6d29ad 100644
        hdr_last_q <= mac_rx_tlast;
        hdr_rctl_q <= mac_rx_tdata[7:0];
        hdr_did_q  <= {mac_rx_tdata[15:8], mac_rx_tdata[23:16], mac_rx_tdata[31:24]};
-@@ -187,7 +188,7 @@ module wae_ingress (
+@@ -187,7 +189,7 @@ module wae_ingress (
  
    // Beat 1: OX_ID, RX_ID, PARAMETER and the first LUN level
    always_ff @(posedge clk) begin
@@ -131,17 +132,18 @@ index c5668a0..c6d29ad 100644
        ids_last_q  <= mac_rx_tlast;
        ids_oxid_q  <= {mac_rx_tdata[7:0], mac_rx_tdata[15:8]};
        ids_rxid_q  <= {mac_rx_tdata[23:16], mac_rx_tdata[31:24]};
-@@ -196,25 +197,52 @@ module wae_ingress (
+@@ -196,25 +198,54 @@ module wae_ingress (
      end
    end
  
 -  // Beat 2: WRDATA in FCP_CNTL
-+  // Beat 2: WRDATA and the additional CDB length in FCP_CNTL
++  // Beat 2: WRDATA, RDDATA and the additional CDB length in FCP_CNTL
    always_ff @(posedge clk) begin
 -    if (accept & (beat_q == 3'd2)) begin
 -      cmd_write_q <= mac_rx_tdata[24];
 +    if (accept & (beat_q == 5'd2)) begin
 +      cmd_write_q     <= mac_rx_tdata[24];
++      cmd_read_q      <= mac_rx_tdata[25];
 +      cmd_cdb_words_q <= mac_rx_tdata[31:26];
      end
    end
@@ -168,14 +170,15 @@ index c5668a0..c6d29ad 100644
 +    end
 +  end
 +
-+  // Last beat: a command is full when the CRC ends the frame exactly
++  // Last beat: a command is full when the CRC ends the frame exactly and
++  // it asks for no read data
    always_ff @(posedge clk) begin
 -    if (accept & ((beat_q == 3'd3) | ((beat_q == 3'd2) & mac_rx_tlast))) begin
 -      cmd_full_q <= beat_q == 3'd3;
 -      cmd_last_q <= mac_rx_tlast;
 +    if (accept & mac_rx_tlast & (beat_q >= 5'd2)) begin
 +      cmd_long_q <= beat_q >= 5'd3;
-+      cmd_full_q <= (beat_q == crc_word[6:2]) & (port_words == crc_word[1:0]);
++      cmd_full_q <= (beat_q == crc_word[6:2]) & (port_words == crc_word[1:0]) & !cmd_read_q;
      end
    end
  
@@ -194,7 +197,7 @@ index c5668a0..c6d29ad 100644
      end
    end
  
-@@ -233,7 +261,7 @@ module wae_ingress (
+@@ -233,7 +264,7 @@ module wae_ingress (
    assign ing_ids_lun   = ids_lun_q;
    assign ing_cmd_valid = cmd_valid_q;
    assign ing_cmd_full  = cmd_full_q;
@@ -204,7 +207,7 @@ index c5668a0..c6d29ad 100644
    assign ing_cmd_dl    = cmd_dl_q;
  
 diff --git a/rtl/wae_splitter.sv b/rtl/wae_splitter.sv
-index b41914e..5bd02c5 100644
+index b41914e..5f69532 100644
 --- a/rtl/wae_splitter.sv
 +++ b/rtl/wae_splitter.sv
 @@ -12,8 +12,7 @@ module wae_splitter
@@ -226,7 +229,7 @@ index b41914e..5bd02c5 100644
    input  logic                  ing_cmd_write,
    input  logic [31:0]           ing_cmd_dl,
  
-@@ -293,10 +292,13 @@ module wae_splitter
+@@ -293,10 +292,14 @@ module wae_splitter
    // Frame kind and class trigger
    // -----------------------------------------------------------
  
@@ -237,12 +240,13 @@ index b41914e..5bd02c5 100644
    // from successive accepted beats, so no two frames enter in one cycle
    // and the fixed pipeline keeps them in frame order.
 +  // An FCP_CMND of three beats is too short for FCP_DL and enters as another
-+  // frame. It must not load the command fields, because the command ahead
-+  // of it may be only three cycles from its decision.
++  // frame. It must not load the command fields, because its record comes
++  // three cycles after that of the command ahead of it, one cycle before
++  // that command's decision.
    logic       hdr_cmd_q;
    logic       hdr_data_q;
    logic       hdr_abort_q;
-@@ -337,8 +339,10 @@ module wae_splitter
+@@ -337,8 +340,10 @@ module wae_splitter
          trigger_kind = TRIG_ABORT;
        end
      end else if (ing_cmd_valid & hdr_cmd_q) begin
@@ -255,7 +259,7 @@ index b41914e..5bd02c5 100644
      end
    end
  
-@@ -449,10 +453,9 @@ module wae_splitter
+@@ -449,10 +454,9 @@ module wae_splitter
    logic [31:0] cmd_dl_q;
    logic        cmd_write_q;
    logic        cmd_full_q;
@@ -267,7 +271,7 @@ index b41914e..5bd02c5 100644
        cmd_did_q   <= ing_hdr_did;
        cmd_sid_q   <= ing_hdr_sid;
        cmd_oxid_q  <= ing_ids_oxid;
-@@ -460,7 +463,6 @@ module wae_splitter
+@@ -460,7 +464,6 @@ module wae_splitter
        cmd_dl_q    <= ing_cmd_dl;
        cmd_write_q <= ing_cmd_write;
        cmd_full_q  <= ing_cmd_full;
@@ -275,7 +279,12 @@ index b41914e..5bd02c5 100644
      end
    end
  
-@@ -485,12 +487,15 @@ module wae_splitter
+@@ -481,16 +484,20 @@ module wae_splitter
+   logic [1:0]  s2_state_q;
+   logic        s2_stamped_q;
+   logic        s2_aborted_q;
++  logic        s2_closing_q;
+   logic        s2_good_q;
    logic        s2_hit_q;
    logic [4:0]  s2_login_q;
    logic        s2_eligible_q;
@@ -294,7 +303,12 @@ index b41914e..5bd02c5 100644
  
    always_ff @(posedge clk) begin
      if (!reset_q) begin
-@@ -515,6 +520,7 @@ module wae_splitter
+@@ -511,10 +518,12 @@ module wae_splitter
+       s2_state_q   <= ctx_state_q[s1_ctx_q];
+       s2_stamped_q <= ctx_stamped_q[s1_ctx_q];
+       s2_aborted_q <= ctx_aborted_q[s1_ctx_q];
++      s2_closing_q <= e2_write & (e2_ctx_q == s1_ctx_q);
+       s2_good_q    <= !ing_bad;
        s2_hit_q      <= login_hit;
        s2_login_q    <= login_index;
        s2_eligible_q <= cmd_eligible;
@@ -302,7 +316,49 @@ index b41914e..5bd02c5 100644
      end
    end
  
-@@ -669,6 +675,7 @@ module wae_splitter
+@@ -555,8 +564,10 @@ module wae_splitter
+   // An ABTS stays a relayed frame. One that matches an open context sets
+   // its aborted flag, which needs no bypass, because the next frame that
+   // reads a context is at least two beats behind and reaches stage 1 only
+-  // after the write.
+-  assign abort_take = s2_valid_q & (s2_kind_q == TRIG_ABORT) & data_open & s2_good_q;
++  // after the write. An event that closes the context in the cycle of the
++  // read or of the taking came first, so the ABTS is not taken then.
++  assign abort_take = s2_valid_q & (s2_kind_q == TRIG_ABORT) & data_open & s2_good_q
++                    & !s2_closing_q & !(e2_write & (e2_ctx_q == s2_ctx_q));
+   assign abort_ctx  = s2_ctx_q;
+ 
+   logic                  stamp_valid_q;
+@@ -613,10 +624,10 @@ module wae_splitter
+       v1_valid_q  <= ing_ids_valid & hdr_cmd_q & !ing_ids_last;
+       v2_valid_q  <= v1_valid_q;
+       vol_valid_q <= v2_valid_q & v2_ok;
+-      if (seq_vol_valid) begin
+-        held_ok_q <= 1'b1;
+-      end else if (v2_valid_q) begin
++      if (v2_valid_q) begin
+         held_ok_q <= 1'b0;
++      end else if (seq_vol_valid) begin
++        held_ok_q <= 1'b1;
+       end
+     end
+   end
+@@ -639,9 +650,11 @@ module wae_splitter
+   assign v2_sum = {1'b0, v2_base_q} + {1'b0, v2_lun_q[8:0]};
+   assign v2_ok  = v2_hit_q & (v2_lun_q[13:9] == 5'h00) & (v2_lun_q[8:0] < v2_count_q) & !v2_sum[9];
+ 
+-  // Only commands look up volumes, so an answer belongs to the latest
+-  // request. It is held until the command's decision, and the next
+-  // command's lookup starts after that decision.
++  // Only command frames look up volumes. An answer is held until the
++  // command's decision, and the next command's lookup starts after that
++  // decision. An answer that meets the start of a newer lookup belongs to
++  // a command frame of three beats, which never decides, so the newer
++  // lookup wins.
+   always_ff @(posedge clk) begin
+     if (v2_valid_q) begin
+       vol_index_q <= v2_sum[8:0];
+@@ -669,6 +682,7 @@ module wae_splitter
    logic [5:0]  s3_group_q;
    logic [31:0] s3_param_q;
    logic        s3_eligible_q;
@@ -310,7 +366,7 @@ index b41914e..5bd02c5 100644
  
    always_ff @(posedge clk) begin
      if (!reset_q) begin
-@@ -687,6 +694,7 @@ module wae_splitter
+@@ -687,6 +701,7 @@ module wae_splitter
        s3_group_q    <= s2_entry_group_q;
        s3_param_q    <= s2_param_q;
        s3_eligible_q <= s2_eligible_q;
@@ -318,7 +374,7 @@ index b41914e..5bd02c5 100644
      end
    end
  
-@@ -702,6 +710,7 @@ module wae_splitter
+@@ -702,6 +717,7 @@ module wae_splitter
    logic [5:0]  s4_group_q;
    logic [31:0] s4_param_q;
    logic        s4_accel_q;
@@ -326,7 +382,7 @@ index b41914e..5bd02c5 100644
  
    always_ff @(posedge clk) begin
      if (!reset_q) begin
-@@ -720,11 +729,13 @@ module wae_splitter
+@@ -720,24 +736,29 @@ module wae_splitter
        s4_group_q  <= s3_group_q;
        s4_param_q  <= s3_param_q;
        s4_accel_q  <= s3_eligible_q & cfg_enable;
@@ -340,8 +396,10 @@ index b41914e..5bd02c5 100644
    logic cmd_listed;
    logic cmd_refused;
    logic cmd_inactive;
-@@ -733,11 +744,14 @@ module wae_splitter
-   // The volume answer is held from this stage's cycle at the earliest
+   logic [23:0] dl_saturated;
+ 
+-  // The volume answer is held from this stage's cycle at the earliest
++  // The volume answer is held from this stage's cycle at the latest
    assign vol_listed = held_ok_q & held_entry_q[33] & (held_entry_q[32:27] < 6'(GROUPS));
  
 -  // A refusal that finds the framer's queue full passes on unaccelerated
@@ -358,7 +416,7 @@ index b41914e..5bd02c5 100644
    assign accept_ctx   = free_index;
  
    // FCP_DL is kept to 24 bits, held at the top above 16 MB
-@@ -784,7 +798,7 @@ module wae_splitter
+@@ -784,7 +805,7 @@ module wae_splitter
          cls_header_q[21]          <= cmd_port_q;
          cls_header_q[40:32]       <= vol_index_q;
          cls_header_q[90:64]       <= held_entry_q[26:0];
@@ -367,7 +425,29 @@ index b41914e..5bd02c5 100644
          cls_kind_q <= CLASS_DROP;
        end else begin
          cls_kind_q <= CLASS_RELAY;
-@@ -1178,7 +1192,7 @@ module wae_splitter
+@@ -923,9 +944,9 @@ module wae_splitter
+   // -----------------------------------------------------------
+ 
+   // The write of the event ahead is bypassed. No event names a context in
+-  // the cycle it is taken, so the taking needs no bypass. An ABTS taken
+-  // in the cycle of the read counts as later than the event, so the
+-  // aborted flag is read without one too.
++  // the cycle it is taken, so the taking needs no bypass. An ABTS taken in
++  // the cycle of the read counts as earlier than the event, because it read
++  // the context open, so the aborted flag is bypassed too.
+   logic [1:0]  e1_state;
+   logic        e1_sent;
+   logic        e2_aborted_q;
+@@ -965,7 +986,7 @@ module wae_splitter
+       e2_length_q  <= e1_length_q;
+       e2_state_q   <= e1_state;
+       e2_sent_q    <= e1_sent;
+-      e2_aborted_q <= ctx_aborted_q[e1_ctx_q];
++      e2_aborted_q <= ctx_aborted_q[e1_ctx_q] | (abort_take & (abort_ctx == e1_ctx_q));
+     end
+   end
+ 
+@@ -1178,7 +1199,7 @@ module wae_splitter
      .reset_n       (reset_q),
      .cfg_burst     (cfg_burst),
      .refuse_push   (cmd_refused),
