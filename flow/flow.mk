@@ -98,24 +98,32 @@ $(FLOW_BUILD)/wae.gds: flow/stream_gds.py $(FLOW_BUILD)/6_final.odb
 # functional constraints without the ports' driving cell.
 VIEWS_DIR     := $(FLOW_BUILD)/views
 VIEWS_SDC_DIR := $(VIEWS_DIR)/sdc
+VIEW_LIB_SDC  := $(FLOW_BUILD)/views_lib_func.sdc
 VIEW_CORNERS  := SS_aged TT FF FF_aged
+VIEW_MODES    := func shift
 view_libs_SS_aged = $(FLOW_SLOW_LIBS)
 view_libs_TT      = $(FLOW_TYPICAL_LIBS)
 view_libs_FF      = $(FLOW_FAST_LIBS)
 view_libs_FF_aged = $(FLOW_FAST_AGED_LIBS)
 
 VIEW_FILES := $(VIEWS_DIR)/wae.gds $(VIEWS_DIR)/wae.lef $(VIEWS_DIR)/wae.v $(VIEWS_DIR)/wae.spef \
-              $(VIEWS_DIR)/wae.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wae_$(corner).lib)
+              $(foreach mode,$(VIEW_MODES),$(VIEWS_SDC_DIR)/wae_$(mode).sdc) \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/wae_$(corner).lib)
 
 views: $(VIEW_FILES)
 
-$(VIEWS_SDC_DIR)/wae_func.sdc: constraints/wae_func.sdc constraints/wae_flow.sdc constraints/wae_electrical.sdc
-	@mkdir -p $(@D)
-	for file in $^; do sed '/^ *set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+# Each mode's constraints as the final database resolves them, so that the
+# file reads no other file and calls no procedure of the sign-off install
+$(VIEWS_SDC_DIR)/wae_%.sdc: flow/view_sdc.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb \
+                            constraints/wae_%.sdc constraints/wae_flow.sdc constraints/wae_electrical.sdc
+	$(call run_stage,flow/view_sdc.tcl,views_$*_sdc,FLOW_SDC=constraints/wae_$*.sdc VIEW_SDC=$@)
 
-$(VIEWS_DIR)/wae_%.lib: flow/views.tcl scripts/view_cfg_setup.py $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb $(VIEWS_SDC_DIR)/wae_func.sdc
+$(VIEW_LIB_SDC): $(VIEWS_SDC_DIR)/wae_func.sdc
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/wae_%.lib: flow/views.tcl scripts/view_cfg_setup.py $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb $(VIEW_LIB_SDC)
 	$(call run_stage,flow/views.tcl,views_$*, \
-	    VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEWS_SDC_DIR)/wae_func.sdc)
+	    VIEW_CORNER=$* VIEW_LIBS="$(view_libs_$*)" VIEW_SDC=$(VIEW_LIB_SDC))
 	python3 scripts/view_cfg_setup.py $@
 
 $(VIEWS_DIR)/wae.lef: flow/views.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb

@@ -29,8 +29,6 @@ if {$view_corner eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
     puts "views: $views_dir/$design_name.lef"
 } else {
-    set ::clock_tree_built 1
-
     # The constraints are the functional mode's with no driving cell on the
     # ports, which the model would otherwise count into every arc.
     read_sdc $view_sdc
