@@ -30,7 +30,8 @@ foreach {edge ins outs} $sample_ports {
 set optimism_limit  5.0
 set pessimism_limit 10.0
 
-foreach name [list $netlist $sdc_dir/wae_func.sdc $sdc_dir/wae_electrical.sdc] {
+set sdc_file $sdc_dir/wae_func.sdc
+foreach name [list $netlist $sdc_file] {
     if {![file exists $name]} {
         error "view_timing: $name is missing"
     }
@@ -67,9 +68,14 @@ if {$side eq "flat"} {
             }
         }]
     }
-    set ::clock_tree_built 1
-    read_sdc $sdc_dir/wae_func.sdc
-    foreach command {set_input_delay set_output_delay} {
+
+    # The view was written without the ports' driving cell, so the flat
+    # side leaves it out too
+    rename set_driving_cell constraint_set_driving_cell
+    proc set_driving_cell {args} {}
+
+    read_sdc $sdc_file
+    foreach command {set_input_delay set_output_delay set_driving_cell} {
         rename $command {}
         rename constraint_$command $command
     }
@@ -120,13 +126,13 @@ if {$side eq "flat"} {
     # Output loads and the design-wide OCV as the constraints set them.
     # The view's clock-to-output arcs carry no OCV of their own, so the
     # chip derates them as it does its own cells.
-    set electrical [open $sdc_dir/wae_electrical.sdc]
-    foreach line [split [read $electrical] \n] {
-        if {[regexp {^\s*set_load\s} $line] || [regexp {^\s*set_timing_derate\s[^\[]*-cell_delay\s*$} $line]} {
+    set constraints [open $sdc_file]
+    foreach line [split [read $constraints] \n] {
+        if {[regexp {^\s*set_load\s} $line] || [regexp {^\s*set_timing_derate\s[^\[]*$} $line]} {
             eval $line
         }
     }
-    close $electrical
+    close $constraints
 }
 
 # ==============================================================

@@ -114,9 +114,12 @@ CHECK_STA             ?= sta -no_init -no_splash -exit -threads 2
 CHECK_PYTHON          ?= $(or $(PYTHON_EXE),python3)
 CHECK_VIEW_DIR         = $(CHECK_BUILD)/views
 CHECK_KIT             ?= $(FLOW_HOME)/platforms/asap7
-VIEW_CHECKS           := view-check-lef view-check-timing view-check-gds view-check-netlist view-check-grade
+CHECK_SDC_LIBS        ?= $(GRADE_TT)
+VIEW_SDC_CHECKS       := $(foreach mode,$(CHECK_MODES),view-check-sdc-$(mode))
+VIEW_CHECKS           := view-check-lef view-check-timing $(VIEW_SDC_CHECKS) view-check-gds view-check-netlist \
+                         view-check-grade
 
-.PHONY: views-check $(VIEW_CHECKS)
+.PHONY: views-check $(VIEW_CHECKS) view-port-reference
 
 view-check-lef:
 	@mkdir -p $(CHECK_VIEW_DIR)
@@ -151,6 +154,30 @@ view-check-timing:
 	    grep -h "^view_timing:" $(CHECK_VIEW_DIR)/timing_$$corner.log || tail -n 5 $(CHECK_VIEW_DIR)/timing_$$corner.log; \
 	    grep -qx "view_timing: $$corner PASS" $(CHECK_VIEW_DIR)/timing_$$corner.log || status=1; \
 	done; \
+	exit $$status
+
+# Each mode's SDC alone in a fresh timer session, with the view netlist
+# and SPEF and the kit's typical Liberty as shipped
+$(VIEW_SDC_CHECKS): view-check-sdc-%:
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	CHECK_MODE=$* CHECK_SDC=$(CHECK_VIEWS)/sdc/wae_$*.sdc CHECK_NETLIST=$(CHECK_VIEWS)/wae.v \
+	    CHECK_SPEF=$(CHECK_VIEWS)/wae.spef CHECK_LIBS="$(CHECK_SDC_LIBS)" \
+	    $(CHECK_STA) scripts/check_view_sdc.tcl > $(CHECK_VIEW_DIR)/sdc_$*.log 2>&1 || status=1; \
+	grep -h "^view_sdc:" $(CHECK_VIEW_DIR)/sdc_$*.log || tail -n 5 $(CHECK_VIEW_DIR)/sdc_$*.log; \
+	grep -qx "view_sdc: $* PASS" $(CHECK_VIEW_DIR)/sdc_$*.log || status=1; \
+	exit $$status
+
+# The mean clock arrival that the port budgets count from, and the hand-off
+# reference registers, at every corner. A report for the integration notes.
+view-port-reference:
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	$(foreach corner,$(CHECK_CORNERS), \
+	CHECK_CORNER=$(corner) CHECK_LIBS="$(check_libs_$(corner))" CHECK_SDC=$(CHECK_VIEWS)/sdc/wae_func.sdc \
+	    CHECK_NETLIST=$(CHECK_VIEWS)/wae.v CHECK_SPEF=$(CHECK_VIEWS)/wae.spef \
+	    $(CHECK_STA) scripts/report_port_reference.tcl > $(CHECK_VIEW_DIR)/port_reference_$(corner).log 2>&1 || status=1; \
+	grep -h "^port_reference:" $(CHECK_VIEW_DIR)/port_reference_$(corner).log || { tail -n 5 $(CHECK_VIEW_DIR)/port_reference_$(corner).log; status=1; };) \
 	exit $$status
 
 view-check-gds:
