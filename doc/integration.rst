@@ -9,35 +9,46 @@ must each keep the rules below for the engine to work as the specification says.
 1 Hand-off views
 ================
 
-The block is handed over as the views in Table 1. ``make views`` builds them from a clean
-checkout, and ``make views-check`` checks each one (run record "Hand-off views").
+The block is handed over as the files in Table 1, which ``make views`` writes to
+``build/flow/views`` from the final routed database. ``make views-check`` checks each one
+(run record "Hand-off views"). The folder holds nothing else.
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 24 62
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``wae.gds``
      - the routed block merged with the kit's standard cells. The four SRAM masters
        (fakeram_256x128, fakeram_256x64, fakeram7_256x34, fakeram7_256x32) are empty
        cells, because the kit ships no layout for them, and the chip merges the
        memories' own layouts
    * - LEF abstract
+     - ``wae.lef``
      - the die outline, signal pins on M4 (west and east) and M5 (south), VDD and VSS
        pins on the M9 straps, and obstructions over M1 to M7 across the whole die
    * - Liberty
-     - one timing view for each corner (SS_aged, TT, FF, FF_aged), each written in a
-       session of its own from the functional constraints without the driving-cell lines.
-       Every arc refers to core_clk, and the setup arcs of the inputs captured on cfg_clk
-       carry cfg_clk's extra 30 ps of uncertainty
+     - ``wae_SS_aged.lib``, ``wae_TT.lib``, ``wae_FF.lib``, ``wae_FF_aged.lib``
+     - one timing view for each corner, each written in a session of its own from the
+       functional SDC view without the driving-cell lines. Every arc refers to core_clk,
+       and the setup arcs of the inputs captured on cfg_clk carry cfg_clk's extra 30 ps
+       of uncertainty
    * - Netlist
+     - ``wae.v``
      - the final Verilog netlist with scan stitched, the one that sign-off timed
    * - SPEF
+     - ``wae.spef``
      - the final layout's parasitics, one extraction that sign-off reads at every corner
    * - SDC
-     - the functional and scan shift modes (``wae_func.sdc`` and ``wae_shift.sdc``, which
-       read ``wae_flow.sdc`` and ``wae_electrical.sdc``)
+     - ``sdc/wae_func.sdc``, ``sdc/wae_shift.sdc``
+     - the functional and scan shift modes, each written from the final database with
+       the tree built. A file reads no other file and names only ports, clocks, leaf
+       pins and library cells by cell name. Its port delays refer to a register clock
+       pin (section 2.3), and the case analysis and the clock on an inner pin keep the
+       comments of the block's constraints
 
 2 Chip level
 ============
@@ -87,8 +98,8 @@ insertion delay. Table 2 gives the block's clock figures from sign-off run SO4, 
 
 Both resets come from the chip's reset controller, which drives them from core_clk
 registers. Both are active low and synchronous, and both are timed against core_clk with
-the 400 ps budget of the south pins, measured from the mean clock arrival at the block's
-port registers. cfg_rst_n is sampled by core_clk registers and by the control unit's
+the 400 ps budget of the south pins, measured from the mean core_clk arrival (section
+2.3). cfg_rst_n is sampled by core_clk registers and by the control unit's
 cfg_clk reset register, so it does not share the 900 ps budget of the AXI4-Lite ports and
 must not be driven from the master's phase. Table 3 gives the lengths and what each reset
 alone does.
@@ -122,9 +133,8 @@ there, so the master takes its phase afresh from ``core_cfg_phase``. A reset of 
 2.3 Port budgets
 ----------------
 
-Table 4 gives the budgets that the chip must meet at the block's pins in each mode. Input
-and output delays count from the mean clock arrival at the block's port registers, and
-every minimum delay is 0 ps. In scan shift both clocks are core_clk at 100 MHz.
+Table 4 gives the budgets that the chip must meet at the block's pins in each mode. Every
+minimum delay is 0 ps. In scan shift both clocks are core_clk at 100 MHz.
 
 .. list-table:: Table 4. Port budgets
    :header-rows: 1
@@ -157,13 +167,58 @@ every minimum delay is 0 ps. In scan shift both clocks are core_clk at 100 MHz.
      - 400 / 400 ps
      - 3,000 / 3,000 ps
 
+Every budget counts from the mean clock arrival over the registers of its clock, taken
+midway between the early and the late arrival, with the SRAMs and clock gates left out.
+The SDC views give this reference as the clock pin of one register, the one whose
+arrival is nearest the mean at every corner, in ``-reference_pin`` on each port delay.
+On the release layout that register is ``u_splitter.ctx_aborted_q[168]$_SDFFE_PP0P_``
+for core_clk and ``u_control.req_addr_q[15]$_DFFE_PP_`` for cfg_clk in the functional
+view, and ``u_splitter.u_first.group_first_q[1][2]$_DFF_P_`` in the shift view. The
+timer counts a maximum delay from the late arrival at that pin and a minimum delay from
+the early arrival, each with the 5% derate in. A new layout picks its own register.
+
+Table 5 gives the mean and the reference register's arrivals at each corner on the
+release layout, with the SPEF of the views. They come from ``make view-port-reference``
+in run V3 (run record "Hand-off views"). The reference register lies within 0.4 ps of the
+mean at every corner.
+
+.. list-table:: Table 5. Clock arrival behind the port budgets (ps)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - core_clk mean
+     - core_clk reference, early / late
+     - cfg_clk mean
+     - cfg_clk reference, early / late
+   * - SS_aged
+     - 284.2
+     - 261.7 / 306.7
+     - 278.1
+     - 256.1 / 299.3
+   * - TT
+     - 198.6
+     - 183.4 / 213.9
+     - 194.5
+     - 180.0 / 209.3
+   * - FF
+     - 158.8
+     - 147.2 / 170.5
+     - 155.7
+     - 144.6 / 167.4
+   * - FF_aged
+     - 167.0
+     - 154.7 / 179.3
+     - 163.8
+     - 152.1 / 176.1
+
 2.4 Test
 --------
 
-Table 5 gives the scan structure. Every register of the block is on a chain, clock gates
+Table 6 gives the scan structure. Every register of the block is on a chain, clock gates
 are held open by test_mode, and the chains shift on core_clk alone.
 
-.. list-table:: Table 5. Scan
+.. list-table:: Table 6. Scan
    :header-rows: 1
    :widths: 40 60
 
@@ -181,15 +236,23 @@ are held open by test_mode, and the chains shift on core_clk alone.
      - the kit's scan flop has an inverting output, so a chain inverts its data once for
        each register it passes
 
+Shift timing must read the kit's clock-gate cells (ICG*) without the condition on their
+CLK to GCLK fall arc. The kit's Liberty gives that arc under ``(ENA) + (!ENA * SE)``
+beside an arc for both edges with no condition. With test_mode held high the condition
+is true, the timer drops the arc without a condition, and no rising core_clk edge passes a
+gate. Read with the kit's Liberty as shipped, the shift SDC view therefore leaves 7,636
+endpoints behind the gates unconstrained, and none once the condition is removed (run
+V3). Sign-off reads the cells without it.
+
 2.5 Power
 ---------
 
 The supplies reach the block on its M9 straps, 1.6 um wide at a 10 um pitch, VDD and
 VSS alternating 5 um apart, from which stacked vias feed M8, M5 and the M1 rails. M6 and
-M7 carry no straps. Table 6 gives the feed that the static drop was read with and the
+M7 carry no straps. Table 7 gives the feed that the static drop was read with and the
 block's share of the chip's budget.
 
-.. list-table:: Table 6. Power and drop
+.. list-table:: Table 7. Power and drop
    :header-rows: 1
    :widths: 40 60
 
@@ -217,11 +280,11 @@ raises the block's drop.
 2.6 Routing layers
 ------------------
 
-Table 7 gives the layers that the block uses. The abstract blocks M1 to M7 across the
+Table 8 gives the layers that the block uses. The abstract blocks M1 to M7 across the
 whole die, so the chip routes over the block on M8 and M9 only, away from the block's
 straps.
 
-.. list-table:: Table 7. Layers inside the block
+.. list-table:: Table 8. Layers inside the block
    :header-rows: 1
    :widths: 15 85
 

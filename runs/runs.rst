@@ -224,3 +224,13 @@ Table 1 lists every run with its figures and the title of its record.
      - 13,475
      - 88,610
      - Release 1.0
+   * - V3
+     - SDC views of each mode and their checks, on the release layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Hand-off views: checks V1

@@ -222,9 +222,9 @@ their cell delays by 5% (the specification, section 6).
 
 ``make signoff`` runs ``make views-check`` among its own checks, so the clean
 checkout of commit 0cb5ace (run SO4) built every view afresh and checked it.
-All five checks passed. Table 3 gives their figures.
+All five checks passed. Table 4 gives their figures.
 
-.. list-table:: Table 3. View checks on SO4
+.. list-table:: Table 4. View checks on SO4
    :header-rows: 1
    :widths: 20 80
 
@@ -249,7 +249,127 @@ All five checks passed. Table 3 gives their figures.
      - the aged Liberty rebuilt from the kit equals the build's, with cell
        delays 1.05 times the kit's at SS_aged and FF_aged
 
-7 Checks seen to fail
+7 SDC of each mode (V3)
+=======================
+
+The SDC folder of the release views held copies of ``wae_func.sdc``,
+``wae_flow.sdc`` and ``wae_electrical.sdc`` with the driving cells taken out.
+``wae_flow.sdc`` sources ``/opt/signoff/sdc.tcl`` from the sign-off install for
+``at_mean_arrival``, which the chip does not have, and the scan shift mode was
+not handed off at all. ``make views`` now writes ``sdc/wae_func.sdc`` and
+``sdc/wae_shift.sdc`` from the final database, each in a session of its own
+with SS_aged, FF and FF_aged loaded and the routed SPEF read, the mode's
+constraints read again with the tree built, then ``write_sdc``. The writer names
+each library cell by library, and the aged libraries carry names of their own,
+so the step keeps the cell name alone and each line once. It also puts the
+comment that stands above each case analysis and above the cfg_clk definition
+in the constraints back above the written line. The Liberty views are now
+written from the functional SDC view without its driving-cell lines, and all
+four came out byte for byte equal to the release's.
+
+Run V3 rebuilt the views from the final database of release 1.0 (the layout of
+SO4 and SO5, 88,610 cells) in the kept build folder, without running the layout
+again. Table 5 gives what the two files hold. Every command and value equals
+what sign-off read from the constraints in the same mode at TT (its
+``effective.sdc``), once units, library names and the reference pin are set
+aside: 2,214 commands in the functional mode and 2,209 in shift, none on one
+side only. Sign-off picks a reference register for each corner, and the views one
+for every corner.
+
+.. list-table:: Table 5. Content of the SDC views of V3
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - wae_func.sdc
+     - wae_shift.sdc
+   * - Clocks
+     - core_clk 1,000 ps, cfg_clk generated on the divider gate's output
+     - core_clk 10,000 ps
+   * - Uncertainty, setup / hold
+     - 30 / 10 ps core_clk, 60 / 10 ps cfg_clk
+     - 30 / 10 ps
+   * - Case analysis
+     - scan_en and test_mode 0
+     - scan_en and test_mode 1
+   * - Port delays
+     - 1,460, with a reference pin on each
+     - 1,460, with a reference pin on each
+   * - Loads and driving cells
+     - 349 outputs (140 at 10 fF), 382 inputs
+     - the same
+   * - Derates and slew limits
+     - 0.95 / 1.05, SRAMs 0.90 / 1.10, 100 ps and 70 ps on clocks
+     - the same
+
+``make views-check`` has one item for each mode. It reads the mode's file alone
+with ``wae.v``, ``wae.spef`` and the kit's TT Liberty in a fresh OpenSTA
+session. It fails on a command that reads a file or names an absolute path, on
+any warning or error while the file is read (an object not found among them),
+on a missing file, on no clock, and on anything that ``check_setup`` reports:
+unconstrained endpoints, unclocked registers, ports without a delay, loops and
+generated clocks. On V3's views the functional item passed::
+
+    view_sdc: func 0 warnings while reading wae_func.sdc
+    view_sdc: func clock core_clk, period 1000.0, at core_clk
+    view_sdc: func generated clock cfg_clk, period 2000.0, at u_clocks.u_cfg_gate.u_icg/GCLK
+    view_sdc: func PASS
+
+and the shift item failed::
+
+    view_sdc: shift 0 warnings while reading wae_shift.sdc
+    view_sdc: shift Warning: There are 7636 unconstrained endpoints.
+    view_sdc: shift check_setup is not clean
+    view_sdc: shift FAIL (2)
+
+The kit's clock-gate cells give the CLK to GCLK fall arc under
+``(ENA) + (!ENA * SE)`` beside an arc for both edges with no condition. With
+test_mode held high the condition is true, so the timer drops the other arc and
+no rising edge passes a gate. With that condition removed from the three SEQ
+Liberty files, as in the copies that sign-off reads, the same item passed with
+0 unconstrained endpoints. The shift item stays a listed miss, and the
+integration notes (section 2.4) tell the chip to read the cells that way.
+
+The functional item was run once on the copy of ``wae_flow.sdc`` from the
+release views, given as the mode's file beside the copy of
+``wae_electrical.sdc`` (``make view-check-sdc-func CHECK_VIEWS=...`` on a folder
+holding them and links to the view netlist and SPEF). It failed, although the
+file read without a warning there, because this machine has the sign-off
+install::
+
+    view_sdc: func line 25 runs source: source [file join [file dirname [info script]] wae_electrical.sdc]
+    view_sdc: func line 32 runs source: source /opt/signoff/sdc.tcl
+    view_sdc: func line 32 names an absolute path: source /opt/signoff/sdc.tcl
+    view_sdc: func FAIL (4)
+
+The release folder's own ``wae_func.sdc`` failed the same way (line 10 sources
+``wae_flow.sdc``). A copy of the new functional view with the cfg_clk pin
+renamed to a hierarchical name (``u_clocks/u_cfg_gate/GCLK``) failed on ``pin
+not found``, where the read stopped and left 17,597 endpoints unconstrained.
+
+``make view-port-reference`` measured the mean clock arrival that the budgets
+count from, in one session for each corner on the view netlist and SPEF, with
+the constraints and the sign-off install's ``mean_clock_arrival``, and the early
+and late arrival at the reference registers that the functional view names::
+
+    port_reference: SS_aged cfg_clk mean 278.1 ps, u_control.req_addr_q[15]$_DFFE_PP_/CLK early 256.1 late 299.3 midway 277.7 ps
+    port_reference: SS_aged core_clk mean 284.2 ps, u_splitter.ctx_aborted_q[168]$_SDFFE_PP0P_/CLK early 261.7 late 306.7 midway 284.2 ps
+    port_reference: TT cfg_clk mean 194.5 ps, u_control.req_addr_q[15]$_DFFE_PP_/CLK early 180.0 late 209.3 midway 194.6 ps
+    port_reference: TT core_clk mean 198.6 ps, u_splitter.ctx_aborted_q[168]$_SDFFE_PP0P_/CLK early 183.4 late 213.9 midway 198.6 ps
+    port_reference: FF cfg_clk mean 155.7 ps, u_control.req_addr_q[15]$_DFFE_PP_/CLK early 144.6 late 167.4 midway 156.0 ps
+    port_reference: FF core_clk mean 158.8 ps, u_splitter.ctx_aborted_q[168]$_SDFFE_PP0P_/CLK early 147.2 late 170.5 midway 158.8 ps
+    port_reference: FF_aged cfg_clk mean 163.8 ps, u_control.req_addr_q[15]$_DFFE_PP_/CLK early 152.1 late 176.1 midway 164.1 ps
+    port_reference: FF_aged core_clk mean 167.0 ps, u_splitter.ctx_aborted_q[168]$_SDFFE_PP0P_/CLK early 154.7 late 179.3 midway 167.0 ps
+
+In a timer session on the functional view alone, an input's setup path at TT
+starts 213.9 ps after the core_clk edge and its hold path 183.4 ps after it,
+the late and early arrival of the reference register. The other checks of
+``make views-check`` passed on V3's views with the figures of SO5 (Liberty
+within 6.6 ps at SS_aged and 5.3 ps at FF). ``make views FLOW_BUILD=...`` on a
+second build folder linked to the same final database wrote every view again,
+each equal byte for byte to V3's.
+
+8 Checks seen to fail
 =====================
 
 Each check was run once on a bad input and failed:
@@ -263,8 +383,10 @@ Each check was run once on a bad input and failed:
 - SPEF: the first 50 MB of the SPEF (29,191 nets without a D_NET).
 - Grade: an aging factor of 1.04 given to the comparison (six sample tables
   off).
+- SDC: the copy of ``wae_flow.sdc`` from the release views, which sources the
+  sign-off install (run V3).
 
-8 Not checked
+9 Not checked
 =============
 
 Only the SS_aged and FF Liberty views were compared with flat timing, at 18
@@ -274,5 +396,8 @@ of 10 ps was set after the first comparison. The LEF was not read into a chip
 floorplan or routed to. Pin access under the blocked layers relies on the
 router taking a pin shape inside an obstruction of its own layer. The GDS was
 not run through DRC or LVS here (sign-off did that on SO3), and the empty SRAM
-cells must be filled with the memories' own layouts at the chip. The SDC view
-was not checked beyond being read by the timing check.
+cells must be filled with the memories' own layouts at the chip. The SDC views
+were read only by OpenSTA, at TT, and the shift item fails with the kit's
+Liberty as shipped. A port delay with ``-reference_pin`` needs a timer that
+takes that option, and the views carry comments only where the constraints
+have them above case analysis or a clock on an inner pin.
