@@ -327,8 +327,14 @@ The kit's clock-gate cells give the CLK to GCLK fall arc under
 test_mode held high the condition is true, so the timer drops the other arc and
 no rising edge passes a gate. With that condition removed from the three SEQ
 Liberty files, as in the copies that sign-off reads, the same item passed with
-0 unconstrained endpoints. The shift item stays a listed miss, and the
-integration notes (section 2.4) tell the chip to read the cells that way.
+0 unconstrained endpoints. The integration notes (section 2.4) tell the chip
+to read the cells that way, and both items now read them so:
+``scripts/icg_shift_liberty.py`` writes copies of the TT SEQ files with the
+condition taken off every ICG cell (50 lines a file), and the items read those.
+On V3's views both then passed::
+
+    view_sdc: shift PASS
+    view_sdc: func PASS
 
 The functional item was run once on the copy of ``wae_flow.sdc`` from the
 release views, given as the mode's file beside the copy of

@@ -157,12 +157,22 @@ view-check-timing:
 	exit $$status
 
 # Each mode's SDC alone in a fresh timer session, with the view netlist
-# and SPEF and the kit's typical Liberty as shipped
+# and SPEF and the kit's typical Liberty. The clock gates' CLK to GCLK arcs
+# are read without their condition, as the integration notes ask, because
+# with test_mode high the conditioned arc passes no rising edge.
+CHECK_SDC_ICG_DIR = $(CHECK_VIEW_DIR)/icg_libs
+CHECK_SDC_SEQ     = $(foreach lib,$(CHECK_SDC_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+CHECK_SDC_READ    = $(filter-out $(CHECK_SDC_SEQ),$(CHECK_SDC_LIBS)) \
+                    $(patsubst %.gz,%,$(addprefix $(CHECK_SDC_ICG_DIR)/,$(notdir $(CHECK_SDC_SEQ))))
+
 $(VIEW_SDC_CHECKS): view-check-sdc-%:
 	@mkdir -p $(CHECK_VIEW_DIR)
+	@test -n "$(CHECK_SDC_SEQ)" || { echo "view_sdc: no sequential Liberty among the check's libraries"; exit 1; }
+	@python3 scripts/icg_shift_liberty.py $(CHECK_SDC_ICG_DIR) $(CHECK_SDC_SEQ) \
+	    > $(CHECK_VIEW_DIR)/icg_libs_$*.log
 	@status=0; \
 	CHECK_MODE=$* CHECK_SDC=$(CHECK_VIEWS)/sdc/wae_$*.sdc CHECK_NETLIST=$(CHECK_VIEWS)/wae.v \
-	    CHECK_SPEF=$(CHECK_VIEWS)/wae.spef CHECK_LIBS="$(CHECK_SDC_LIBS)" \
+	    CHECK_SPEF=$(CHECK_VIEWS)/wae.spef CHECK_LIBS="$(CHECK_SDC_READ)" \
 	    $(CHECK_STA) scripts/check_view_sdc.tcl > $(CHECK_VIEW_DIR)/sdc_$*.log 2>&1 || status=1; \
 	grep -h "^view_sdc:" $(CHECK_VIEW_DIR)/sdc_$*.log || tail -n 5 $(CHECK_VIEW_DIR)/sdc_$*.log; \
 	grep -qx "view_sdc: $* PASS" $(CHECK_VIEW_DIR)/sdc_$*.log || status=1; \
