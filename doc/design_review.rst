@@ -8,7 +8,8 @@ second review of the exchange protocol followed, and the specification and the
 interface document carry its fixes. The findings of the protocol models are in
 Protocol models, section 5. A later change of the reset scheme, which moved
 cfg_rst_n onto core_clk, got the same review (section 3), and so did the
-handling of a host abort (section 4).
+handling of a host abort (section 4) and the FCP_CMND length rule of ECO 1
+(section 5).
 
 1 First review
 --------------
@@ -365,3 +366,124 @@ its findings, all in the rules that the remote site must keep.
 The remote's rules are kept by the testbench's remote agent and by the exchange
 model, which applies a write in one step, so S3.2 and S3.4 rest on the rules
 alone. The engine's side is covered by +test=abort.
+
+5 FCP_CMND length rule
+----------------------
+
+Release 1.0 accelerated only a command frame of exactly 60 bytes, so a write
+with a longer CDB (WRITE(32), L = 4) to a volume of an active group passed
+east unstamped. ECO 1 reads FCP_DL and the frame length from the additional
+CDB length L, accelerates every L, and refuses a write for a listed volume that
+it does not accelerate (interface, sections 1.2 and 5.1). A review that had no
+part in the change read the requirements, the specification, the interface
+document and the RTL change, and worked cases through the ingress, the
+splitter's class pipeline and volume lookup, the ring and the egress for L = 0
+to 6 and 63 and at the frame lengths around each beat boundary, in scratch
+simulations. It found the rule sound for every length sent, and one fault of
+release 1.0 that the change had left open (E1). Table 5 gives its findings,
+and the last row a fault of release 1.0 that the abort offset run found
+before the ECO.
+
+.. list-table:: Table 5. FCP_CMND length rule and host abort
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A 48-byte FCP_CMND for a listed LUN, followed with no idle cycle by a
+       write for an unlisted LUN. The short frame's volume answer met the
+       start of the write's lookup, the answer won, and the write was
+       accelerated into the other volume's group, or with an unknown host,
+       its XFER_RDY went to another host. Release 1.0 did the same.
+     - high
+     - A newer lookup's start wins over an older answer (specification,
+       section 3.2).
+     - +test=errors, short frames ahead of unlisted writes
+   * - E2
+     - The interface document both refused and passed a three-beat write
+       for a listed volume.
+     - medium
+     - The listed-write rule covers frames of four beats or more. A shorter
+       FCP_CMND holds less than the 32-byte minimum payload and is no
+       command.
+     - Interface, section 5.1; +test=errors
+   * - E3
+     - A listed write with a good CRC and the MAC's error flag fell under
+       neither rule.
+     - low
+     - The rule names the error flag, and such a command leaves as a FRAME
+       with abort.
+     - +test=errors
+   * - E4
+     - "The framer holds two refusals" did not say which refusal of a burst
+       is dropped while mac_tx is held back.
+     - low
+     - The queue and the window in which a drop may occur are stated.
+     - +test=errors, eight refusals with mac_tx held
+   * - E5
+     - The time at which a long command's volume entry and group mode are
+       read was not given. An L = 63 write was refused although its group
+       had been active for 13 cycles at the decision.
+     - low
+     - The read times are stated, with a row for the race in Table 5 of the
+       interface document.
+     - +test=registers, mode and volume writes across an L = 63 command
+   * - E6
+     - A 60-byte command with RDDATA and WRDATA set was accelerated as a
+       plain write.
+     - low
+     - A write with RDDATA set is refused.
+     - +test=errors, bidirectional commands
+   * - E7
+     - The specification gave the context's FCP_DL field as the low 24 bits,
+       while the RTL holds it at 0xFFFFFF from 16 MB up.
+     - low
+     - The specification gives the saturation (Table 6).
+     - +test=workload, FCP_DL above 16 MB
+   * - E8
+     - Two splitter comments gave the hold of the command fields and the
+       volume answer wrongly.
+     - low
+     - Comments corrected.
+     - Review only
+   * - E9
+     - The reference model and the bench still followed release 1.0, so the
+       bench passed while checking none of the change.
+     - medium
+     - The model follows the rule for every L, and the bench sends every L,
+       wrong lengths, bidirectional and short commands.
+     - +test=workload, +test=errors, +test=traffic
+   * - E10
+     - The order of CHECK CONDITION and TASK SET FULL was not stated.
+     - low
+     - CHECK CONDITION takes precedence.
+     - +test=contexts
+   * - E11
+     - New logic sits between mac_rx and its registers, against the port
+       rule.
+     - low
+     - The two paths are stated as exceptions and timed against the port
+       budgets (interface, section 2).
+     - ECO 1 sign-off, slack
+   * - E12
+     - The change edited the released RTL in place.
+     - low
+     - The change is ECO 1, a patch on a copy with its own sign-off.
+     - ECO 1 record
+   * - T1
+     - An ABTS that reached the engine one to three cycles after the STATUS
+       of its context got both outcomes: the FCP_RSP was sent and the ABTS
+       was counted. The ABTS read the context open before the status event
+       wrote it, and the event read the aborted flag before the ABTS set it.
+     - medium
+     - The ABTS is not taken when the event stage closes its context in the
+       ABTS's read or taking cycle, and the event stage reads the flag with
+       a bypass of a taking in its read cycle.
+     - +test=abort, ABTS swept around STATUS and GRANT
+
+The tests named are those of the ECO's bench, which its sign-off runs on the
+patched copy.
