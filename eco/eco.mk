@@ -7,17 +7,18 @@
 # on the release's routed database, and that database finished, streamed
 # and handed off like the release's.
 
-ECO1_DIR     := build/eco1
-ECO1_SRC     := $(ECO1_DIR)/src
-ECO1_FLOW    := $(ECO1_DIR)/flow
-ECO1_DESIGN  := $(ECO1_DIR)/design.json
-ECO1_SYNTH   := $(ECO1_DIR)/synth/wae.v
-ECO1_CONFIG  := signoff/wae_eco1.toml
-ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_SOURCES := $(shell git ls-files rtl model tb sim 2>/dev/null)
+ECO1_DIR       := build/eco1
+ECO1_SRC       := $(ECO1_DIR)/src
+ECO1_FLOW      := $(ECO1_DIR)/flow
+ECO1_DESIGN    := $(ECO1_DIR)/design.json
+ECO1_SYNTH     := $(ECO1_DIR)/synth/wae.v
+ECO1_CONFIG    := signoff/wae_eco1.toml
+ECO1_RTL_STAMP := $(ECO1_DIR)/rtl.stamp
+ECO1_RTL_FILES := $(shell git ls-files rtl 2>/dev/null)
+ECO1_TB_FILES  := $(shell git ls-files model tb sim 2>/dev/null)
 
 # The copy's RTL, read from its design file when a recipe runs
-ECO1_FILES    = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
+ECO1_FILES      = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
 
 .PHONY: eco1 eco1-views eco1-signoff eco1-equiv eco1-function eco1-picture
 
@@ -27,16 +28,25 @@ eco1: $(ECO1_FLOW)/wae.gds
 # Patched copy and its netlist
 # ==============================================================
 
-$(ECO1_DESIGN): $(ECO1_PATCHES) design.json $(ECO1_SOURCES) scripts/eco_design.py
-	rm -rf $(ECO1_SRC)
+# The RTL and the bench are copied and patched apart, so that a change of
+# the bench alone leaves the netlist and the layout as they are
+$(ECO1_RTL_STAMP): eco/eco1/rtl.patch $(ECO1_RTL_FILES)
+	rm -rf $(ECO1_SRC)/rtl
 	mkdir -p $(ECO1_SRC)
-	cp -rp rtl model tb sim design.json $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	cp -rp rtl $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < eco/eco1/rtl.patch
+	touch $@
+
+$(ECO1_DESIGN): $(ECO1_RTL_STAMP) eco/eco1/bench.patch design.json $(ECO1_TB_FILES) scripts/eco_design.py
+	rm -rf $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/sim $(ECO1_SRC)/design.json
+	cp -rp model tb sim design.json $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < eco/eco1/bench.patch
 	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@
 
 # The synthesis rule of the release, run again on the copy's sources
 ifneq ($(SYNTH_DIR),$(ECO1_DIR)/synth)
-$(ECO1_SYNTH): $(ECO1_DESIGN) tools/synth.tcl constraints/wae_flow.sdc constraints/wae_electrical.sdc
+$(ECO1_SYNTH): $(ECO1_RTL_STAMP) tools/synth.tcl constraints/wae_flow.sdc constraints/wae_electrical.sdc \
+               | $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_FILES="$(ECO1_FILES)"
 endif
 
@@ -56,7 +66,7 @@ $(ECO1_FLOW)/6_eco.odb: flow/eco1.tcl scripts/eco_target.py $(ECO_NETLIST_HOOK) 
 # The release's rules finish, stream and hand off the ECO database. Each
 # target is removed first and its input marked as made, so that make does
 # not look for the release's earlier stages in the ECO folder.
-ECO1_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_SYNTH)
+ECO1_MAKE       = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_SYNTH)
 
 $(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/6_eco.odb flow/finish.tcl $(FLOW_COMMON)
 	rm -f $@
@@ -75,7 +85,7 @@ endif
 # Sign-off of the ECO
 # ==============================================================
 
-ECO1_CHECKS = CHECK_BUILD=$(ECO1_DIR)/checks CHECK_LAYOUT=$(ECO1_FLOW)/6_final.def \
+ECO1_CHECKS     = CHECK_BUILD=$(ECO1_DIR)/checks CHECK_LAYOUT=$(ECO1_FLOW)/6_final.def \
               CHECK_SPEF_DIR=build/signoff/wae_eco1/parasitics CHECK_RESET_NETLIST=$(ECO1_SYNTH) \
               CHECK_RTL_ROOT=$(ECO1_SRC) CHECK_VIEWS=$(ECO1_FLOW)/views CHECK_VIEW_DEF=$(ECO1_FLOW)/6_final.def \
               CHECK_SIGNOFF_NETLIST=build/signoff/wae_eco1/layout/final.v

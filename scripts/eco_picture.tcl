@@ -17,7 +17,8 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32} 
 }
 read_def $def_file
 
-# Cell outlines only, with the ECO's added cells highlighted
+# Macro outlines, with the ECO's added cells highlighted. Routing and the
+# other cells would hide them.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
