@@ -877,7 +877,10 @@ workload and eleven others fill them.
 7.3 Sign-off
 ------------
 
-Sign-off is the ``signoff`` command with ``signoff/wae.toml``, which includes the locked
-limits. The project's own scripts measure utilization, skew, insertion delay, the clock
+Sign-off is the ``signoff`` command with ``signoff/wae.toml`` for release 1.0 and
+``signoff/wae_eco1.toml`` for ECO 1 (release 1.1), each of which includes the locked limits
+and the settings that both share. The ECO's configuration adds a frozen table against the
+release database and the ECO's own targets (run record "ECO 1"). The project's own scripts
+measure utilization, skew, insertion delay, the clock
 layers and clock transition, the SLVT share, the scan chains and the four-state reset
 check.

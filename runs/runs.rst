@@ -234,3 +234,43 @@ Table 1 lists every run with its figures and the title of its record.
      - -
      - -
      - Hand-off views: checks V1
+   * - EC1
+     - ECO 1 netlist change on the release database, no repair
+     - -245.0
+     - -23,995
+     - +9.5
+     - 0
+     - 0
+     - 13,494
+     - 88,764
+     - ECO 1
+   * - EC2
+     - ECO 1 with repair of the new cells
+     - +31.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 13,506
+     - 88,891
+     - ECO 1
+   * - EC3
+     - ECO 1 after the review's fixes, abort flag bypassed into the event stage
+     - -190.0
+     - -20,914
+     - +9.5
+     - 0
+     - 0
+     - 13,521
+     - 89,080
+     - ECO 1
+   * - EC4
+     - ECO 1, abort decided at the ABTS; sign-off subset (logic, timing, layout)
+     - +22.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 13,515
+     - 88,999
+     - ECO 1

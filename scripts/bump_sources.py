@@ -2,7 +2,7 @@
 # =============================================================
 # bump_sources.py    supply feed points of the bump array
 # =============================================================
-"""Print the [power] sources block of signoff/wae.toml."""
+"""Print the [power] sources block of signoff/wae.common.toml."""
 
 import sys
 

@@ -129,7 +129,7 @@ view-check-lef:
 	    $(CHECK_VIEW_DIR)/lef.log, \
 	    view_lef: PASS, \
 	    CHECK_LEF=$(CHECK_VIEWS)/wae.lef CHECK_DEF=$(CHECK_VIEW_DEF) \
-	    CHECK_TECH_LEF=$(CHECK_KIT)/lef/asap7_tech_1x_201209.lef CHECK_BUMPS=signoff/wae.toml) \
+	    CHECK_TECH_LEF=$(CHECK_KIT)/lef/asap7_tech_1x_201209.lef CHECK_BUMPS=signoff/wae.common.toml) \
 	exit $$status
 
 # The flat side of a corner, then its view; FF's view also against SS_aged's
