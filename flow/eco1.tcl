@@ -230,6 +230,7 @@ puts "eco: [llength $added] cells added, $moved cells of the release moved"
 
 # Cells added, with their places, and cells removed, for the run record
 set cell_record [open $build_dir/eco_cells.txt w]
+puts $cell_record "# Written by flow/eco1.tcl: cells added with their masters and places (um), cells removed"
 set dbu [$block getDbUnitsPerMicron]
 foreach inst $added {
     lassign [$inst getLocation] x y

@@ -16,7 +16,7 @@ removed = []
 registers = []
 for line in open(sys.argv[1]):
     fields = line.split()
-    if not fields:
+    if not fields or fields[0].startswith("#"):
         continue
     if fields[0] not in ("added", "removed"):
         sys.exit(f"eco_except: unparsed line: {line.strip()}")
