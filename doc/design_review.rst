@@ -437,13 +437,13 @@ before the ECO.
        plain write.
      - low
      - A write with RDDATA set is refused.
-     - +test=errors, bidirectional commands
+     - +test=errors and +test=contexts, bidirectional commands
    * - E7
      - The specification gave the context's FCP_DL field as the low 24 bits,
        while the RTL holds it at 0xFFFFFF from 16 MB up.
      - low
      - The specification gives the saturation (Table 6).
-     - +test=workload, FCP_DL above 16 MB
+     - +test=contexts, FCP_DL above 16 MB
    * - E8
      - Two splitter comments gave the hold of the command fields and the
        volume answer wrongly.
@@ -461,7 +461,7 @@ before the ECO.
      - The order of CHECK CONDITION and TASK SET FULL was not stated.
      - low
      - CHECK CONDITION takes precedence.
-     - +test=contexts
+     - +test=contexts, refusals with every context open
    * - E11
      - New logic sits between mac_rx and its registers, against the port
        rule.
