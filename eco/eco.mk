@@ -20,7 +20,7 @@ ECO1_TB_FILES  := $(shell git ls-files model tb sim 2>/dev/null)
 # The copy's RTL, read from its design file when a recipe runs
 ECO1_FILES      = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
 
-.PHONY: eco1 eco1-views eco1-signoff eco1-equiv eco1-function eco1-picture
+.PHONY: eco1 eco1-views eco1-signoff eco1-equiv eco1-function eco1-picture eco1-mutant-formal
 
 eco1: $(ECO1_FLOW)/wae.gds
 
@@ -95,6 +95,7 @@ eco1-signoff: eco1-views $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory eco1-equiv || status=1; \
+	$(MAKE) --no-print-directory eco1-mutant-formal || status=1; \
 	exit $$status
 
 # The project's own equivalence run: the ECO database's netlist against the
@@ -107,6 +108,12 @@ eco1-equiv: $(ECO1_FLOW)/6_final.odb $(ECO1_SYNTH)
 eco1-function: $(ECO1_DESIGN) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out build/signoff/ci-eco1-function
+
+# The formal check of the mutant that survives on the ECO's RTL as on the
+# release's (the enable of vol_login_q held), with its no-reset control
+eco1-mutant-formal: $(ECO1_RTL_STAMP)
+	$(MAKE) --no-print-directory mutant-formal FORMAL_RTL=$(ECO1_SRC)/rtl FORMAL_DIR=$(ECO1_DIR)/formal \
+	    FORMAL_JOBS="control_100 control_100_no_reset"
 
 # The routed block with the ECO's added cells highlighted
 eco1-picture: $(ECO1_FLOW)/6_final.odb

@@ -6,6 +6,7 @@
 
 FORMAL_DIR     ?= build/formal
 FORMAL_TIMEOUT ?= 900
+FORMAL_RTL     ?= rtl
 
 FORMAL_MODELS  := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeram_256x128.sv \
                   sim/models/fakeram_256x64.sv sim/models/fakeram7_256x34.sv \
@@ -60,7 +61,7 @@ $(FORMAL_DIR)/$(1)/status: $(FORMAL_DESIGN) $(FORMAL_MODELS) tests/formal/mutant
                            $(patsubst %,tests/cases/%.patch,$(formal_patches_$(1)))
 	rm -rf $(FORMAL_DIR)/$(1)
 	mkdir -p $(FORMAL_DIR)/$(1)
-	cp -r rtl $(FORMAL_DIR)/$(1)/rtl
+	cp -r $(FORMAL_RTL) $(FORMAL_DIR)/$(1)/rtl
 	for patch in $(formal_patches_$(1)); do \
 	  patch -s -p1 -d $(FORMAL_DIR)/$(1) < tests/cases/$$$$patch.patch || exit 1; \
 	done
