@@ -884,3 +884,20 @@ release database and the ECO's own targets (run record "ECO 1"). The project's o
 measure utilization, skew, insertion delay, the clock
 layers and clock transition, the SLVT share, the scan chains and the four-state reset
 check.
+
+7.4 Changes after release
+-------------------------
+
+A change of function after a release is made as an ECO on the release's routed
+database. The release's RTL, scripts and database stay as they are, so that ``make``
+rebuilds them. The RTL, reference model and testbench changes are patches in ``eco/``,
+which ``make`` applies to a copy. The ECO stage takes the database to the netlist of the
+patched RTL with only the cells that the changed registers need: no cell of the release
+moves or changes size, new cells go into free sites near their nets, new registers are
+scan registers on a chain, and only the changed nets are routed again. The clock tree's
+buffers, the pins and the outline are not touched. The ECO has its own sign-off
+configuration with the locked limits, a frozen table against the release database, and
+targets on the cells added, removed, moved and resized and the nets routed again, which
+its run record derives from the size of the patched logic before its sign-off run. Its
+netlist is proved equal to the patched RTL by sign-off and by the project's own
+equivalence run.
