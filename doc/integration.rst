@@ -184,7 +184,9 @@ the early arrival, each with the 5% derate in. A new layout picks its own regist
 Table 5 gives the mean and the reference register's arrivals at each corner on the
 release layout, with the SPEF of the views. They come from ``make view-port-reference``
 in run V3 (run record "Hand-off views"). The reference register lies within 0.4 ps of the
-mean at every corner.
+mean at every corner. On release 1.1's views (ECO 1, whose database SO6 rebuilt to the
+same cells) the same command gave every figure within 0.1 ps of these, because ECO 1 left
+the clock tree as it was.
 
 .. list-table:: Table 5. Clock arrival behind the port budgets (ps)
    :header-rows: 1

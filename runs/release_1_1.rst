@@ -1,0 +1,64 @@
+=============
+Release 1.1
+=============
+
+1 Release
+=========
+
+Release 1.1 of ``wae`` is release 1.0 with ECO 1, at commit 23aadb8. Its
+hand-off is the views of the ECO's database, which ``make eco1-views`` writes
+to ``build/eco1/flow/views``: the GDS, the LEF abstract (equal to release
+1.0's), the Liberty views at SS_aged, TT, FF and FF_aged, the final netlist, the
+SPEF and the SDC of each mode. The integration notes give what the chip, the
+neighbours and the driver must do with them. Release 1.0 (commit 514c8bd)
+stays buildable as it was, and the same commit rebuilds it.
+
+Two clean clones of 23aadb8 were built with empty build folders. One ran
+``make signoff SIGNOFF_FLAGS=--record`` (run SO6), the other ``.ci/run`` with
+``SIGNOFF_JOBS=4 TOOLS_THREADS=4`` in its environment, while SO6 ran.
+
+2 CI
+====
+
+``.ci/run`` (``make ci`` with an empty HOME) ended with::
+
+    ci: ci-function passed
+    bench-sim: 17 passed, 0 failed
+    ci: bench-sim passed
+    ci: ci-flow passed
+    ci: ci-equiv passed
+    ci: ci-early passed
+    ci: ci-floorplan passed
+    ci: eco1-function passed
+    7 passed, 0 failed
+
+in 1,247 s, with the machine shared with SO6. The new step ``eco1-function``
+runs sign-off's lock, design and bench checks on ECO 1's patched copy (bench 15
+of 15 items passed in 55 s).
+
+3 Release 1.0 in SO6
+====================
+
+SO6 first rebuilt release 1.0 from its unchanged sources to the same layout as
+SO5 (88,610 cells), and the sign-off command ended with::
+
+    PASS  mutants      2 of 2 items passed, 1898 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wae: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks that follow all passed, the new SDC items of the view checks
+among them::
+
+    clock_targets: SS_aged core_clk skew 29.9 ps, limit 80 ps
+    clock_targets: SS_aged core_clk insertion delay 319.9 ps, limit 350 ps
+    clock_targets: SS_aged cfg_clk insertion delay 313.4 ps, limit 420 ps
+    vt_share: 88610 logic cells: SLVT 6154 (6.9%), LVT 8797, RVT 73659; limit 32% SLVT
+    reset_x: rtl passed
+    reset_x: netlist passed
+    scan_shift: 17085 of 17085 scan registers on the chains
+    view_timing: SS_aged largest difference 6.6 ps, 0 of 36 measures outside 5 ps optimistic or 10 ps pessimistic
+    view_sdc: func PASS
+    view_sdc: shift PASS
