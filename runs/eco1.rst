@@ -159,3 +159,100 @@ decode to the header field registers of the ingress (+22.5 ps at SS_aged
 against +68.3 ps in release 1.0, where the three-bit count decoded faster).
 The frozen check counted 454 cells added, 65 removed, none moved or resized
 and 1,845 nets routed again, within the targets.
+
+5 Sign-off SO6
+==============
+
+The clean-checkout run SO6 (commit 23aadb8) rebuilt the release database and
+ran the ECO stage on it again with the same outcome as EC4 (454 cells added,
+65 removed, none moved). The sign-off command ended for ECO 1 with::
+
+    PASS  rtl          7 of 7 items passed, 1576 s
+    PASS  drc          3 of 3 items passed, 1752 s
+    PASS  mutants      2 of 2 items passed, 1953 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wae_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Frozen passed all seven items, with the except list allowing the 65 removed
+cells and 16 added or removed registers, and the goals met Table 1's targets:
+454 cells added (target 500), 65 removed (200), none moved or resized, and
+1,845 nets routed again (2,800). Equivalence (``equiv``, against the
+patched RTL's synthesized netlist) and ``rtl`` (against the patched RTL)
+passed. The bench of the patched copy passed its twelve runs, coverage was
+98.95% of lines and 98.12% of branches, and the mutant check caught 30 of 30
+over all modules and 19 of 20 over control logic. The survivor, control 100,
+holds the enable of ``vol_login_q``, the mutant that survives release 1.0 as
+control 101; ``make eco1-mutant-formal`` proves it equivalent on the patched
+RTL and its no-reset control fails as it should (run on the working tree after
+SO6, same RTL).
+
+6 Before and after
+==================
+
+Table 3 compares release 1.0 with ECO 1, both from SO6.
+
+.. list-table:: Table 3. Release 1.0 and ECO 1 in SO6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - Setup, SS_aged
+     - +68.3 ps
+     - +22.5 ps
+   * - Hold, FF
+     - +8.8 ps
+     - +8.8 ps
+   * - Static drop, VDD / VSS
+     - 2.54% / 2.69%
+     - 2.54% / 2.71%
+   * - Power (workload)
+     - 87.8 mW
+     - 87.9 mW
+   * - Cells (logic)
+     - 88,610
+     - 88,999
+   * - Registers on the chains
+     - 17,085
+     - 17,097
+   * - Cell area
+     - 13,475 um2
+     - 13,515 um2
+   * - Wire length
+     - 732,827 um
+     - 737,870 um
+   * - Skew / insertion, core_clk (SS_aged)
+     - 29.9 / 319.9 ps
+     - 29.9 / 320.1 ps
+   * - SLVT share
+     - 6.9%
+     - 7.0%
+
+The cells added lie where Figure 1 shows them, most of them beside the
+ingress at the west edge, under the context RAM, and a few along the
+splitter's stage registers. ``build/eco1/flow/eco_cells.txt`` lists each with
+its master and place, and each removed cell, and ``eco1_cells.txt`` beside
+this record is that list from SO6.
+
+.. figure:: eco1_cells.png
+   :width: 600
+
+   Figure 1. ECO 1's added cells (highlighted) on the routed block, with the
+   SRAMs' outlines, from SO6's database
+
+7 Not checked
+=============
+
+- The ECO's sign-off config excepts the cells that its stage removed, by
+  name. A change of the stage that removes other cells needs the list
+  written again (``scripts/eco_except.py``).
+- The testbench's runs took 57 s under the sign-off command, over its 40 s
+  guide.
+- The target netlist's scan connections are taken from the routed
+  database, not from a scan record of the synthesized netlist, so a chain that
+  the release had broken would be carried over as it was; the scan shift check
+  passed on the ECO database (17,097 registers on the chains).

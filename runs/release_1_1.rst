@@ -40,7 +40,8 @@ of 15 items passed in 55 s).
 ====================
 
 SO6 first rebuilt release 1.0 from its unchanged sources to the same layout as
-SO5 (88,610 cells), and the sign-off command ended with::
+SO5 (88,610 cells), and its rows of ``runs/signoff.csv`` came out equal to
+SO5's. The sign-off command ended with::
 
     PASS  mutants      2 of 2 items passed, 1898 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -62,3 +63,31 @@ among them::
     view_timing: SS_aged largest difference 6.6 ps, 0 of 36 measures outside 5 ps optimistic or 10 ps pessimistic
     view_sdc: func PASS
     view_sdc: shift PASS
+
+4 ECO 1 in SO6
+==============
+
+SO6 then applied ECO 1 to the database it had built, with the same outcome as
+run EC4, and the sign-off command ended with
+``SIGNOFF PASS wae_eco1: 28 passed; not applicable: lock, antenna, rebuilt,
+levels, faults, record``. The run record "ECO 1" gives its lines and figures.
+The own checks on the ECO's database and views followed, then the project's
+own equivalence run of the ECO's final netlist against the patched RTL::
+
+    clock_targets: SS_aged core_clk skew 29.9 ps, limit 80 ps
+    clock_targets: SS_aged core_clk insertion delay 320.1 ps, limit 350 ps
+    clock_targets: SS_aged cfg_clk insertion delay 313.4 ps, limit 420 ps
+    vt_share: 88999 logic cells: SLVT 6204 (7.0%), LVT 8822, RVT 73973; limit 32% SLVT
+    reset_x: rtl passed
+    reset_x: netlist passed
+    scan_shift: 17097 of 17097 scan registers on the chains
+    view_timing: SS_aged largest difference 6.6 ps, 0 of 36 measures outside 5 ps optimistic or 10 ps pessimistic
+    view_timing: FF largest difference 5.4 ps, 0 of 36 measures outside 5 ps optimistic or 10 ps pessimistic
+    view_sdc: func PASS
+    view_sdc: shift PASS
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+The four-state reset check ran on the patched RTL and the ECO's synthesized
+netlist, and the scan shift check on the ECO's chains with its 14 new
+registers. The whole run took 116 minutes, ``make`` ended without an error,
+and ``runs/signoff.csv`` holds the figures of both configurations from it.

@@ -265,7 +265,7 @@ Table 1 lists every run with its figures and the title of its record.
      - 89,080
      - ECO 1
    * - EC4
-     - ECO 1, abort decided at the ABTS; sign-off subset (logic, timing, layout)
+     - ECO 1, abort decided at the ABTS; sign-off subset (logic, timing, layout, decks)
      - +22.5
      - 0
      - +8.8
@@ -274,3 +274,13 @@ Table 1 lists every run with its figures and the title of its record.
      - 13,515
      - 88,999
      - ECO 1
+   * - SO6
+     - make signoff, clean checkout of 23aadb8: release 1.0 and ECO 1 (release 1.1), recorded
+     - +22.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 13,515
+     - 88,999
+     - Release 1.1

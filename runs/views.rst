@@ -407,3 +407,11 @@ were read only by OpenSTA, at TT, and the shift item fails with the kit's
 Liberty as shipped. A port delay with ``-reference_pin`` needs a timer that
 takes that option, and the views carry comments only where the constraints
 have them above case analysis or a clock on an inner pin.
+
+10 Release 1.1 (SO6)
+====================
+
+Run SO6 built release 1.1's views from ECO 1's database with the same rules
+(``make eco1-views``) and ran every item of ``make views-check`` on them: LEF,
+timing against flat timing at SS_aged and FF, the SDC of each mode read alone,
+GDS, netlist and grade all passed. The LEF abstract is equal to release 1.0's.
