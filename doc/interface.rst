@@ -425,6 +425,15 @@ While the aborted flag is set, the engine handles the exchange as follows:
 - at a failure, the context gets no CHECK CONDITION. It is closed and gets a CANCEL if its
   COMMAND has left, and is freed at once otherwise.
 
+An ABTS that waits in the ring at a failure is a FRAME, so it is not discarded and leaves
+after the stop. Where it and the walk's CANCEL for its context both wait at the egress,
+the CANCEL leaves first, because a CONTROL message goes ahead of the next frame (Table 5). An
+ABTS that is leaving on ``wan_tx`` when the egress stops is cut with the abort beat, and
+the remote discards it like any FRAME that ends with abort. It is not sent again, so the
+host gets no BA_ACC for it. The walk's CANCEL then settles the write, and the host's next
+ABTS, sent after its own time-out, finds the context free, passes east and is answered
+with the BA_ACC alone.
+
 A STATUS with code ABORTED frees an open context with no response whether or not the
 flag is set. The host's answer to its ABTS is the remote's BA_ACC, which arrives as a
 FRAME on ``wan_rx`` and is relayed to ``mac_tx``. The engine never builds a BA_ACC or

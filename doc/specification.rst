@@ -621,7 +621,9 @@ framer order, so a transfer-ready queued for the context is read before the cont
 returns to the free list. After a failure, the walk closes an aborted open context whose
 COMMAND left and sends it a CANCEL, and frees one whose COMMAND never left, returning its
 stamp. The remote answers whichever of the CANCEL and the ABTS reaches it first, and the
-other finds no held write.
+other finds no held write. An ABTS that the stop cuts on ``wan_tx`` never reaches the
+remote and is not sent again, so the host gets no BA_ACC for it until it sends the ABTS
+again after its own time-out (interface, section 5.4).
 
 The match adds no cycle to a data frame's latency. An ABTS is two beats long, so it reads
 the context RAM at beat 1 like a data frame, and a frame that follows it reaches the match
