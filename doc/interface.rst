@@ -430,9 +430,9 @@ after the stop. Where it and the walk's CANCEL for its context both wait at the 
 the CANCEL leaves first, because a CONTROL message goes ahead of the next frame (Table 5). An
 ABTS that is leaving on ``wan_tx`` when the egress stops is cut with the abort beat, and
 the remote discards it like any FRAME that ends with abort. It is not sent again, so the
-host gets no BA_ACC for it. The walk's CANCEL then settles the write, and the host's next
-ABTS, sent after its own time-out, finds the context free, passes east and is answered
-with the BA_ACC alone.
+host gets no BA_ACC for it. The walk's CANCEL then settles the write at the remote, and
+the host's next ABTS, sent after its own time-out, passes east behind the CANCEL and is
+answered with the BA_ACC alone.
 
 A STATUS with code ABORTED frees an open context with no response whether or not the
 flag is set. The host's answer to its ABTS is the remote's BA_ACC, which arrives as a
