@@ -10,6 +10,14 @@ SHELL       := /bin/bash
 # checkout over a kept build folder redoes only what really changed.
 DATED := $(shell python3 scripts/keep_mtimes.py build/mtimes.json >&2)
 
+# The kit's platform files are read from the installed flow
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: it must name the installed flow that holds platforms/asap7)
+endif
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7),)
+$(error FLOW_HOME=$(FLOW_HOME) holds no platforms/asap7)
+endif
+
 # --------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------
