@@ -72,7 +72,8 @@ run EC4, and the sign-off command ended with
 ``SIGNOFF PASS wae_eco1: 28 passed; not applicable: lock, antenna, rebuilt,
 levels, faults, record``. The run record "ECO 1" gives its lines and figures.
 The own checks on the ECO's database and views followed, then the project's
-own equivalence run of the ECO's final netlist against the patched RTL::
+own equivalence run of the ECO's final netlist against the patched RTL. The
+own checks ended with::
 
     clock_targets: SS_aged core_clk skew 29.9 ps, limit 80 ps
     clock_targets: SS_aged core_clk insertion delay 320.1 ps, limit 350 ps
@@ -85,9 +86,10 @@ own equivalence run of the ECO's final netlist against the patched RTL::
     view_timing: FF largest difference 5.4 ps, 0 of 36 measures outside 5 ps optimistic or 10 ps pessimistic
     view_sdc: func PASS
     view_sdc: shift PASS
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
 The four-state reset check ran on the patched RTL and the ECO's synthesized
 netlist, and the scan shift check on the ECO's chains with its 14 new
-registers. The whole run took 116 minutes, ``make`` ended without an error,
-and ``runs/signoff.csv`` holds the figures of both configurations from it.
+registers. The equivalence run ended equivalent with exit 0 (its verdict
+line is kept in the tools' notes, section 4). The whole run took 116 minutes,
+``make`` ended without an error, and ``runs/signoff.csv`` holds the figures of
+both configurations from it.
