@@ -189,7 +189,50 @@ control 101; ``make eco1-mutant-formal`` proves it equivalent on the patched
 RTL and its no-reset control fails as it should (run on the working tree after
 SO6, same RTL).
 
-6 Before and after
+6 Abort cases after release, SO7
+================================
+
+ECO 1's bench then gained three host-abort cases inside its abort run (commit
+b2c105c), with the RTL, the database and the views unchanged:
+
+- an ABTS in each cycle from 4 before to 4 after the FAILED status of its own
+  context,
+- an ABTS cut on ``wan_tx`` by a failure of the other group, and
+- an ABTS that waits in the ring at that failure, so that the walk's CANCEL
+  reaches the remote first.
+
+Each case checks the host's frames (one BA_ACC, no FCP_RSP for an aborted
+context), what the remote takes, ABORTS, the stop and its bound, and that the
+group resumes with its next write applied in order. The abort run printed::
+
+    bench sweep: abts_near_status_-8_to_8 AAAAAAAAAARRRRRRR
+    bench sweep: abts_near_grant_-8_to_8 ----------XXXXXXX
+    bench sweep: abts_near_failed_-4_to_4 AAAAARRRR
+    bench sweep: aborted_near_failed_-4_to_12 ----------------
+    bench sweep: abts_stopped_on_wan_leaving_ring CC
+
+Up to offset 0 the ABTS was taken first and counted with no response, and from
++1 the STATUS was taken first and the host got CHECK CONDITION. The cut ABTS
+ended with the abort beat, the remote took no ABTS from it, the walk's CANCEL
+settled the write with no answer to the host, and the host's second ABTS got
+the BA_ACC alone. The ABTS held in the ring left after the CANCEL and got one
+BA_ACC. Each new check was seen to fail on a bad input of its own: an inverted
+expected outcome, an APPLIED status in place of FAILED, a wrong resume
+number, an egress that does not cut a FRAME at the stop, a remote that
+answers the cut ABTS, a walk with no CANCEL for aborted contexts, and the
+RTL without the fix of design review T1 (``AAAABBBRR``). The check of more
+than one CANCEL for a context was not seen to fail.
+
+Run SO7 (``make eco1-signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+b2c105c, over SO6's build folder, so that only the bench copy and the views
+were made again) gave SIGNOFF PASS wae_eco1 with 28 passed, and its
+``runs/signoff.csv`` rows came out equal to SO6's. The bench passed 15 of 15
+items, coverage stayed at 98.95% of lines and 98.12% of branches, and the
+mutant check caught 30 of 30 and 19 of 20 (control 100 again). The abort run
+grew from 76,876 to 100,000 cycles, and the twelve runs took 66 s in SO7
+with a CI run beside it (57 s in SO6).
+
+7 Before and after
 ==================
 
 Table 3 compares release 1.0 with ECO 1, both from SO6.
@@ -244,14 +287,18 @@ this record is that list from SO6.
    Figure 1. ECO 1's added cells (highlighted) on the routed block, with the
    SRAMs' outlines, from SO6's database
 
-7 Not checked
+8 Not checked
 =============
 
 - The ECO's sign-off config excepts the cells that its stage removed, by
   name. A change of the stage that removes other cells needs the list
   written again (``scripts/eco_except.py``).
-- The testbench's runs took 57 s under the sign-off command, over its 40 s
-  guide.
+- The testbench's runs took 66 s under the sign-off command in SO7 (57 s in
+  SO6), over its 40 s guide.
+- The cut ABTS is made with WAN credit held back, so a cut with credit
+  flowing is not swept. The ring case reaches the CANCEL-first order because
+  the bench returns credit 600 cycles after the stop, and the documents give
+  no bound on the failure walk's length.
 - The target netlist's scan connections are taken from the routed
   database, not from a scan record of the synthesized netlist, so a chain that
   the release had broken would be carried over as it was; the scan shift check

@@ -93,3 +93,27 @@ registers. The equivalence run ended equivalent with exit 0 (its verdict
 line is kept in the tools' notes, section 4). The whole run took 116 minutes,
 ``make`` ended without an error, and ``runs/signoff.csv`` holds the figures of
 both configurations from it.
+
+5 ECO 1's bench after SO6, SO7
+==============================
+
+Three host-abort cases were added to ECO 1's bench after SO6 (commit b2c105c),
+with release 1.1's RTL, database and views unchanged (run record "ECO 1",
+section 6). A clean clone of b2c105c over a copy of SO6's build folder ran
+``make eco1-signoff SIGNOFF_FLAGS=--record`` (run SO7, 68 minutes), which made
+only the bench copy and the views again. It ended with
+``SIGNOFF PASS wae_eco1: 28 passed; not applicable: lock, antenna, rebuilt,
+levels, faults, record``, and its rows of ``runs/signoff.csv`` came out equal to
+SO6's. The own checks, the equivalence run and the surviving mutant's formal
+check followed and passed with SO6's figures::
+
+    clock_targets: SS_aged core_clk skew 29.9 ps, limit 80 ps
+    clock_targets: SS_aged core_clk insertion delay 320.1 ps, limit 350 ps
+    vt_share: 88999 logic cells: SLVT 6204 (7.0%), LVT 8822, RVT 73973; limit 32% SLVT
+    scan_shift: 17097 of 17097 scan registers on the chains
+    view_timing: FF largest difference 5.4 ps, 0 of 36 measures outside 5 ps optimistic or 10 ps pessimistic
+    pass  control_100           PASS, expected PASS
+    pass  control_100_no_reset  FAIL, expected FAIL
+
+``.ci/run`` on another clean clone of b2c105c, beside SO7, passed 7 of 7 steps
+in 1,412 s, with ``eco1-function``'s bench at 15 of 15 items.

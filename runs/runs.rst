@@ -284,3 +284,13 @@ Table 1 lists every run with its figures and the title of its record.
      - 13,515
      - 88,999
      - Release 1.1
+   * - SO7
+     - make eco1-signoff, clean clone of b2c105c over SO6's build: ECO 1 with the new abort cases, recorded
+     - +22.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 13,515
+     - 88,999
+     - ECO 1
