@@ -117,3 +117,8 @@ check followed and passed with SO6's figures::
 
 ``.ci/run`` on another clean clone of b2c105c, beside SO7, passed 7 of 7 steps
 in 1,412 s, with ``eco1-function``'s bench at 15 of 15 items.
+
+``.ci/run`` on a clean clone of d74998f (this record's commit, whose changes
+after b2c105c are records, documents and make's check of ``FLOW_HOME``), with
+``SIGNOFF_JOBS=8`` and no other run on the machine, passed 7 of 7 steps in
+988 s.
