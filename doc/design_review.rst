@@ -381,8 +381,9 @@ splitter's class pipeline and volume lookup, the ring and the egress for L = 0
 to 6 and 63 and at the frame lengths around each beat boundary, in scratch
 simulations. It found the rule sound for every length sent, and one fault of
 release 1.0 that the change had left open (E1). Table 5 gives its findings,
-and the last row a fault of release 1.0 that the abort offset run found
-before the ECO.
+and the last two rows what ECO 1's abort runs found: a fault of release 1.0
+(T1), and a contradiction of the documents on traffic after a failure stop
+(T2).
 
 .. list-table:: Table 5. FCP_CMND length rule and host abort
    :header-rows: 1
@@ -484,6 +485,22 @@ before the ECO.
        ABTS's read or taking cycle, and the event stage reads the flag with
        a bypass of a taking in its read cycle.
      - +test=abort, ABTS swept around STATUS and GRANT
+   * - T2
+     - A FAILED status accepted four cycles before a relayed ABTS began on
+       ``wan_tx``, with credit flowing. The ABTS began in cycle 4 after the
+       status and ended in cycle 5, and the bench counted it against the
+       four-cycle stop bound. The documents said both that ``wan_tx`` sends
+       no new beat after the stop and that FRAME traffic continues, and the
+       bench let a COMMAND or DATA message that began after the stop pass if
+       it ended by cycle 4.
+     - low
+     - No RTL change. The specification (section 4.2) and the interface
+       (section 5.3) state that the stop ends the groups' write stream: no
+       COMMAND or DATA message begins after it, the message in flight ends
+       by cycle 4, and FRAME and CONTROL messages may begin and run to their
+       end. The bench checks exactly that.
+     - +test=abort, FAILED swept across an ABTS on ``wan_tx``; +test=failure,
+       +test=failure_offsets
 
 The tests named are those of the ECO's bench, which its sign-off runs on the
 patched copy.

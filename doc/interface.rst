@@ -382,15 +382,17 @@ ABORTED, or any STATUS for a context that the host has aborted, gives no respons
 ----------------------
 
 A STATUS with code FAILED, or a mismatched APPLIED, sets ENGINE.stop. From the next cycle
-no write is stamped and ``wan_tx`` sends no new beat. A message in flight ends with a beat
-that has ``eop`` and ``abort`` set. The last valid beat leaves at most four cycles after
-the failing STATUS is accepted at ``wan_rx``. A FAILED status sets ENGINE.stop two cycles
-after it is accepted. A mismatch is found only after the scoreboard read and sets it one
-cycle later, which still meets the bound. The engine then answers every open exchange
-with CHECK CONDITION, discards the COMMAND and DATA frames left in the ring, and refuses
-new writes. FRAME traffic continues. A context whose COMMAND never left is freed at once.
-Every other one stays closed and gets one CANCEL message, and it is freed without a
-response when its STATUS arrives.
+no write is stamped and no COMMAND or DATA message begins on ``wan_tx``. The message in
+flight, whose first beat left by the cycle in which ENGINE.stop is set, ends with a beat
+that has ``eop`` and ``abort`` set unless it has already ended, and its last valid beat
+leaves at most four cycles after the failing STATUS is accepted at ``wan_rx``. A FRAME or
+CONTROL message may begin from the next cycle and runs to its end (specification, section
+4.2). A FAILED status sets ENGINE.stop two cycles after it is accepted. A mismatch is
+found only after the scoreboard read and sets it one cycle later, which still meets the
+bound. The engine then answers every open exchange with CHECK CONDITION, discards the
+COMMAND and DATA frames left in the ring, and refuses new writes. A context whose COMMAND
+never left is freed at once. Every other one stays closed and gets one CANCEL message, and
+it is freed without a response when its STATUS arrives.
 
 Every group in the active mode becomes draining, and a draining group becomes suspended
 when its outstanding count reaches zero. Software resumes by writing each group's next

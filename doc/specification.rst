@@ -695,8 +695,16 @@ bound.
 
 A failure status at the east port must stop egress within 4 cycles. The status is accepted
 at ``wan_rx`` in cycle 0, held in the port register in cycle 1 and decoded into the stop
-register in cycle 2. The east port register then sends the abort beat or drops valid in
-cycle 3, so no beat leaves after cycle 3.
+register in cycle 2. The east port register then sends the abort beat of the message in
+flight, or drops valid, in cycle 3, so no beat of that message leaves after cycle 3. From
+cycle 3 no COMMAND or DATA message begins until the engine resumes. A mismatched APPLIED
+sets the stop register a cycle later, in cycle 3, which still meets the bound.
+
+The stop ends the groups' write stream. A FRAME carries no write of a group (interface,
+section 5.1), and the drain needs the failure walk's CANCEL messages and the relayed frames
+of host aborts, so FRAME and CONTROL messages may begin on ``wan_tx`` from cycle 3 and run
+to their end. They are not part of the stop, and the bound and the figure
+latency_fail_stop_cycles count only the message in flight at the stop.
 
 5 Floorplan
 ===========
