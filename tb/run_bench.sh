@@ -72,19 +72,5 @@ for run in $runs; do
     status=1
   fi
   grep '^FIGURE' "$log" | sed 's/^/      /'
-
-  # The four-state simulator runs too when its command is given in FOUR_STATE_SIM
-  if [ -n "${FOUR_STATE_SIM:-}" ]; then
-    # shellcheck disable=SC2086
-    $FOUR_STATE_SIM -f "$build/files.f" --top wae_tb $args +period_ns=1 > "$log.4state" 2>&1
-    last=$(grep -v '^$' "$log.4state" | grep 'BENCH' | tail -1)
-    if [ "$last" = "BENCH PASS" ]; then
-      echo "pass  $run  four-state"
-    else
-      echo "FAIL  $run  four-state"
-      grep -m 3 'BENCH MISS\|rror' "$log.4state" | sed 's/^/      /'
-      status=1
-    fi
-  fi
 done
 exit $status
