@@ -189,8 +189,8 @@ control 101; ``make eco1-mutant-formal`` proves it equivalent on the patched
 RTL and its no-reset control fails as it should (run on the working tree after
 SO6, same RTL).
 
-6 Abort cases after release, SO7
-================================
+6 Abort cases after release, SO7 and SO8
+========================================
 
 ECO 1's bench then gained three host-abort cases inside its abort run (commit
 b2c105c), with the RTL, the database and the views unchanged:
@@ -231,6 +231,50 @@ items, coverage stayed at 98.95% of lines and 98.12% of branches, and the
 mutant check caught 30 of 30 and 19 of 20 (control 100 again). The abort run
 grew from 76,876 to 100,000 cycles, and the twelve runs took 66 s in SO7
 with a CI run beside it (57 s in SO6).
+
+The cut in SO7 was made by holding WAN credit back. A sweep with credit
+flowing followed (commit 07a6f29): a FAILED status of the other group accepted
+in each cycle from 4 before to 4 after an ABTS's first beat on ``wan_tx``,
+each offset its own exchange ending with the group's next write applied in
+order. It printed ``abts_cut_by_failure_-4_to_4 AAXWWWWWW``: at -2 the ABTS
+was cut, from -1 on it left whole before the stop, and at -3 and -4 it began
+after the stop and left whole. The run failed at -4 with::
+
+    BENCH MISS 1 at cycle 99820 (99820.0 ns): FAILED status at -4 from the ABTS on wan_tx: the egress stopped 5 cycles after the failure status
+
+The ABTS began in cycle 4 after the status and ended in cycle 5. The bench
+counted every message begun by cycle 4 against the four-cycle bound, and the
+documents said both that ``wan_tx`` sends no new beat after the stop and that
+FRAME traffic continues (design review, T2). The specification (section 4.2)
+and the interface (section 5.3) now give the rule: the stop ends the groups'
+write stream, so no COMMAND or DATA message begins after the cycle in which
+the stop is set, the message in flight ends with abort by cycle 4, and FRAME
+and CONTROL messages may begin and run to their end. The bench's checks
+follow it exactly (commit 1ae25e7). The bound and the figure count only the
+message in flight, and two new checks flag a COMMAND or DATA message begun
+after the stop and a message in flight that ends after the stop without
+abort. The RTL is unchanged. Each check was seen to fail on an egress copy
+that discards one or two cycles late (``kind 2 message began 3 cycles after
+the failure status, after the stop``), one that never cuts (``message in
+flight at the stop ended 11 cycles after the failure status without abort``),
+and one that cuts two cycles late (``the egress stopped 5 cycles after the
+failure status``, workload figure 5). The check of more than one CANCEL for a
+context was seen to fail on an egress copy that sends every CONTROL message
+twice. The bench takes the stop cycle from the rule (two cycles after a
+FAILED status, three after a mismatched APPLIED), since it cannot see it in
+the engine, and no run showed a COMMAND or DATA message that begins in cycle
+3 and ends by cycle 4, the case that only the new check catches.
+
+Run SO8 (``make eco1-signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+10513cf, over SO7's build folder) gave SIGNOFF PASS wae_eco1 with 28 passed,
+and its ``runs/signoff.csv`` rows came out equal to SO6's. The abort run
+printed the sweeps of SO7 and ``abts_cut_by_failure_-4_to_4 AAXWWWWWW``, the
+workload's stop figure stayed at 3 cycles, coverage at 98.95% of lines and
+98.12% of branches, and the mutant check caught 30 of 30 and 19 of 20
+(control 100). The abort run grew to 117,000 cycles, and the twelve runs took
+65 s with a CI run beside SO8. The own checks and the equivalence run passed
+again. The formal check of control 100 was not run again, because its RTL was
+unchanged since SO7, and make printed SO7's results.
 
 7 Before and after
 ==================
@@ -293,12 +337,14 @@ this record is that list from SO6.
 - The ECO's sign-off config excepts the cells that its stage removed, by
   name. A change of the stage that removes other cells needs the list
   written again (``scripts/eco_except.py``).
-- The testbench's runs took 66 s under the sign-off command in SO7 (57 s in
+- The testbench's runs took 65 s under the sign-off command in SO8 (57 s in
   SO6), over its 40 s guide.
-- The cut ABTS is made with WAN credit held back, so a cut with credit
-  flowing is not swept. The ring case reaches the CANCEL-first order because
-  the bench returns credit 600 cycles after the stop, and the documents give
-  no bound on the failure walk's length.
+- The ring case reaches the CANCEL-first order because the bench returns
+  credit 600 cycles after the stop, and the documents give no bound on the
+  failure walk's length. With credit flowing, an ABTS that leaves after the
+  stop always reached the remote before the CANCEL.
+- The bench's failure-stop checks take the stop cycle from the rule, not
+  from the engine.
 - The target netlist's scan connections are taken from the routed
   database, not from a scan record of the synthesized netlist, so a chain that
   the release had broken would be carried over as it was; the scan shift check

@@ -122,3 +122,19 @@ in 1,412 s, with ``eco1-function``'s bench at 15 of 15 items.
 after b2c105c are records, documents and make's check of ``FLOW_HOME``), with
 ``SIGNOFF_JOBS=8`` and no other run on the machine, passed 7 of 7 steps in
 988 s.
+
+6 Failure swept across a leaving ABTS, SO8
+==========================================
+
+A sweep of a failure across an ABTS leaving on ``wan_tx`` with credit flowing
+was added next (run record "ECO 1", section 6). It showed that the documents
+left traffic after the failure stop open (design review, T2). The
+specification and the interface now state the rule, the bench's checks follow
+it, and the RTL is unchanged. Run SO8 (``make eco1-signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of 10513cf over SO7's build folder,
+66 minutes) ended with ``SIGNOFF PASS wae_eco1: 28 passed``, with
+``runs/signoff.csv`` equal to SO6's rows and every own check and the
+equivalence run passing with SO6's figures. ``.ci/run`` passed 7 of 7 on a
+clean clone of 10513cf in 1,370 s, beside SO8, and 7 of 7 on a clean clone of
+5a14ade, whose launcher script no longer holds the four-state hook, in
+1,399 s, beside the end of SO8.

@@ -294,3 +294,13 @@ Table 1 lists every run with its figures and the title of its record.
      - 13,515
      - 88,999
      - ECO 1
+   * - SO8
+     - make eco1-signoff, clean clone of 10513cf over SO7's build: ECO 1 with the failure swept across a leaving ABTS, recorded
+     - +22.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 13,515
+     - 88,999
+     - ECO 1
