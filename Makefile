@@ -26,7 +26,6 @@ include grade/grade.mk
 include tools/tools.mk
 include tools/mutants.mk
 include flow/flow.mk
-include eco/eco.mk
 include model/model.mk
 include tests/formal/mutants.mk
 -include scripts/checks.mk
@@ -47,7 +46,6 @@ help:
 	@echo "make place      synthesis, floorplan, grid and placement"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make signoff    every level from a clean build to GDS, then sign-off"
-	@echo "make eco1       ECO 1 on the release database, to its GDS"
 
 bench:
 	sh tb/run_bench.sh
@@ -58,7 +56,7 @@ bench:
 
 # Each step runs even when an earlier one failed, and the summary
 # line counts them.
-CI_STEPS := ci-function bench-sim ci-flow ci-equiv ci-early ci-floorplan eco1-function
+CI_STEPS := ci-function bench-sim ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -92,12 +90,10 @@ ci-floorplan: flow-check
 # --------------------------------------------------------------
 
 # Every stage from synthesis to GDS and the views, the sign-off command,
-# then the project's own checks, for the release and then for ECO 1 on its
-# database. Each runs even when the one before failed.
+# then the project's own checks. Each runs even when the one before failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status

@@ -166,7 +166,7 @@ module wae
   // FCP command fields
   logic         ing_cmd_valid;
   logic         ing_cmd_full;
-  logic         ing_cmd_last;
+  logic         ing_cmd_long;
   logic         ing_cmd_write;
   logic [31:0]  ing_cmd_dl;
 
@@ -298,7 +298,7 @@ module wae
     .ing_ids_lun    (ing_ids_lun),
     .ing_cmd_valid  (ing_cmd_valid),
     .ing_cmd_full   (ing_cmd_full),
-    .ing_cmd_last   (ing_cmd_last),
+    .ing_cmd_long   (ing_cmd_long),
     .ing_cmd_write  (ing_cmd_write),
     .ing_cmd_dl     (ing_cmd_dl),
     .cbus_valid     (cbus_valid_ingress),
@@ -316,7 +316,6 @@ module wae
     .cfg_enable       (cfg_enable),
     .cfg_session      (cfg_session),
     .cfg_burst        (cfg_burst),
-    .ing_words        (ing_words),
     .ing_bad          (ing_bad),
     .ing_hdr_valid    (ing_hdr_valid),
     .ing_hdr_last     (ing_hdr_last),
@@ -333,7 +332,7 @@ module wae
     .ing_ids_lun      (ing_ids_lun),
     .ing_cmd_valid    (ing_cmd_valid),
     .ing_cmd_full     (ing_cmd_full),
-    .ing_cmd_last     (ing_cmd_last),
+    .ing_cmd_long     (ing_cmd_long),
     .ing_cmd_write    (ing_cmd_write),
     .ing_cmd_dl       (ing_cmd_dl),
     .spl_cls_valid    (spl_cls_valid),

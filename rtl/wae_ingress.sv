@@ -42,10 +42,10 @@ module wae_ingress (
   output logic [31:0]  ing_ids_param,
   output logic [13:0]  ing_ids_lun,
 
-  // FCP_CMND fields, beat 3 or a last beat 2
+  // FCP_CMND fields, at the last beat of a frame of three beats or more
   output logic         ing_cmd_valid,
   output logic         ing_cmd_full,
-  output logic         ing_cmd_last,
+  output logic         ing_cmd_long,
   output logic         ing_cmd_write,
   output logic [31:0]  ing_cmd_dl,
 
@@ -97,7 +97,7 @@ module wae_ingress (
   // -----------------------------------------------------------
 
   logic         accept;
-  logic [2:0]   beat_q;
+  logic [4:0]   beat_q;
   logic         rx_valid_q;
   logic [127:0] rx_data_q;
   logic [15:0]  rx_keep_q;
@@ -107,15 +107,15 @@ module wae_ingress (
 
   assign accept = mac_rx_tvalid & ready_q;
 
-  // Beat number within the frame, held at 4 past the command fields
+  // Beat number within the frame, held at 31 past the longest command
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       beat_q <= '0;
     end else if (accept) begin
       if (mac_rx_tlast) begin
         beat_q <= '0;
-      end else if (beat_q != 3'd4) begin
-        beat_q <= beat_q + 3'd1;
+      end else if (beat_q != 5'd31) begin
+        beat_q <= beat_q + 5'd1;
       end
     end
   end
@@ -132,7 +132,7 @@ module wae_ingress (
     if (accept) begin
       rx_data_q <= mac_rx_tdata;
       rx_keep_q <= mac_rx_tkeep;
-      rx_sop_q  <= beat_q == 3'd0;
+      rx_sop_q  <= beat_q == 5'd0;
       rx_eop_q  <= mac_rx_tlast;
       rx_user_q <= mac_rx_tuser;
     end
@@ -157,8 +157,10 @@ module wae_ingress (
   logic [13:0] ids_lun_q;
   logic        cmd_valid_q;
   logic        cmd_full_q;
-  logic        cmd_last_q;
+  logic        cmd_long_q;
   logic        cmd_write_q;
+  logic        cmd_read_q;
+  logic [5:0]  cmd_cdb_words_q;
   logic [31:0] cmd_dl_q;
 
   always_ff @(posedge clk) begin
@@ -167,15 +169,15 @@ module wae_ingress (
       ids_valid_q <= 1'b0;
       cmd_valid_q <= 1'b0;
     end else begin
-      hdr_valid_q <= accept & (beat_q == 3'd0);
-      ids_valid_q <= accept & (beat_q == 3'd1);
-      cmd_valid_q <= accept & ((beat_q == 3'd3) | ((beat_q == 3'd2) & mac_rx_tlast));
+      hdr_valid_q <= accept & (beat_q == 5'd0);
+      ids_valid_q <= accept & (beat_q == 5'd1);
+      cmd_valid_q <= accept & mac_rx_tlast & (beat_q >= 5'd2);
     end
   end
 
   // Beat 0: R_CTL, D_ID, S_ID, TYPE
   always_ff @(posedge clk) begin
-    if (accept & (beat_q == 3'd0)) begin
+    if (accept & (beat_q == 5'd0)) begin
       hdr_last_q <= mac_rx_tlast;
       hdr_rctl_q <= mac_rx_tdata[7:0];
       hdr_did_q  <= {mac_rx_tdata[15:8], mac_rx_tdata[23:16], mac_rx_tdata[31:24]};
@@ -187,7 +189,7 @@ module wae_ingress (
 
   // Beat 1: OX_ID, RX_ID, PARAMETER and the first LUN level
   always_ff @(posedge clk) begin
-    if (accept & (beat_q == 3'd1)) begin
+    if (accept & (beat_q == 5'd1)) begin
       ids_last_q  <= mac_rx_tlast;
       ids_oxid_q  <= {mac_rx_tdata[7:0], mac_rx_tdata[15:8]};
       ids_rxid_q  <= {mac_rx_tdata[23:16], mac_rx_tdata[31:24]};
@@ -196,25 +198,54 @@ module wae_ingress (
     end
   end
 
-  // Beat 2: WRDATA in FCP_CNTL
+  // Beat 2: WRDATA, RDDATA and the additional CDB length in FCP_CNTL
   always_ff @(posedge clk) begin
-    if (accept & (beat_q == 3'd2)) begin
-      cmd_write_q <= mac_rx_tdata[24];
+    if (accept & (beat_q == 5'd2)) begin
+      cmd_write_q     <= mac_rx_tdata[24];
+      cmd_read_q      <= mac_rx_tdata[25];
+      cmd_cdb_words_q <= mac_rx_tdata[31:26];
     end
   end
 
-  // Beat 3, or a last beat 2
-  always_ff @(posedge clk) begin
-    if (accept & ((beat_q == 3'd3) | ((beat_q == 3'd2) & mac_rx_tlast))) begin
-      cmd_full_q <= beat_q == 3'd3;
-      cmd_last_q <= mac_rx_tlast;
+  // Additional CDB words move FCP_DL and the CRC back, to words 13 + L and
+  // 14 + L of the frame
+  logic [6:0] dl_word;
+  logic [6:0] crc_word;
+  logic [1:0] port_words;
+
+  assign dl_word  = 7'd13 + {1'b0, cmd_cdb_words_q};
+  assign crc_word = 7'd14 + {1'b0, cmd_cdb_words_q};
+
+  always_comb begin
+    if (mac_rx_tkeep[12]) begin
+      port_words = 2'd3;
+    end else if (mac_rx_tkeep[8]) begin
+      port_words = 2'd2;
+    end else if (mac_rx_tkeep[4]) begin
+      port_words = 2'd1;
+    end else begin
+      port_words = 2'd0;
     end
   end
 
-  // Beat 3: FCP_DL
+  // Last beat: a command is full when the CRC ends the frame exactly and
+  // it asks for no read data
   always_ff @(posedge clk) begin
-    if (accept & (beat_q == 3'd3)) begin
-      cmd_dl_q <= {mac_rx_tdata[39:32], mac_rx_tdata[47:40], mac_rx_tdata[55:48], mac_rx_tdata[63:56]};
+    if (accept & mac_rx_tlast & (beat_q >= 5'd2)) begin
+      cmd_long_q <= beat_q >= 5'd3;
+      cmd_full_q <= (beat_q == crc_word[6:2]) & (port_words == crc_word[1:0]) & !cmd_read_q;
+    end
+  end
+
+  // FCP_DL
+  always_ff @(posedge clk) begin
+    if (accept & (beat_q == dl_word[6:2])) begin
+      case (dl_word[1:0])
+        2'd0:    cmd_dl_q <= {mac_rx_tdata[7:0], mac_rx_tdata[15:8], mac_rx_tdata[23:16], mac_rx_tdata[31:24]};
+        2'd1:    cmd_dl_q <= {mac_rx_tdata[39:32], mac_rx_tdata[47:40], mac_rx_tdata[55:48], mac_rx_tdata[63:56]};
+        2'd2:    cmd_dl_q <= {mac_rx_tdata[71:64], mac_rx_tdata[79:72], mac_rx_tdata[87:80], mac_rx_tdata[95:88]};
+        default: cmd_dl_q <= {mac_rx_tdata[103:96], mac_rx_tdata[111:104], mac_rx_tdata[119:112], mac_rx_tdata[127:120]};
+      endcase
     end
   end
 
@@ -233,7 +264,7 @@ module wae_ingress (
   assign ing_ids_lun   = ids_lun_q;
   assign ing_cmd_valid = cmd_valid_q;
   assign ing_cmd_full  = cmd_full_q;
-  assign ing_cmd_last  = cmd_last_q;
+  assign ing_cmd_long  = cmd_long_q;
   assign ing_cmd_write = cmd_write_q;
   assign ing_cmd_dl    = cmd_dl_q;
 

@@ -71,6 +71,6 @@ for run in $runs; do
     grep -m 3 'BENCH MISS\|%Error' "$log" | sed 's/^/      /'
     status=1
   fi
-  grep '^FIGURE' "$log" | sed 's/^/      /'
+  grep '^FIGURE\|^bench sweep' "$log" | sed 's/^/      /'
 done
 exit $status
