@@ -484,6 +484,7 @@ module wae
   wae_status u_status (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .scan_en          (scan_en),
     .cfg_session      (cfg_session),
     .wan_rx_valid     (wan_rx_valid),
     .wan_rx_ready     (wan_rx_ready),

@@ -156,12 +156,13 @@ module wae_ingress (
   logic [31:0] ids_param_q;
   logic [13:0] ids_lun_q;
   logic        cmd_valid_q;
-  logic        cmd_full_q;
+  logic        cmd_crc_beat_q;
   logic        cmd_long_q;
   logic        cmd_write_q;
   logic        cmd_read_q;
   logic [5:0]  cmd_cdb_words_q;
-  logic [31:0] cmd_dl_q;
+  logic        rx_dl_q;
+  logic [31:0] dl_held_q;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -209,43 +210,58 @@ module wae_ingress (
 
   // Additional CDB words move FCP_DL and the CRC back, to words 13 + L and
   // 14 + L of the frame
-  logic [6:0] dl_word;
-  logic [6:0] crc_word;
-  logic [1:0] port_words;
+  logic [6:0]  dl_word;
+  logic [6:0]  crc_word;
+  logic [1:0]  last_words;
+  logic [31:0] dl_data;
 
   assign dl_word  = 7'd13 + {1'b0, cmd_cdb_words_q};
   assign crc_word = 7'd14 + {1'b0, cmd_cdb_words_q};
 
-  always_comb begin
-    if (mac_rx_tkeep[12]) begin
-      port_words = 2'd3;
-    end else if (mac_rx_tkeep[8]) begin
-      port_words = 2'd2;
-    end else if (mac_rx_tkeep[4]) begin
-      port_words = 2'd1;
-    end else begin
-      port_words = 2'd0;
-    end
-  end
-
-  // Last beat: a command is full when the CRC ends the frame exactly and
-  // it asks for no read data
+  // Last beat: the command is judged on the port register's copy in the
+  // cycle of ing_cmd_valid, so that no logic stands between mac_rx and a
+  // register
   always_ff @(posedge clk) begin
     if (accept & mac_rx_tlast & (beat_q >= 5'd2)) begin
-      cmd_long_q <= beat_q >= 5'd3;
-      cmd_full_q <= (beat_q == crc_word[6:2]) & (port_words == crc_word[1:0]) & !cmd_read_q;
+      cmd_long_q     <= beat_q >= 5'd3;
+      cmd_crc_beat_q <= beat_q == crc_word[6:2];
     end
   end
 
-  // FCP_DL
+  always_comb begin
+    if (rx_keep_q[12]) begin
+      last_words = 2'd3;
+    end else if (rx_keep_q[8]) begin
+      last_words = 2'd2;
+    end else if (rx_keep_q[4]) begin
+      last_words = 2'd1;
+    end else begin
+      last_words = 2'd0;
+    end
+  end
+
+  // FCP_DL, taken from the port register's copy of its beat. It is passed
+  // on at once when that beat is the last, and held otherwise.
   always_ff @(posedge clk) begin
-    if (accept & (beat_q == dl_word[6:2])) begin
-      case (dl_word[1:0])
-        2'd0:    cmd_dl_q <= {mac_rx_tdata[7:0], mac_rx_tdata[15:8], mac_rx_tdata[23:16], mac_rx_tdata[31:24]};
-        2'd1:    cmd_dl_q <= {mac_rx_tdata[39:32], mac_rx_tdata[47:40], mac_rx_tdata[55:48], mac_rx_tdata[63:56]};
-        2'd2:    cmd_dl_q <= {mac_rx_tdata[71:64], mac_rx_tdata[79:72], mac_rx_tdata[87:80], mac_rx_tdata[95:88]};
-        default: cmd_dl_q <= {mac_rx_tdata[103:96], mac_rx_tdata[111:104], mac_rx_tdata[119:112], mac_rx_tdata[127:120]};
-      endcase
+    if (!reset_q) begin
+      rx_dl_q <= 1'b0;
+    end else begin
+      rx_dl_q <= accept & (beat_q == dl_word[6:2]);
+    end
+  end
+
+  always_comb begin
+    case (dl_word[1:0])
+      2'd0:    dl_data = {rx_data_q[7:0], rx_data_q[15:8], rx_data_q[23:16], rx_data_q[31:24]};
+      2'd1:    dl_data = {rx_data_q[39:32], rx_data_q[47:40], rx_data_q[55:48], rx_data_q[63:56]};
+      2'd2:    dl_data = {rx_data_q[71:64], rx_data_q[79:72], rx_data_q[87:80], rx_data_q[95:88]};
+      default: dl_data = {rx_data_q[103:96], rx_data_q[111:104], rx_data_q[119:112], rx_data_q[127:120]};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_dl_q) begin
+      dl_held_q <= dl_data;
     end
   end
 
@@ -263,10 +279,10 @@ module wae_ingress (
   assign ing_ids_param = ids_param_q;
   assign ing_ids_lun   = ids_lun_q;
   assign ing_cmd_valid = cmd_valid_q;
-  assign ing_cmd_full  = cmd_full_q;
+  assign ing_cmd_full  = cmd_crc_beat_q & (last_words == crc_word[1:0]) & !cmd_read_q;
   assign ing_cmd_long  = cmd_long_q;
   assign ing_cmd_write = cmd_write_q;
-  assign ing_cmd_dl    = cmd_dl_q;
+  assign ing_cmd_dl    = rx_dl_q ? dl_data : dl_held_q;
 
   // -----------------------------------------------------------
   // CRC check

@@ -318,21 +318,23 @@ module wae_sequencer
   end
 
   wae_sram_256x34 u_vol_ram_0 (
-    .clk    (clk),
-    .enable (vol_enable[0]),
-    .write  (vol_write[0]),
-    .addr   (vol_addr[0]),
-    .wdata  (table_wdata_q),
-    .rdata  (vol_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (vol_enable[0]),
+    .write       (vol_write[0]),
+    .addr        (vol_addr[0]),
+    .wdata       (table_wdata_q),
+    .rdata       (vol_rdata[0])
   );
 
   wae_sram_256x34 u_vol_ram_1 (
-    .clk    (clk),
-    .enable (vol_enable[1]),
-    .write  (vol_write[1]),
-    .addr   (vol_addr[1]),
-    .wdata  (table_wdata_q),
-    .rdata  (vol_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (vol_enable[1]),
+    .write       (vol_write[1]),
+    .addr        (vol_addr[1]),
+    .wdata       (table_wdata_q),
+    .rdata       (vol_rdata[1])
   );
 
   // -----------------------------------------------------------

@@ -385,12 +385,13 @@ module wae_splitter
   end
 
   wae_sram_256x64 u_ctx_ram (
-    .clk    (clk),
-    .enable (ram_enable),
-    .write  (ram_write),
-    .addr   (ram_addr),
-    .wdata  (write_entry_q),
-    .rdata  (ram_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (ram_enable),
+    .write       (ram_write),
+    .addr        (ram_addr),
+    .wdata       (write_entry_q),
+    .rdata       (ram_rdata)
   );
 
   always_ff @(posedge clk) begin

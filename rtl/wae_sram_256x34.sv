@@ -4,6 +4,7 @@
 
 module wae_sram_256x34 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -11,12 +12,23 @@ module wae_sram_256x34 (
   output logic [33:0] rdata
 );
 
+  // The macro draws its clock power on every edge, enabled or not, so its
+  // clock runs only in cycles that access it
+  logic macro_clk;
+
+  wae_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x34 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (write),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable)
   );
 

@@ -237,75 +237,83 @@ module wae_staging
   end
 
   wae_sram_256x128 u_bank_0 (
-    .clk    (clk),
-    .enable (bank_enable[0]),
-    .write  (bank_write[0]),
-    .addr   (bank_addr[0]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[0]),
+    .write       (bank_write[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[0])
   );
 
   wae_sram_256x128 u_bank_1 (
-    .clk    (clk),
-    .enable (bank_enable[1]),
-    .write  (bank_write[1]),
-    .addr   (bank_addr[1]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[1]),
+    .write       (bank_write[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[1])
   );
 
   wae_sram_256x128 u_bank_2 (
-    .clk    (clk),
-    .enable (bank_enable[2]),
-    .write  (bank_write[2]),
-    .addr   (bank_addr[2]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[2]),
+    .write       (bank_write[2]),
+    .addr        (bank_addr[2]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[2])
   );
 
   wae_sram_256x128 u_bank_3 (
-    .clk    (clk),
-    .enable (bank_enable[3]),
-    .write  (bank_write[3]),
-    .addr   (bank_addr[3]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[3]),
+    .write       (bank_write[3]),
+    .addr        (bank_addr[3]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[3])
   );
 
   wae_sram_256x128 u_bank_4 (
-    .clk    (clk),
-    .enable (bank_enable[4]),
-    .write  (bank_write[4]),
-    .addr   (bank_addr[4]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[4])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[4]),
+    .write       (bank_write[4]),
+    .addr        (bank_addr[4]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[4])
   );
 
   wae_sram_256x128 u_bank_5 (
-    .clk    (clk),
-    .enable (bank_enable[5]),
-    .write  (bank_write[5]),
-    .addr   (bank_addr[5]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[5])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[5]),
+    .write       (bank_write[5]),
+    .addr        (bank_addr[5]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[5])
   );
 
   wae_sram_256x128 u_bank_6 (
-    .clk    (clk),
-    .enable (bank_enable[6]),
-    .write  (bank_write[6]),
-    .addr   (bank_addr[6]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[6])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[6]),
+    .write       (bank_write[6]),
+    .addr        (bank_addr[6]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[6])
   );
 
   wae_sram_256x128 u_bank_7 (
-    .clk    (clk),
-    .enable (bank_enable[7]),
-    .write  (bank_write[7]),
-    .addr   (bank_addr[7]),
-    .wdata  (bank_wdata),
-    .rdata  (bank_rdata[7])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (bank_enable[7]),
+    .write       (bank_write[7]),
+    .addr        (bank_addr[7]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[7])
   );
 
   // -----------------------------------------------------------

@@ -7,6 +7,7 @@ module wae_status
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [7:0]            cfg_session,
 
   // WAN receive
@@ -351,12 +352,13 @@ module wae_status
   assign sb_wdata  = {1'b1, seq_stamp_group, seq_stamp_number[24:0]};
 
   wae_sram_256x32 u_sb_ram (
-    .clk    (clk),
-    .enable (sb_enable),
-    .write  (stamp_write),
-    .addr   (sb_addr),
-    .wdata  (sb_wdata),
-    .rdata  (sb_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (sb_enable),
+    .write       (stamp_write),
+    .addr        (sb_addr),
+    .wdata       (sb_wdata),
+    .rdata       (sb_rdata)
   );
 
   // -----------------------------------------------------------
