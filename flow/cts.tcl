@@ -4,6 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
+source $flow_dir/scan.tcl
 read_stage $build_dir/3_place.odb all
 
 set_dont_use [dont_use_list]
@@ -26,17 +27,24 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
 # ==============================================================
-# SRAM clocks off the tree
+# SRAM clock gates off the tree
 # ==============================================================
 
-# The tree builder gives macros a tree of their own that runs well ahead
-# of the registers, so their clock pins join the register tree afterwards.
-set macros {}
+# Each SRAM's clock comes from a gate of its own. The tree builder gives
+# macros and their gates a tree of their own that runs well ahead of the
+# registers, so the gates join the register tree afterwards.
+set macro_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        [$inst findITerm $cts_macro_pin] disconnect
-        lappend macros $inst
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set gate [[[$inst findITerm $cts_macro_pin] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match $cts_gate_pattern [[[$gate getInst] getMaster] getName]]} {
+        error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    set gate [$gate getInst]
+    [$gate findITerm CLK] disconnect
+    lappend macro_gates [list $inst $gate]
 }
 
 # ==============================================================
@@ -60,7 +68,7 @@ clock_tree_synthesis \
     {*}$cts_tool_options
 
 # ==============================================================
-# SRAM clocks on the register tree
+# SRAM clock gates on the register tree
 # ==============================================================
 
 # True if a clock gate lies between the net and the clock port
@@ -104,14 +112,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM gets a buffer of its own under its clock pin, fed from the net
-# above the nearest leaf buffer, so that it sits at the leaves' depth. Its
-# pin on a leaf of registers would break the 70 ps limit.
-set macro_buffer [$db findMaster $cts_macro_buffer]
+# Each SRAM's gate is fed from the net above the nearest leaf buffer, so
+# that it sits at the leaves' depth, and stands under the SRAM's clock
+# pin, sized to drive the pin's 25 fF within the clock slew limit.
+set gate_master [$db findMaster $cts_macro_gate]
 set index 0
-foreach macro $macros {
-    set clock_pin [$macro findITerm $cts_macro_pin]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
+foreach pair $macro_gates {
+    lassign $pair macro gate
+    lassign [[$macro findITerm $cts_macro_pin] getAvgXY] found pin_x pin_y
     set nearest ""
     set best 0
     dict for {name leaf} $leaves {
@@ -122,24 +130,22 @@ foreach macro $macros {
             set best $distance
         }
     }
-    set parent [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer "sram_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "sram_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    $gate swapMaster $gate_master
     set below [expr {[[$macro getBBox] yMin] - round(([lindex $macro_halo 1] + 0.5) * $dbu)}]
-    $buffer setLocation [expr {round($pin_x)}] $below
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked from %s, %.1f um from the SRAM's clock pin" [$macro getName] \
-        [$nearest getName] [expr {$best / double($dbu)}]]
+    $gate setLocation [expr {round($pin_x)}] $below
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s gated by %s, clocked from %s, %.1f um from the SRAM's clock pin" [$macro getName] \
+        [$gate getName] [$nearest getName] [expr {$best / double($dbu)}]]
     incr index
 }
-puts "cts: $index SRAM clock pins joined the register tree"
-if {$index != [llength $macros]} {
-    error "cts: [llength $macros] SRAMs but $index clock buffers"
+puts "cts: $index SRAM clock gates joined the register tree"
+if {$index != [llength $macro_gates]} {
+    error "cts: [llength $macro_gates] SRAMs but $index clock gates"
 }
+
+# Shift links within a leaf
+scan_restitch_by_leaf
 
 detailed_placement
 

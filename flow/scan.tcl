@@ -306,3 +306,93 @@ proc scan_write_record {record_file} {
     }
     close $record
 }
+
+# ==============================================================
+# Restitch by clock leaf, after the tree
+# ==============================================================
+
+# A shift path between flops of two leaf buffers carries their skew and
+# the derate of every clock stage that they do not share, and so needed a
+# hold buffer on about one link in three. Within each chain the flops are
+# taken leaf by leaf, the leaves in the order in which the chain first met
+# them, so that only the steps between leaves can need one.
+proc scan_restitch_by_leaf {} {
+    set block [ord::get_db_block]
+    set links 0
+    set crossings 0
+    set k 0
+    foreach chain [scan_trace_chains] {
+        lassign $chain length inversions names problem
+        if {$problem ne ""} {
+            error "scan: chain $k $problem"
+        }
+
+        # Flops grouped by the net on their clock pin. The first and last
+        # flops keep their places, so the ends of the chain stay as wired.
+        set first [lindex $names 0]
+        set last  [lindex $names end]
+        set groups {}
+        foreach name $names {
+            set inst [$block findInst $name]
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $name
+        }
+        set head [dict get $groups [[[[$block findInst $first] findITerm CLK] getNet] getName]]
+        set tail [dict get $groups [[[[$block findInst $last] findITerm CLK] getNet] getName]]
+        set order {}
+        dict for {net members} $groups {
+            if {$members ne $head && $members ne $tail} {
+                lappend order {*}$members
+            }
+        }
+        set head [concat $first [lsearch -all -inline -exact -not $head $first]]
+        if {$tail eq [dict get $groups [[[[$block findInst $first] findITerm CLK] getNet] getName]]} {
+            set order [concat [lsearch -all -inline -exact -not $head $last] $order $last]
+        } else {
+            set tail [concat [lsearch -all -inline -exact -not $tail $last] $last]
+            set order [concat $head $order $tail]
+        }
+        if {[llength $order] != $length} {
+            error "scan: chain $k has $length flops but $order restitched"
+        }
+        incr crossings [expr {[dict size $groups] - 1}]
+
+        # Old shift links, with the repeaters that only served them
+        set old_drivers {}
+        foreach name [lrange $order 1 end] {
+            set si [[$block findInst $name] findITerm SI]
+            set driver [[$si getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend old_drivers [$driver getInst]
+            }
+            $si disconnect
+        }
+
+        # New links
+        set previous ""
+        foreach name $order {
+            set inst [$block findInst $name]
+            if {$previous ne ""} {
+                [$inst findITerm SI] connect $previous
+            }
+            set output [$inst findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_relink_${k}_[incr links]"]
+                $output connect $previous
+            }
+        }
+
+        # Repeaters and link nets that no longer drive anything
+        remove_dead_drivers [lsort -unique $old_drivers]
+        foreach name $order {
+            set output [[$block findInst $name] findITerm QN]
+            set net [$output getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                $output disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+        incr k
+    }
+    puts [format "scan: chains restitched by clock leaf, %d steps between leaves" $crossings]
+}

@@ -116,7 +116,7 @@ set scan_twins {
 set place_density          0.60
 set max_slew_data          100
 set max_slew_clock         70
-set max_fanout             24
+set max_fanout             64
 set dont_use_cells {
     *x1p*_ASAP7*
     *xp*_ASAP7*
@@ -141,8 +141,9 @@ set cts_cluster_diameter   20
 set cts_wire_layers        {M6 M7}
 set cts_tool_options       {}
 
-# An SRAM clock pin takes 25 fF. BUFx6f left 74 ps on it at SS_aged.
-set cts_macro_buffer       BUFx12f_ASAP7_75t_L
+# An SRAM clock pin takes 25 fF. ICGx8DC leaves about 45 ps on it at
+# SS_aged, where ICGx5 would leave about 70.
+set cts_macro_gate         ICGx8DC_ASAP7_75t_L
 set cts_macro_pin          clk
 set cts_gate_pattern       ICG*
 
