@@ -1,6 +1,12 @@
 # ==============================================================
-# eco1.tcl    functional ECO on the release's routed block
+# functional_eco.tcl    functional ECO on the release's routed block
 # ==============================================================
+
+# The synthesized netlist of an ECO's patched RTL (ECO_SYNTH) is taken onto
+# the routed database of the release (ECO_START_ODB): cells of the release
+# keep their places and sizes, new cells take free sites, new registers
+# join the scan chains and the changed nets are routed again. eco/eco.mk
+# runs it for the ECO that make's variable ECO names.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -199,8 +205,8 @@ foreach inst $locked {
 }
 detailed_placement
 
-# The new enable of the command fields alone drives about a hundred
-# release cells, so the new nets are buffered and timed before routing.
+# A new net can drive many cells of the release, so the new nets are
+# buffered and timed before routing.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
@@ -230,7 +236,7 @@ puts "eco: [llength $added] cells added, $moved cells of the release moved"
 
 # Cells added, with their places, and cells removed, for the run record
 set cell_record [open $build_dir/eco_cells.txt w]
-puts $cell_record "# Written by flow/eco1.tcl: cells added with their masters and places (um), cells removed"
+puts $cell_record "# Written by flow/functional_eco.tcl: cells added with their masters and places (um), cells removed"
 set dbu [$block getDbUnitsPerMicron]
 foreach inst $added {
     lassign [$inst getLocation] x y
