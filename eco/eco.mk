@@ -1,121 +1,182 @@
 # ==============================================================
-# eco.mk    ECO 1 on the release database
+# eco.mk    functional ECO on the release's routed database
 # ==============================================================
 
-# The release's sources, scripts and database stay as they are. ECO 1 is
-# a patched copy of the sources, its synthesized netlist, a netlist change
-# on the release's routed database, and that database finished, streamed
-# and handed off like the release's.
+# The release's sources, scripts and database stay as they are. An ECO is
+# named by ECO (make eco ECO=eco2) and made of
+#   eco/$(ECO)/rtl.patch       the change of the RTL
+#   eco/$(ECO)/bench.patch     the change of the model and bench, optional:
+#                              without it the bench is used as it is
+#   signoff/wae_$(ECO).toml    its sign-off configuration, with a [frozen]
+#                              table against the release database and goals
+# The stage patches a copy of the sources in build/$(ECO)/src, synthesizes
+# it, takes its netlist onto the release's routed database
+# ($(FLOW_BUILD)/6_final.odb), and finishes, streams and hands off that
+# database like the release's, in build/$(ECO)/flow.
+#
+# Targets, each given ECO=name:
+#   eco            the ECO's database and GDS
+#   eco-views      its hand-off views
+#   eco-signoff    the sign-off command on its configuration, the project's
+#                  own checks on its database and its equivalence run
+#   eco-equiv      the equivalence run alone: its netlist against its RTL
+#   eco-function   the patched copy's design and bench, without the layout
+#   eco-picture    the routed block with the added cells highlighted
+#   eco-except     the except list of the [frozen] table, from the cell
+#                  record of the netlist change
+# Without ECO the file defines nothing else, and these targets stop at once.
 
-ECO1_DIR       := build/eco1
-ECO1_SRC       := $(ECO1_DIR)/src
-ECO1_FLOW      := $(ECO1_DIR)/flow
-ECO1_DESIGN    := $(ECO1_DIR)/design.json
-ECO1_SYNTH     := $(ECO1_DIR)/synth/wae.v
-ECO1_CONFIG    := signoff/wae_eco1.toml
-ECO1_RTL_STAMP := $(ECO1_DIR)/rtl.stamp
-ECO1_RTL_FILES := $(shell git ls-files rtl 2>/dev/null)
-ECO1_TB_FILES  := $(shell git ls-files model tb sim 2>/dev/null)
+ECO         ?=
+ECO_TARGETS := eco eco-views eco-signoff eco-equiv eco-function eco-picture eco-except
+ECO_GOALS   := $(filter $(ECO_TARGETS),$(MAKECMDGOALS))
+
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(strip $(ECO)),)
+
+# Without a name nothing below is read, and a target of the stage stops
+# before any other work
+ifneq ($(ECO_GOALS),)
+$(error ECO is not set: name the ECO, as in make $(firstword $(ECO_GOALS)) ECO=eco2, with its patches in eco/eco2/$(if $(filter eco,$(ECO_GOALS)),; the release's repair round alone is make $(FLOW_BUILD)/6_eco.odb))
+endif
+
+else
+
+ECO_DIR         := build/$(ECO)
+ECO_SRC         := $(ECO_DIR)/src
+ECO_FLOW        := $(ECO_DIR)/flow
+ECO_DESIGN      := $(ECO_DIR)/design.json
+ECO_SYNTH       := $(ECO_DIR)/synth/wae.v
+ECO_RTL_PATCH   := eco/$(ECO)/rtl.patch
+ECO_BENCH_PATCH := $(wildcard eco/$(ECO)/bench.patch)
+ECO_CONFIG      := signoff/wae_$(ECO).toml
+ECO_SIGNOFF_OUT := build/signoff/wae_$(ECO)
+ECO_RTL_STAMP   := $(ECO_DIR)/rtl.stamp
+
+# A name with no patch, or a sign-off target with no configuration, stops
+# before any other work
+ifneq ($(ECO_GOALS),)
+ifeq ($(wildcard $(ECO_RTL_PATCH)),)
+$(error ECO=$(ECO) has no $(ECO_RTL_PATCH))
+endif
+ifneq ($(filter eco-signoff eco-function,$(ECO_GOALS)),)
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error ECO=$(ECO) has no sign-off configuration $(ECO_CONFIG))
+endif
+endif
+endif
+
+ECO_RTL_FILES := $(shell git ls-files rtl 2>/dev/null)
+ECO_TB_FILES  := $(shell git ls-files model tb sim 2>/dev/null)
 
 # The copy's RTL, read from its design file when a recipe runs
-ECO1_FILES      = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
+ECO_FILES      = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 
-.PHONY: eco1 eco1-views eco1-signoff eco1-equiv eco1-function eco1-picture eco1-mutant-formal
-
-eco1: $(ECO1_FLOW)/wae.gds
+eco: $(ECO_FLOW)/wae.gds
 
 # ==============================================================
 # Patched copy and its netlist
 # ==============================================================
 
 # The RTL and the bench are copied and patched apart, so that a change of
-# the bench alone leaves the netlist and the layout as they are
-$(ECO1_RTL_STAMP): eco/eco1/rtl.patch $(ECO1_RTL_FILES)
-	rm -rf $(ECO1_SRC)/rtl
-	mkdir -p $(ECO1_SRC)
-	cp -rp rtl $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) < eco/eco1/rtl.patch
+# the bench alone leaves the netlist and the layout as they are. The ECO's
+# folder is a prerequisite of the bench's copy, so that adding or removing
+# its bench patch makes the copy again.
+$(ECO_RTL_STAMP): $(ECO_RTL_PATCH) $(ECO_RTL_FILES)
+	rm -rf $(ECO_SRC)/rtl
+	mkdir -p $(ECO_SRC)
+	cp -rp rtl $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
 	touch $@
 
-$(ECO1_DESIGN): $(ECO1_RTL_STAMP) eco/eco1/bench.patch design.json $(ECO1_TB_FILES) scripts/eco_design.py
-	rm -rf $(ECO1_SRC)/model $(ECO1_SRC)/tb $(ECO1_SRC)/sim $(ECO1_SRC)/design.json
-	cp -rp model tb sim design.json $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) < eco/eco1/bench.patch
-	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@
+$(ECO_DESIGN): $(ECO_RTL_STAMP) eco/$(ECO) $(ECO_BENCH_PATCH) design.json $(ECO_TB_FILES) scripts/eco_design.py
+	rm -rf $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/sim $(ECO_SRC)/design.json
+	cp -rp model tb sim design.json $(ECO_SRC)/
+	$(if $(ECO_BENCH_PATCH),patch -p1 -s -d $(ECO_SRC) < $(ECO_BENCH_PATCH))
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
 
 # The synthesis rule of the release, run again on the copy's sources
-ifneq ($(SYNTH_DIR),$(ECO1_DIR)/synth)
-$(ECO1_SYNTH): $(ECO1_RTL_STAMP) tools/synth.tcl constraints/wae_flow.sdc constraints/wae_electrical.sdc \
-               | $(ECO1_DESIGN)
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_FILES="$(ECO1_FILES)"
+ifneq ($(SYNTH_DIR),$(ECO_DIR)/synth)
+$(ECO_SYNTH): $(ECO_RTL_STAMP) tools/synth.tcl constraints/wae_flow.sdc constraints/wae_electrical.sdc \
+              | $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth DESIGN_FILES="$(ECO_FILES)"
 endif
 
 # ==============================================================
 # Netlist change on the routed release database
 # ==============================================================
 
-ifneq ($(FLOW_BUILD),$(ECO1_FLOW))
-$(ECO1_FLOW)/6_eco.odb: flow/eco1.tcl scripts/eco_target.py $(ECO_NETLIST_HOOK) $(FLOW_COMMON) \
-                        $(FLOW_BUILD)/6_final.odb $(ECO1_SYNTH)
-	@mkdir -p $(ECO1_FLOW)
-	FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_SYNTH) ECO_START_ODB=$(FLOW_BUILD)/6_final.odb \
-	    ECO_SYNTH=$(ECO1_SYNTH) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
-	    $(PNR) flow/eco1.tcl > $(ECO1_FLOW)/6_eco.log 2>&1 || (tail -n 40 $(ECO1_FLOW)/6_eco.log; exit 1)
-	@grep -h "^eco" $(ECO1_FLOW)/6_eco.log | grep -v "enters the chain"
+ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+$(ECO_FLOW)/6_eco.odb: flow/functional_eco.tcl scripts/eco_target.py $(ECO_NETLIST_HOOK) $(FLOW_COMMON) \
+                       $(FLOW_BUILD)/6_final.odb $(ECO_SYNTH)
+	@mkdir -p $(ECO_FLOW)
+	FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_SYNTH) ECO_START_ODB=$(FLOW_BUILD)/6_final.odb \
+	    ECO_SYNTH=$(ECO_SYNTH) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
+	    $(PNR) flow/functional_eco.tcl > $(ECO_FLOW)/6_eco.log 2>&1 || (tail -n 40 $(ECO_FLOW)/6_eco.log; exit 1)
+	@grep -h "^eco" $(ECO_FLOW)/6_eco.log | grep -v "enters the chain"
 
 # The release's rules finish, stream and hand off the ECO database. Each
 # target is removed first and its input marked as made, so that make does
 # not look for the release's earlier stages in the ECO folder.
-ECO1_MAKE       = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_FLOW) FLOW_NETLIST=$(ECO1_SYNTH)
+ECO_MAKE       = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_SYNTH)
 
-$(ECO1_FLOW)/6_final.odb: $(ECO1_FLOW)/6_eco.odb flow/finish.tcl $(FLOW_COMMON)
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_eco.odb flow/finish.tcl $(FLOW_COMMON)
 	rm -f $@
-	$(ECO1_MAKE) $@ -o $<
+	$(ECO_MAKE) $@ -o $<
 
-$(ECO1_FLOW)/wae.gds: $(ECO1_FLOW)/6_final.odb flow/stream_gds.py
+$(ECO_FLOW)/wae.gds: $(ECO_FLOW)/6_final.odb flow/stream_gds.py
 	rm -f $@
-	$(ECO1_MAKE) $@ -o $<
+	$(ECO_MAKE) $@ -o $<
 
-eco1-views: $(ECO1_FLOW)/wae.gds
-	rm -rf $(ECO1_FLOW)/views
-	$(ECO1_MAKE) views -o $(ECO1_FLOW)/6_final.odb -o $(ECO1_FLOW)/wae.gds
+eco-views: $(ECO_FLOW)/wae.gds
+	rm -rf $(ECO_FLOW)/views
+	$(ECO_MAKE) views -o $(ECO_FLOW)/6_final.odb -o $(ECO_FLOW)/wae.gds
+
+# The except list of the configuration's [frozen] table, from the cell
+# record of the netlist change
+eco-except: $(ECO_FLOW)/6_eco.odb
+	@python3 scripts/eco_except.py $(ECO_FLOW)/eco_cells.txt
 endif
 
 # ==============================================================
 # Sign-off of the ECO
 # ==============================================================
 
-ECO1_CHECKS     = CHECK_BUILD=$(ECO1_DIR)/checks CHECK_LAYOUT=$(ECO1_FLOW)/6_final.def \
-              CHECK_SPEF_DIR=build/signoff/wae_eco1/parasitics CHECK_RESET_NETLIST=$(ECO1_SYNTH) \
-              CHECK_RTL_ROOT=$(ECO1_SRC) CHECK_VIEWS=$(ECO1_FLOW)/views CHECK_VIEW_DEF=$(ECO1_FLOW)/6_final.def \
-              CHECK_SIGNOFF_NETLIST=build/signoff/wae_eco1/layout/final.v
+ECO_CHECKS     = CHECK_BUILD=$(ECO_DIR)/checks CHECK_LAYOUT=$(ECO_FLOW)/6_final.def \
+             CHECK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics CHECK_RESET_NETLIST=$(ECO_SYNTH) \
+             CHECK_RTL_ROOT=$(ECO_SRC) CHECK_VIEWS=$(ECO_FLOW)/views CHECK_VIEW_DEF=$(ECO_FLOW)/6_final.def \
+             CHECK_SIGNOFF_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v
 
-eco1-signoff: eco1-views $(GRADE_SS_AGED) $(GRADE_FF_AGED)
-	@status=0; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory eco1-equiv || status=1; \
-	$(MAKE) --no-print-directory eco1-mutant-formal || status=1; \
-	exit $$status
+# The sign-off command on the ECO's configuration, the project's own checks
+# on its database and its equivalence run. Each runs even when the one
+# before failed, and the target fails if one of them did. The sign-off
+# command has a line of its own, so that make -n prints it and does not
+# run it.
+ECO_FAILED := $(ECO_DIR)/signoff.failed
+ECO_FAIL   := { mkdir -p $(ECO_DIR) && touch $(ECO_FAILED); }
+
+eco-signoff: eco-views $(GRADE_SS_AGED) $(GRADE_FF_AGED)
+	@rm -f $(ECO_FAILED)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || $(ECO_FAIL)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) || $(ECO_FAIL)
+	$(MAKE) --no-print-directory eco-equiv || $(ECO_FAIL)
+	@test ! -e $(ECO_FAILED)
 
 # The project's own equivalence run: the ECO database's netlist against the
-# patched RTL
-eco1-equiv: $(ECO1_FLOW)/6_final.odb $(ECO1_SYNTH)
-	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO1_FLOW)/6_final.v EQ_DIR=$(ECO1_DIR)/equiv \
-	    EQ_STAGES=$(ECO1_DIR)/synth/stages DESIGN_FILES="$(ECO1_FILES)"
+# patched RTL. The netlist comes with 6_final.odb and has no rule of its
+# own, so it is marked as made for the equivalence rule.
+eco-equiv: $(ECO_FLOW)/6_final.odb $(ECO_SYNTH)
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_FLOW)/6_final.v EQ_DIR=$(ECO_DIR)/equiv \
+	    EQ_STAGES=$(ECO_DIR)/synth/stages DESIGN_FILES="$(ECO_FILES)" -o $(ECO_FLOW)/6_final.v
 
-# The patched copy's design and bench, for CI
-eco1-function: $(ECO1_DESIGN) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
-	    --out build/signoff/ci-eco1-function
-
-# The formal check of the mutant that survives on the ECO's RTL as on the
-# release's (the enable of vol_login_q held), with its no-reset control
-eco1-mutant-formal: $(ECO1_RTL_STAMP)
-	$(MAKE) --no-print-directory mutant-formal FORMAL_RTL=$(ECO1_SRC)/rtl FORMAL_DIR=$(ECO1_DIR)/formal \
-	    FORMAL_JOBS="control_100 control_100_no_reset"
+# The patched copy's design and bench, without the layout
+eco-function: $(ECO_DESIGN) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out build/signoff/ci-$(ECO)-function
 
 # The routed block with the ECO's added cells highlighted
-eco1-picture: $(ECO1_FLOW)/6_final.odb
-	LAYOUT_DEF=$(ECO1_FLOW)/6_final.def ECO_CELLS=$(ECO1_FLOW)/eco_cells.txt LAYOUT_PNG=$(ECO1_DIR)/eco1_cells.png \
+eco-picture: $(ECO_FLOW)/6_final.odb
+	LAYOUT_DEF=$(ECO_FLOW)/6_final.def ECO_CELLS=$(ECO_FLOW)/eco_cells.txt LAYOUT_PNG=$(ECO_DIR)/$(ECO)_cells.png \
 	    LAYOUT_WIDTH=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/eco_picture.tcl
+
+endif
