@@ -2,6 +2,7 @@
 # eco_netlist.tcl    netlist step of a functional ECO (laypnr)
 # ==============================================================
 
+# Sourced by flow/functional_eco.tcl through ECO_NETLIST_HOOK.
 # update_netlist pairs registers, macros and ports by name, proves which
 # nets of the routed block still carry the target's signals, and adds only
 # the gates that the changed registers need. Its new cells are placed near
