@@ -47,7 +47,7 @@ help:
 	@echo "make place      synthesis, floorplan, grid and placement"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make signoff    every level from a clean build to GDS, then sign-off"
-	@echo "make eco        ECO=name: the ECO in eco/name/ on the routed release, to its GDS"
+	@echo "make eco-gds    ECO=name: the ECO in eco/name/ on the routed release, to its GDS"
 
 bench:
 	sh tb/run_bench.sh

@@ -2,32 +2,16 @@
 # eco.mk    functional ECO on the release's routed database
 # ==============================================================
 
-# The release's sources, scripts and database stay as they are. An ECO is
-# named by ECO (make eco ECO=eco2) and made of
-#   eco/$(ECO)/rtl.patch       the change of the RTL
-#   eco/$(ECO)/bench.patch     the change of the model and bench, optional:
-#                              without it the bench is used as it is
-#   signoff/wae_$(ECO).toml    its sign-off configuration, with a [frozen]
-#                              table against the release database and goals
-# The stage patches a copy of the sources in build/$(ECO)/src, synthesizes
-# it, takes its netlist onto the release's routed database
-# ($(FLOW_BUILD)/6_final.odb), and finishes, streams and hands off that
-# database like the release's, in build/$(ECO)/flow.
-#
-# Targets, each given ECO=name:
-#   eco            the ECO's database and GDS
-#   eco-views      its hand-off views
-#   eco-signoff    the sign-off command on its configuration, the project's
-#                  own checks on its database and its equivalence run
-#   eco-equiv      the equivalence run alone: its netlist against its RTL
-#   eco-function   the patched copy's design and bench, without the layout
-#   eco-picture    the routed block with the added cells highlighted
-#   eco-except     the except list of the [frozen] table, from the cell
-#                  record of the netlist change
-# Without ECO the file defines nothing else, and these targets stop at once.
+# The release's sources, scripts and database stay as they are. An ECO
+# named by ECO (make eco-gds ECO=eco2) is a patched copy of the sources in
+# build/$(ECO)/src, its synthesized netlist, a netlist change on the
+# release's routed database, and that database finished, streamed and
+# handed off like the release's, in build/$(ECO)/flow. Its patches stand in
+# eco/$(ECO)/ (rtl.patch, and bench.patch where the bench changes too) and
+# its configuration is signoff/wae_$(ECO).toml.
 
 ECO         ?=
-ECO_TARGETS := eco eco-views eco-signoff eco-equiv eco-function eco-picture eco-except
+ECO_TARGETS := eco-gds eco-views eco-signoff eco-equiv eco-function eco-picture eco-except
 ECO_GOALS   := $(filter $(ECO_TARGETS),$(MAKECMDGOALS))
 
 .PHONY: $(ECO_TARGETS)
@@ -37,7 +21,7 @@ ifeq ($(strip $(ECO)),)
 # Without a name nothing below is read, and a target of the stage stops
 # before any other work
 ifneq ($(ECO_GOALS),)
-$(error ECO is not set: name the ECO, as in make $(firstword $(ECO_GOALS)) ECO=eco2, with its patches in eco/eco2/$(if $(filter eco,$(ECO_GOALS)),; the release's repair round alone is make $(FLOW_BUILD)/6_eco.odb))
+$(error ECO is not set: name the ECO, as in make $(firstword $(ECO_GOALS)) ECO=eco2, with its patches in eco/eco2/)
 endif
 
 else
@@ -72,7 +56,7 @@ ECO_TB_FILES  := $(shell git ls-files model tb sim 2>/dev/null)
 # The copy's RTL, read from its design file when a recipe runs
 ECO_FILES      = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 
-eco: $(ECO_FLOW)/wae.gds
+eco-gds: $(ECO_FLOW)/wae.gds
 
 # ==============================================================
 # Patched copy and its netlist
