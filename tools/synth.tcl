@@ -46,19 +46,27 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # Design
 # --------------------------------------------------------------
 
-# Registers keep their names and polarity until the outline is frozen,
-# so that the equivalence checks pair them with the RTL's.
+# Registers keep their names and polarity, so that the equivalence checks
+# pair them with the RTL's. Since the outline is frozen, registers that
+# only ever hold a constant or a copy of another go.
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {core_rst_n cfg_rst_n}
 set_memory_limit 16384
+
+# Register groups of 16 bits or more that share an enable get a clock gate
+# in place of their hold multiplexers
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 read_rtl -top wae {*}$sources
 read_sdc -read_dir /opt/signoff constraints/wae_flow.sdc
 
 # Clock gates stay as instantiated, also one whose enable turns out constant
 set_dont_touch [get_cells *u_icg]
+
+# Each unit's own copy of its reset and of the failure stop stays, though
+# equal to the others, so that no one register drives the whole block
+set_dont_touch [get_cells {*reset_q* *stop_q* *stop_seen_q* *settle_q*}]
 
 # Synthesis aims at a late cell derate 5% above the constraints' to leave
 # room for placement and wires. The reports go back to the constraints'.
