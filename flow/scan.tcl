@@ -79,6 +79,27 @@ proc scan_swap_flops {} {
     if {$left > 0} {
         error "scan: registers without a scan twin"
     }
+
+    # Clock gates that synthesis added have their test enable tied low, so
+    # in shift their registers would get no clock
+    set ties {}
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match $::cts_gate_pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        set test_pin [$inst findITerm SE]
+        set driver [[$test_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        $test_pin disconnect
+        $test_pin connect $enable_net
+        lappend ties [$driver getInst]
+        incr gates
+    }
+    remove_dead_drivers [lsort -unique $ties]
+    puts "scan: $gates clock gates take $::scan_enable_port on their test enable"
 }
 
 # ==============================================================
