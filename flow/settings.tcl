@@ -113,7 +113,10 @@ set scan_twins {
 # Placement
 # ==============================================================
 
-set place_density          0.60
+# Release 2.0's netlist is 8% smaller at the same outline. At 0.60 the
+# setup repair of the read mux crowded one gcell edge east of the banks
+# over capacity; 0.55 leaves the repair room in the band.
+set place_density          0.55
 set max_slew_data          100
 set max_slew_clock         70
 set max_fanout             64
