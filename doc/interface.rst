@@ -78,9 +78,7 @@ Every input goes straight into a register and every output comes straight from o
 ready inputs of output streams (``mac_tx_tready``, ``wan_tx_ready``, ``cfg_bready``,
 ``cfg_rready``) are the exception: each drives the enable of its output register and of a
 two-entry skid buffer, because a ready seen one cycle late cannot keep one beat per cycle.
-The command parse adds two short paths from ``mac_rx``: FCP_DL passes a word select whose
-select comes from a register, and the last beat's ``tkeep`` is compared with a registered
-word count. Both are timed against the port budgets. Table 1 lists the ports.
+Table 1 lists the ports.
 
 .. list-table:: Table 1. Ports
    :header-rows: 1

@@ -188,8 +188,11 @@ constraint set with scan_en and test_mode left free, because a clock gate whose 
 enable is held at 1 passes no edge in the timer and the shift paths behind it would get
 no hold repair. Every register is a scan register. The registers form 16 chains
 (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced to within one register and stitched by
-placement. Functional clock gates sit behind ``wae_clock_gate`` and take scan_en on their
-test enable.
+placement. Each chain takes a column of the core and is stitched again once the clock tree
+is built, so that it takes the registers of one leaf buffer in a row and needs no hold
+buffer inside a leaf. Functional clock gates sit behind ``wae_clock_gate`` and take scan_en
+on their test enable, and so do the gates that synthesis adds, so every register and every
+SRAM is clocked in each shift cycle.
 
 3 Units
 =======
@@ -265,8 +268,10 @@ has one clock, except the configuration bridge.
 
 The SRAMs sit behind ``wae_sram_256x128``, ``wae_sram_256x64``, ``wae_sram_256x34`` and
 ``wae_sram_256x32``, and the clock gates behind ``wae_clock_gate``. These are the only
-modules that name a kit cell or macro. An SRAM's read data is valid only in the cycle
-after a read, so every unit registers it there.
+modules that name a kit cell or macro. Each SRAM wrapper clocks its macro through a gate
+of its own, enabled by the macro's chip enable, because the macro draws its clock power on
+every edge, enabled or not. An SRAM's read data is valid only in the cycle after a read,
+so every unit registers it there.
 
 3.2 Exchanges
 -------------
@@ -793,14 +798,20 @@ and detailed routing starts only from a global route with no gcell edge over tha
 --------------
 
 Every clock net above the leaf buffers is routed on M6 and M7, apart from pin access, from
-a root at the south-centre clock pin through an H-tree. The SRAM clock pins are joined to
-the register tree after the tree is built, so that the macros are clocked with their
-registers and not on a tree of their own. The tree is sized at SS_aged, where the 70 ps
-limit binds (a leaf can drive about 48 fF for 70 ps, and the fanout limit of 24 holds it
-near 35 fF), and that also meets the 60 ps that sign-off holds
-clock pins to at TT. The skew target is 80 ps within core_clk. The detailed router can
-change tracks on a trunk through the layers below, so the ECO stage routes again any trunk
-net with a shape below M6 more than 1.5 um from its pins.
+a root at the south-centre clock pin through an H-tree. Each SRAM's clock gate is taken
+off the tree while it is built and then fed from the net above the nearest leaf buffer, so
+that the macro is clocked at the registers' depth and not on a tree of its own. The gate
+stands under the macro's clock pin and is an ICGx8DC, which drives the pin's 25 fF with
+about 45 ps of slew at SS_aged. The other clock gates are sinks of the tree with a tree of
+their own behind them: the divider's, those of the RTL (the staging ring's frame classes,
+the login table, the sequencer's group numbers, the scratch register) and those that
+synthesis puts on every group of 16 or more register bits that share an enable, 385 in
+release 2.0. The tree is sized at SS_aged, where the 70 ps limit binds (a leaf can drive
+about 48 fF for 70 ps, and leaf clusters of 24 registers hold it near 35 fF), and that
+also meets the 60 ps that sign-off holds clock pins to at TT. The skew target is 80 ps
+within core_clk. The detailed router can change tracks on a trunk through the layers
+below, so the ECO stage routes again any trunk net with a shape below M6 more than 1.5 um
+from its pins.
 
 6 Grade and corners
 ===================
@@ -887,13 +898,13 @@ workload and eleven others fill them.
 7.3 Sign-off
 ------------
 
-Sign-off is the ``signoff`` command with ``signoff/wae.toml`` for release 1.0 and
-``signoff/wae_eco1.toml`` for ECO 1 (release 1.1), each of which includes the locked limits
-and the settings that both share. The ECO's configuration adds a frozen table against the
-release database and the ECO's own targets (run record "ECO 1"). The project's own scripts
-measure utilization, skew, insertion delay, the clock
-layers and clock transition, the SLVT share, the scan chains and the four-state reset
-check.
+Sign-off is the ``signoff`` command with ``signoff/wae.toml``, which includes the locked
+limits and the settings in ``signoff/wae.common.toml``, and adds release 2.0's goals on
+power (79.1 mW, 10% below release 1.1's 87.9 mW on the same workload and method) and on
+standard-cell area (12,840 um2, 5% below release 1.1's 13,515 um2). The project's own
+scripts measure utilization, skew, insertion delay, the clock layers and clock transition,
+the SLVT share, the scan chains and the four-state reset check, and
+``scripts/power_breakdown.py`` splits a sign-off run's power and area by group.
 
 7.4 Changes after release
 -------------------------
@@ -901,7 +912,8 @@ check.
 A change of function after a release is made as an ECO on the release's routed
 database. The release's RTL, scripts and database stay as they are, so that ``make``
 rebuilds them. The RTL, reference model and testbench changes are patches in ``eco/``,
-which ``make`` applies to a copy. The ECO stage takes the database to the netlist of the
+which ``make`` applies to a copy (``eco/NAME/``, with ``make eco-gds ECO=NAME``). The ECO
+stage takes the database to the netlist of the
 patched RTL with only the cells that the changed registers need: no cell of the release
 moves or changes size, new cells go into free sites near their nets, new registers are
 scan registers on a chain, and only the changed nets are routed again. The clock tree's
