@@ -74,7 +74,9 @@ L      CDB               FCP_DL bytes    Beats   Last beat's words
 2 Ports
 =======
 
-Every input goes straight into a register and every output comes straight from one. The
+Every input goes straight into a register and every output comes straight from one, but
+for four output bits that the interface holds at 0 (``mac_tx_tuser[1]``, ``cfg_bresp[0]``,
+``cfg_rresp[0]`` and ``wan_tx_bytes[1]``), which come from tie cells. The
 ready inputs of output streams (``mac_tx_tready``, ``wan_tx_ready``, ``cfg_bready``,
 ``cfg_rready``) are the exception: each drives the enable of its output register and of a
 two-entry skid buffer, because a ready seen one cycle late cannot keep one beat per cycle.
