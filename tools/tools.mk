@@ -32,9 +32,11 @@ $(SYNTH_NETLIST): design.json $(DESIGN_FILES) tools/synth.tcl constraints/wae_fl
 # Place and route (laypnr)
 # --------------------------------------------------------------
 
-# The layout stages of flow/flow.mk run on laypnr through OPENROAD_EXE
-LAYPNR        ?= laypnr
-OPENROAD_EXE  ?= $(shell command -v $(LAYPNR))
+# The layout stages of flow/flow.mk run on laypnr through OPENROAD_EXE,
+# with its own router settings in tools/layout.tcl
+LAYPNR             ?= laypnr
+OPENROAD_EXE       ?= $(shell command -v $(LAYPNR))
+FLOW_TOOL_SETTINGS ?= tools/layout.tcl
 
 # --------------------------------------------------------------
 # Simulation (poppy)
