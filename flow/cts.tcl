@@ -114,8 +114,10 @@ foreach inst [$block getInsts] {
 
 # Each SRAM's gate is fed from the net above the nearest leaf buffer, so
 # that it sits at the leaves' depth, and stands under the SRAM's clock
-# pin, sized to drive the pin's 25 fF within the clock slew limit.
+# pin, sized to drive the pin's 25 fF within the clock slew limit. No two
+# SRAMs share a net, since each gate's clock pin takes 5.7 fF.
 set gate_master [$db findMaster $cts_macro_gate]
+set taken {}
 set index 0
 foreach pair $macro_gates {
     lassign $pair macro gate
@@ -123,6 +125,9 @@ foreach pair $macro_gates {
     set nearest ""
     set best 0
     dict for {name leaf} $leaves {
+        if {[dict exists $taken [[[$leaf findITerm A] getNet] getName]]} {
+            continue
+        }
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $best} {
@@ -130,7 +135,9 @@ foreach pair $macro_gates {
             set best $distance
         }
     }
-    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+    set parent [[$nearest findITerm A] getNet]
+    dict set taken [$parent getName] 1
+    [$gate findITerm CLK] connect $parent
     $gate swapMaster $gate_master
     set below [expr {[[$macro getBBox] yMin] - round(([lindex $macro_halo 1] + 0.5) * $dbu)}]
     $gate setLocation [expr {round($pin_x)}] $below
@@ -144,8 +151,14 @@ if {$index != [llength $macro_gates]} {
     error "cts: [llength $macro_gates] SRAMs but $index clock gates"
 }
 
+# Synthesis gates most registers next to the SRAMs, so the nearest ungated
+# leaf can lie 60 um from a gate, and the wire is buffered like any long
+# clock wire
+repair_clock_nets
+
 # Shift links within a leaf
 scan_restitch_by_leaf
+scan_write_record $build_dir/scan_chains.txt
 
 detailed_placement
 
@@ -186,3 +199,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_di
 
 write_db  $build_dir/4_cts.odb
 write_def $build_dir/4_cts.def
+
+# A slew miss on the clock network is not mended later
+stop_on_limits cts $build_dir/4_cts_limits.rpt $build_dir/4_cts.odb

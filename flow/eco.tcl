@@ -54,6 +54,7 @@ foreach inst [$block getInsts] {
     dict set nets_before $name $nets
 }
 
+keep_clock_trunks
 global_route -start_incremental
 
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
@@ -113,23 +114,11 @@ dict for {name nets} $nets_before {
 # Clock nets above the leaves keep to the trunk layers. Where the router
 # changed tracks through the layers below, away from any pin, the net is
 # routed again with the rest.
-set trunk_levels {}
-foreach layer [split $clock_trunk_layers -] {
-    lappend trunk_levels [[[$block getTech] findLayer $layer] getRoutingLevel]
+set jogs [stray_clock_trunks]
+foreach net $jogs {
+    dict set touched [$net getName] $net
 }
-lassign $trunk_levels trunk_low trunk_high
-set access_dbu [expr {round($trunk_access * [$block getDbUnitsPerMicron])}]
-set jogs 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [is_leaf_clock_net $net]} {
-        continue
-    }
-    if {[stray_trunk_shapes $net $trunk_low $trunk_high $access_dbu] > 0} {
-        dict set touched [$net getName] $net
-        incr jogs
-    }
-}
-puts "eco: $jogs clock trunk nets leave the trunk layers away from their pins"
+puts "eco: [llength $jogs] clock trunk nets leave the trunk layers away from their pins"
 
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -160,6 +149,26 @@ detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer    $top_layer
 puts "eco: [count_route_markers $build_dir/6_eco_drc.rpt] routing violations left"
+
+# A trunk net that the router took off the trunk layers again is routed
+# once more on its own, for up to two rounds
+for {set round 1} {$round <= 2} {incr round} {
+    set jogs [stray_clock_trunks]
+    puts "eco: round $round, [llength $jogs] clock trunk nets leave the trunk layers away from their pins"
+    if {[llength $jogs] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach net $jogs {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route \
+        -output_drc           $build_dir/6_eco_drc.rpt \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer
+    puts "eco: [count_route_markers $build_dir/6_eco_drc.rpt] routing violations left"
+}
 
 set antenna_count [check_antennas -report_file $build_dir/6_eco_antenna.rpt]
 puts "eco: $antenna_count antenna violations"

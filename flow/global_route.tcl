@@ -26,6 +26,7 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 foreach {layers share} $route_adjustment {
     set_global_routing_layer_adjustment $layers $share
 }
+keep_clock_trunks
 file delete -force $build_dir/5_1_grt_congestion.rpt
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing

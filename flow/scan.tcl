@@ -119,14 +119,14 @@ proc scan_flops {} {
     return $flops
 }
 
-# Removes ties and buffers that drive no load any more, and those behind
-# them. Other cells are left for the checks to find.
+# Removes ties, buffers and inverters that drive no load any more, and
+# those behind them. Other cells are left for the checks to find.
 proc remove_dead_drivers {insts} {
     while {[llength $insts] > 0} {
         set inst [lindex $insts 0]
         set insts [lrange $insts 1 end]
         set master_name [[$inst getMaster] getName]
-        if {![string match TIE* $master_name] && [repeater_kind $master_name] ne "buffer"} {
+        if {![string match TIE* $master_name] && [repeater_kind $master_name] eq ""} {
             continue
         }
         set loaded 0

@@ -286,23 +286,78 @@ proc count_overflow {report_file} {
 }
 
 # A clock net is at the leaf level where it reaches a register, an SRAM or
-# a clock gate
+# a clock gate and drives no buffer or inverter of the tree
 proc is_leaf_clock_net {net} {
+    set leaf 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst   [$iterm getInst]
         set master [$inst getMaster]
+        if {[string match BUF* [$master getName]] || [string match *INV* [$master getName]]} {
+            return 0
+        }
         if {[$master isBlock] || [string match ICG* [$master getName]]} {
-            return 1
+            set leaf 1
+            continue
         }
         set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         if {$pin ne "NULL" && [get_property $pin is_register_clock]} {
-            return 1
+            set leaf 1
         }
     }
-    return 0
+    return $leaf
+}
+
+# The stage stops where its report of slew, load and fanout limits lists
+# a miss, since the repair does not mend clock nets
+proc stop_on_limits {stage report_file odb_file} {
+    set report [open $report_file]
+    set misses [llength [regexp -all -inline {\(VIOLATED\)} [read $report]]]
+    close $report
+    puts "$stage: $misses pins over their slew, load or fanout limit"
+    if {$misses > 0} {
+        file rename -force $odb_file [file rootname $odb_file]_failed.odb
+        error "$stage: pins over their limits, see $report_file"
+    }
+}
+
+# Clock nets above the leaf level keep to the trunk layers but for their
+# pin access. The router's own clock layer range covers only nets that
+# reach no register clock pin, which leaves out a net that feeds leaf
+# buffers and a clock gate both.
+proc keep_clock_trunks {} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![is_leaf_clock_net $net]} {
+            lappend names [$net getName]
+        }
+    }
+    keep_nets_on_layers $names $::clock_trunk_layers
+    puts "clock trunk nets held to $::clock_trunk_layers: [llength $names]"
+}
+
+# Routed clock nets above the leaf level with a shape off the trunk layers
+# away from their pins
+proc stray_clock_trunks {} {
+    set block [ord::get_db_block]
+    set levels {}
+    foreach layer [split $::clock_trunk_layers -] {
+        lappend levels [[[$block getTech] findLayer $layer] getRoutingLevel]
+    }
+    lassign $levels low high
+    set access [expr {round($::trunk_access * [$block getDbUnitsPerMicron])}]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [is_leaf_clock_net $net]} {
+            continue
+        }
+        if {[stray_trunk_shapes $net $low $high $access] > 0} {
+            lappend nets $net
+        }
+    }
+    return $nets
 }
 
 # Shapes of a net outside a range of routing levels with an end farther
