@@ -110,6 +110,7 @@ foreach name $sources {
 
 set sink_count 0
 set gate_count 0
+set feeds_tree {}
 while {[llength $front] > 0} {
     set next {}
     foreach net $front {
@@ -128,9 +129,13 @@ while {[llength $front] > 0} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[string match ICG* [[$inst getMaster] getName]]} {
+            set master_name [[$inst getMaster] getName]
+            if {[string match ICG* $master_name]} {
                 dict set leaf_nets $name 1
                 incr gate_count
+            }
+            if {[string match BUF* $master_name] || [string match *INV* $master_name]} {
+                dict set feeds_tree $name 1
             }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -140,6 +145,11 @@ while {[llength $front] > 0} {
         }
     }
     set front $next
+}
+# A net that drives a buffer or inverter of the tree is above the leaf
+# level, whatever sinks it also reaches
+dict for {name flag} $feeds_tree {
+    dict unset leaf_nets $name
 }
 note [format "%d clock nets, %d of them at the leaf level, %d register and macro clock pins, %d clock gates" \
     [dict size $clock_nets] [dict size $leaf_nets] $sink_count $gate_count]

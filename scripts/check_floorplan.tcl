@@ -423,10 +423,13 @@ if {$stage eq "place"} {
     }
     note "scan: [dict size $scan_flops] registers in [llength $lengths] chains of $shortest to $longest"
 
-    # Every scan enable is driven from scan_en through buffers alone
+    # Every scan enable is driven from scan_en through buffers alone. The
+    # repair builds the tree by load over the die's long wires, up to 18
+    # levels deep, so the walk up stops only at 64.
     set enable_net [[$block findBTerm $scan_enable_port] getNet]
     set wrong 0
     set widest 0
+    set deepest 0
     set tree_nets {}
     foreach inst $cells {
         set se [$inst findITerm SE]
@@ -435,7 +438,7 @@ if {$stage eq "place"} {
         }
         set net [$se getNet]
         set inversions 0
-        for {set hop 0} {$hop < 16 && $net ne "NULL" && $net ne $enable_net} {incr hop} {
+        for {set hop 0} {$hop < 64 && $net ne "NULL" && $net ne $enable_net} {incr hop} {
             dict set tree_nets [$net getName] $net
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
@@ -455,6 +458,7 @@ if {$stage eq "place"} {
         if {$net ne $enable_net || $inversions % 2} {
             incr wrong
         }
+        set deepest [expr {max($deepest, $hop)}]
     }
     dict set tree_nets [$enable_net getName] $enable_net
     dict for {name net} $tree_nets {
@@ -466,7 +470,7 @@ if {$stage eq "place"} {
     if {$widest > $max_fanout} {
         fail "a net of the $scan_enable_port tree drives $widest pins, more than $max_fanout"
     }
-    note "scan: $scan_enable_port reaches every scan enable through [dict size $tree_nets] nets of at most $widest loads"
+    note "scan: $scan_enable_port reaches every scan enable through [dict size $tree_nets] nets of at most $widest loads, $deepest levels deep"
 }
 
 # ==============================================================
