@@ -151,11 +151,6 @@ if {$index != [llength $macro_gates]} {
     error "cts: [llength $macro_gates] SRAMs but $index clock gates"
 }
 
-# Synthesis gates most registers next to the SRAMs, so the nearest ungated
-# leaf can lie 60 um from a gate, and the wire is buffered like any long
-# clock wire
-repair_clock_nets
-
 # Shift links within a leaf
 scan_restitch_by_leaf
 scan_write_record $build_dir/scan_chains.txt
