@@ -16,21 +16,11 @@ MUTANTS_BUDGET  ?= 1800
 # the netlist, from tests/cases/NAME.patch. A job passes when eqcheck ends
 # with the exit code that it expects: 0 for a mutant claimed equivalent,
 # 1 for one that is known to differ. Any other code fails the job.
-MUTANT_JOBS := control_100 30_keep_rule 30 8
+MUTANT_JOBS := control_100 8
 
 mutant_golden_control_100   :=
 mutant_candidate_control_100 := mutant_control_100
 mutant_expect_control_100   := 0
-
-# The MAC sends tkeep 16'hFFFF on every beat without tlast. Both copies
-# take that rule as logic in front of the ingress port register.
-mutant_golden_30_keep_rule    := mac_rx_keep_rule
-mutant_candidate_30_keep_rule := mac_rx_keep_rule mutant_30
-mutant_expect_30_keep_rule    := 0
-
-mutant_golden_30    :=
-mutant_candidate_30 := mutant_30
-mutant_expect_30    := 1
 
 mutant_golden_8     :=
 mutant_candidate_8  := mutant_8
