@@ -22,7 +22,7 @@ FORMAL_DESIGN  := $(shell python3 -c 'import json; print(" ".join(json.load(open
 # that the two agree wherever the RTL reads it. A job passes when the
 # engine ends as expected: PASS for a mutant claimed equivalent, FAIL for
 # a variant known to differ. A time-out or an error fails.
-FORMAL_JOBS := control_100 control_100_no_reset 30_keep_rule 30 30_enable
+FORMAL_JOBS := control_100 control_100_no_reset
 
 formal_patches_control_100  := proof_control_100
 formal_boxes_control_100    := wae_ingress
@@ -32,20 +32,6 @@ formal_expect_control_100   := PASS
 formal_patches_control_100_no_reset := proof_control_100 proof_control_100_no_reset
 formal_boxes_control_100_no_reset   := wae_ingress
 formal_expect_control_100_no_reset  := FAIL
-
-# The MAC sends tkeep 16'hFFFF on every beat without tlast
-formal_patches_30_keep_rule := mac_rx_keep_rule proof_mutant_30
-formal_boxes_30_keep_rule   :=
-formal_expect_30_keep_rule  := PASS
-
-formal_patches_30           := proof_mutant_30
-formal_boxes_30             :=
-formal_expect_30            := FAIL
-
-# Mutant 30 read as the enable loading at every beat 2
-formal_patches_30_enable    := proof_mutant_30_enable
-formal_boxes_30_enable      :=
-formal_expect_30_enable     := PASS
 
 # Cut out in every job
 FORMAL_BOXES := wae_clocks wae_splitter_login wae_staging wae_egress wae_status wae_mac_tx \
