@@ -8,8 +8,8 @@ second review of the exchange protocol followed, and the specification and the
 interface document carry its fixes. The findings of the protocol models are in
 Protocol models, section 5. A later change of the reset scheme, which moved
 cfg_rst_n onto core_clk, got the same review (section 3), and so did the
-handling of a host abort (section 4) and the FCP_CMND length rule of ECO 1
-(section 5).
+handling of a host abort (section 4), the FCP_CMND length rule of ECO 1
+(section 5) and release 2.0's power and area recovery (section 6).
 
 1 First review
 --------------
@@ -502,5 +502,88 @@ and the last two rows what ECO 1's abort runs found: a fault of release 1.0
      - +test=abort, FAILED swept across an ABTS on ``wan_tx``; +test=failure,
        +test=failure_offsets
 
-The tests named are those of the ECO's bench, which its sign-off runs on the
-patched copy.
+The tests named are those of the ECO's bench, which release 2.0 takes as its
+own.
+
+6 Power and area recovery
+-------------------------
+
+Release 2.0 gates each SRAM's clock by its chip enable in the SRAM wrapper,
+lets synthesis gate every group of 16 or more register bits that share an
+enable, restitches the scan chains by clock leaf after the tree, and moves
+the FCP_DL select and the length check of the last beat behind the
+``mac_rx`` port register (E11 above). A review that had no part in the change
+read the requirements, the specification and the change, and worked these
+cases: a macro read whose data is used one or more cycles after its clock is
+gated off, for the staging banks, the context RAM, the volume table and the
+scoreboard; a read and a write of one macro in a cycle and back-to-back
+accesses; the gate's enable timing; scan shift and capture through the new
+gates; each reset alone in mid-traffic and both together; the failure
+drain; the ingress change against release 1.1's in a formal miter (back-to-back
+frames, three-beat frames, gaps in ``mac_rx_tvalid``, FCP_DL in the last beat
+and in the one before, a reset in a command); the restitched chains; and
+the mutants and equivalence checks that the gates could change. It found no
+fault in the RTL. Every user registers an SRAM's read data in the cycle after
+the access, each user arbitrates ahead of the single enable, the gates' test
+enable is ``scan_en``, and no register sits behind an SRAM gate. A gated
+macro holds its read data while idle where the project's model drives it
+unknown on an idle edge, so the model no longer shows a late use of read
+data behind a gate; the review found none by reading each user. Table 6
+gives its findings, which all lie in the layout flow and its checks, and the
+one that it left open.
+
+.. list-table:: Table 6. Power and area recovery
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Two SRAM gates hung on one net above a leaf buffer, up to 62 um from
+       it, because synthesis now gates most registers next to the SRAMs.
+       Each gate's clock pin takes 5.7 fF, and bank 6's gate saw 74 ps of
+       clock slew at SS_aged against the 70 ps limit, with seven other pins
+       of that net over it. Nothing repairs a clock net after the tree.
+     - serious
+     - No two SRAM gates share a net, and the tree stage stops on any slew,
+       load or fanout miss in its report.
+     - Own clock-tree check at every corner and mode; the tree stage's
+       limit report
+   * - G2
+     - A clock net that feeds leaf buffers and a clock gate both counted as
+       a leaf net in the clock-tree check and the ECO stage, so its shapes
+       off M6 and M7 went unchecked: 273 shapes on 50 nets in run R5's
+       layout, and 85 on 13 nets in release 1.1's. The router gives its clock
+       layer range only to nets that reach no register clock pin.
+     - serious
+     - A net that drives a buffer or inverter of the tree is a trunk net.
+       Trunk nets are held to M6 and M7 by the router's per-net layer
+       range, and the ECO stage routes again any that leave them, for up to
+       two rounds.
+     - Own clock-tree check (layers), seen to fail on run R5's layout
+   * - G3
+     - The restitch left six inverters without a load where they had
+       driven only a shift link, and the chain record still gave the chains
+       of placement.
+     - low
+     - The restitch removes inverters as well as buffers that drive
+       nothing, and writes the chain record again.
+     - Floorplan check (chains); own scan shift check
+   * - G4
+     - ``dl_held_q`` loads only when its beat arrives, though loading it in
+       every cycle gives the same FCP_DL wherever the splitter takes it (a
+       bounded proof to depth 22). A mutant of that enable could survive.
+     - low
+     - None. Release 2.0's draw did not pick it (mutants 100% and 100%),
+       and loading 32 registers in every cycle would cost clock power.
+     - Sign-off mutants
+   * - E11
+     - (section 5) The FCP_DL select and the last beat's length check read
+       ``mac_rx`` ahead of a register.
+     - low
+     - Both read the port register's copy in the cycle of the command's
+       record, so every input goes straight into a register.
+     - Locked bench, every run; sign-off slack at the ports
