@@ -104,6 +104,7 @@ module wae_ingress (
   logic         rx_sop_q;
   logic         rx_eop_q;
   logic [1:0]   rx_user_q;
+  logic [1:0]   rx_words;
 
   assign accept = mac_rx_tvalid & ready_q;
 
@@ -135,6 +136,19 @@ module wae_ingress (
       rx_sop_q  <= beat_q == 5'd0;
       rx_eop_q  <= mac_rx_tlast;
       rx_user_q <= mac_rx_tuser;
+    end
+  end
+
+  // Valid words of the beat in the port register
+  always_comb begin
+    if (rx_keep_q[12]) begin
+      rx_words = 2'd3;
+    end else if (rx_keep_q[8]) begin
+      rx_words = 2'd2;
+    end else if (rx_keep_q[4]) begin
+      rx_words = 2'd1;
+    end else begin
+      rx_words = 2'd0;
     end
   end
 
@@ -212,7 +226,6 @@ module wae_ingress (
   // 14 + L of the frame
   logic [6:0]  dl_word;
   logic [6:0]  crc_word;
-  logic [1:0]  last_words;
   logic [31:0] dl_data;
 
   assign dl_word  = 7'd13 + {1'b0, cmd_cdb_words_q};
@@ -225,18 +238,6 @@ module wae_ingress (
     if (accept & mac_rx_tlast & (beat_q >= 5'd2)) begin
       cmd_long_q     <= beat_q >= 5'd3;
       cmd_crc_beat_q <= beat_q == crc_word[6:2];
-    end
-  end
-
-  always_comb begin
-    if (rx_keep_q[12]) begin
-      last_words = 2'd3;
-    end else if (rx_keep_q[8]) begin
-      last_words = 2'd2;
-    end else if (rx_keep_q[4]) begin
-      last_words = 2'd1;
-    end else begin
-      last_words = 2'd0;
     end
   end
 
@@ -279,7 +280,7 @@ module wae_ingress (
   assign ing_ids_param = ids_param_q;
   assign ing_ids_lun   = ids_lun_q;
   assign ing_cmd_valid = cmd_valid_q;
-  assign ing_cmd_full  = cmd_crc_beat_q & (last_words == crc_word[1:0]) & !cmd_read_q;
+  assign ing_cmd_full  = cmd_crc_beat_q & (rx_words == crc_word[1:0]) & !cmd_read_q;
   assign ing_cmd_long  = cmd_long_q;
   assign ing_cmd_write = cmd_write_q;
   assign ing_cmd_dl    = rx_dl_q ? dl_data : dl_held_q;
@@ -289,7 +290,6 @@ module wae_ingress (
   // -----------------------------------------------------------
 
   logic [127:0] rx_masked;
-  logic [1:0]   rx_words;
   logic [31:0]  rx_crc;
   logic [31:0]  residue_12;
   logic [31:0]  residue_8;
@@ -305,18 +305,6 @@ module wae_ingress (
 
   for (genvar k = 0; k < 16; k++) begin : g_mask
     assign rx_masked[8*k+7:8*k] = rx_data_q[8*k+7:8*k] & {8{rx_keep_q[k]}};
-  end
-
-  always_comb begin
-    if (rx_keep_q[12]) begin
-      rx_words = 2'd3;
-    end else if (rx_keep_q[8]) begin
-      rx_words = 2'd2;
-    end else if (rx_keep_q[4]) begin
-      rx_words = 2'd1;
-    end else begin
-      rx_words = 2'd0;
-    end
   end
 
   wae_crc32_data #(.WIDTH(128)) u_crc_data (
