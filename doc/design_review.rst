@@ -523,14 +523,14 @@ drain; the ingress change against release 1.1's in a formal miter (back-to-back
 frames, three-beat frames, gaps in ``mac_rx_tvalid``, FCP_DL in the last beat
 and in the one before, a reset in a command); the restitched chains; and
 the mutants and equivalence checks that the gates could change. It found no
-fault in the RTL. Every user registers an SRAM's read data in the cycle after
+functional fault in the RTL. Every user registers an SRAM's read data in the cycle after
 the access, each user arbitrates ahead of the single enable, the gates' test
 enable is ``scan_en``, and no register sits behind an SRAM gate. A gated
 macro holds its read data while idle where the project's model drives it
 unknown on an idle edge, so the model no longer shows a late use of read
 data behind a gate; the review found none by reading each user. Table 6
-gives its findings, which all lie in the layout flow and its checks, and the
-one that it left open.
+gives its findings (three in the layout flow and its checks, and one in the
+RTL that was left as it is), and its last row the fix of E11.
 
 .. list-table:: Table 6. Power and area recovery
    :header-rows: 1

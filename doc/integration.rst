@@ -9,13 +9,12 @@ must each keep the rules below for the engine to work as the specification says.
 1 Hand-off views
 ================
 
-The block is handed over as the files in Table 1. Release 1.1 is the database of ECO 1,
-and ``make eco1-views`` writes its views to ``build/eco1/flow/views``. Release 1.0's
-views, which ``make views`` writes to ``build/flow/views``, are the same files of the
-release database. ``make views-check`` checks each one, and ``make eco1-signoff`` runs the
-same checks on the ECO's views (run record "Hand-off views"). A views folder holds
-nothing else. ECO 1 keeps the ports, pins and outline, so release 1.1's LEF abstract
-equals release 1.0's, and its Liberty views differ only in their figures.
+The block is handed over as the files in Table 1, which ``make views`` writes to
+``build/flow/views`` from the routed database. ``make views-check`` checks each one (run
+record "Hand-off views"), and a views folder holds nothing else. Release 2.0 keeps
+release 1.1's ports, pins and outline, and its LEF abstract equals release 1.1's byte for
+byte. Its Liberty views differ in their figures, its netlist and SPEF in their cells,
+and its power and current are lower (section 2.5).
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1

@@ -78,7 +78,36 @@ misses on the branches' long wires and put 1,159 buffers back, and the
 placed area fell by 5 um2 only (11,660 against 11,665 um2), so the change
 was dropped.
 
-6 Figures
+6 Review fixes (R6 to R8)
+=========================
+
+The review of the change (design review, section 6) found two faults in
+these layouts. In R5, bank 6's and bank 7's SRAM gates hung on one clock net
+up to 27 um away, each gate's clock pin taking 5.7 fF, and the project's
+clock-tree check read::
+
+    clock_tree: FAIL SS_aged func: clock pin u_staging.u_bank_6.u_clock_gate.u_icg/CLK has 74.0 ps of transition, limit 70 ps
+    clock_tree: FAIL 273 shapes of clock nets above the leaf level lie off M6 M7 and away from pins
+
+The second line comes from the corrected rule, which counts a clock net that
+feeds leaf buffers as a trunk net even where it also reaches a clock gate.
+The router gives its clock layer range only to nets that reach no register
+clock pin, so those nets had been routed on the signal layers. Three runs from
+R5's placement took the fixes in turn. In R6 no two SRAM gates share a net,
+and the tree stage ended with no pin over its limits. R7 holds every trunk
+net to M6 and M7 with the router's per-net layer range, which left one net
+with seven shapes off them after the ECO stage's route. R8 routes such a net
+again for up to two rounds, and the second round found none::
+
+    eco: round 1, 1 clock trunk nets leave the trunk layers away from their pins
+    eco: round 2, 0 clock trunk nets leave the trunk layers away from their pins
+    clock_tree: SS_aged func: 21117 clock pins, worst 68.6 ps at u_sequencer.u_vol_ram_0.u_clock_gate.u_icg/CLK, limit 70 ps, 0 over
+    clock_tree: SS_aged func PASS
+
+The clock-tree check ran at SS_aged in functional mode on R8; the whole set of
+corners and modes runs in the sign-off runs.
+
+7 Figures
 =========
 
 Table 1 gives the runs side by side.
@@ -143,6 +172,28 @@ Table 1 gives the runs side by side.
      - +20.5
      - -
      - -
+   * - R6
+     - SRAM gates on nets of their own
+     - route
+     - 12,196
+     - +86.8
+     - +7.2
+     - 0
+   * - R7
+     - trunk nets held to M6 and M7
+     - final
+     - 12,173
+     - +58.7
+     - +10.4
+     - 0
+   * - R8
+     - trunk nets routed again in rounds
+     - final
+     - 12,173
+     - +58.2
+     - +10.4
+     - 0
 
-The whole sign-off of R5's flow from a clean checkout is run SO9 (record
-"Release 2.0").
+R6's hold is before the ECO stage's repair, which the run did not reach. The
+whole sign-off of R5's flow from a clean checkout is run SO9, and that of
+R8's flow runs SO10 and SO11 (record "Release 2.0").

@@ -304,3 +304,113 @@ Table 1 lists every run with its figures and the title of its record.
      - 13,515
      - 88,999
      - ECO 1
+   * - B1
+     - release 1.1's power and area by group, from SO8's sign-off folder
+     - +22.5
+     - 0
+     - +8.8
+     - -
+     - -
+     - 13,515
+     - 88,999
+     - Power and area breakdown of release 1.1
+   * - P0
+     - release 1.1's flow on the folded RTL, from a new synthesis
+     - +26.7
+     - 0
+     - +10.1
+     - 16
+     - -
+     - 13,555
+     - 93,824
+     - Release 2.0: layout runs to a clean route
+   * - R1
+     - SRAM gates, chains by clock leaf, fanout limit 64
+     - +26.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 13,184
+     - 85,254
+     - Release 2.0: layout runs to a clean route
+   * - R2
+     - synthesis gates and constant registers removed
+     - +37.5
+     - 0
+     - +10.1
+     - 1
+     - -
+     - 12,150
+     - 75,702
+     - Release 2.0: layout runs to a clean route
+   * - R3
+     - R2 with a second whole global route
+     - +35.6
+     - 0
+     - +9.9
+     - 2
+     - -
+     - 12,150
+     - 75,702
+     - Release 2.0: layout runs to a clean route
+   * - R4
+     - R3 with 100 rounds against overflow
+     - +35.6
+     - 0
+     - +9.9
+     - 2
+     - -
+     - 12,150
+     - 75,702
+     - Release 2.0: layout runs to a clean route
+   * - R5
+     - placement density 0.55
+     - +35.9
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 12,183
+     - 75,784
+     - Release 2.0: layout runs to a clean route
+   * - V2
+     - scan enable tree built by place (dropped)
+     - +20.5
+     - 0
+     - -
+     - -
+     - -
+     - 11,660
+     - 70,856
+     - Release 2.0: layout runs to a clean route
+   * - R6
+     - SRAM gates on nets of their own (review G1)
+     - +86.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 12,196
+     - 75,938
+     - Release 2.0: layout runs to a clean route
+   * - R7
+     - clock trunk nets held to M6 and M7 (review G2)
+     - +58.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,173
+     - 76,008
+     - Release 2.0: layout runs to a clean route
+   * - R8
+     - trunk nets routed again in rounds
+     - +58.2
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,173
+     - 76,008
+     - Release 2.0: layout runs to a clean route
