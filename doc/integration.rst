@@ -65,7 +65,8 @@ rising edges fall on alternate core_clk rising edges. ``core_cfg_phase`` is a re
 output that is high in each core_clk cycle that ends on a cfg_clk rising edge. The chip's
 AXI4-Lite master runs on core_clk and takes its phase from ``core_cfg_phase``, so that it
 changes its outputs only at cfg_clk edges. The chip's tree balances against the block's
-insertion delay. Table 2 gives the block's clock figures from sign-off run SO4, at SS_aged.
+insertion delay. Table 2 gives the block's clock figures from sign-off run SO11, at
+SS_aged.
 
 .. list-table:: Table 2. Clock figures of the block
    :header-rows: 1
@@ -77,24 +78,24 @@ insertion delay. Table 2 gives the block's clock figures from sign-off run SO4, 
      - Run
    * - Insertion delay, core_clk
      - 350 ps
-     - 319.9 ps
-     - SO4, own check
+     - 328.2 ps
+     - SO11, own check
    * - Insertion delay, cfg_clk
      - 420 ps
-     - 313.4 ps
-     - SO4, own check
+     - 317.9 ps
+     - SO11, own check
    * - Skew within core_clk
      - 80 ps
-     - 29.9 ps
-     - SO4, own check
+     - 42.7 ps
+     - SO11, own check
    * - Skew at the port registers
      - 50 ps
-     - 12.2 ps
-     - SO4
+     - 17.6 ps
+     - SO11
    * - Clock transition
      - 70 ps
-     - 56.6 ps
-     - SO4, own check
+     - 63.7 ps
+     - SO11, own check
 
 2.2 Resets
 ----------
@@ -174,18 +175,16 @@ Every budget counts from the mean clock arrival over the registers of its clock,
 midway between the early and the late arrival, with the SRAMs and clock gates left out.
 The SDC views give this reference as the clock pin of one register, the one whose
 arrival is nearest the mean at every corner, in ``-reference_pin`` on each port delay.
-On the release layout that register is ``u_splitter.ctx_aborted_q[168]$_SDFFE_PP0P_``
-for core_clk and ``u_control.req_addr_q[15]$_DFFE_PP_`` for cfg_clk in the functional
-view, and ``u_splitter.u_first.group_first_q[1][2]$_DFF_P_`` in the shift view. The
+On release 2.0's layout that register is ``u_status.expect_q[60]$_SDFFE_PP0P_`` for
+core_clk and ``u_control.req_write_q$_DFFE_PP_`` for cfg_clk in the functional view,
+and ``u_status.expect_q[99]$_SDFFE_PP0P_`` in the shift view. The
 timer counts a maximum delay from the late arrival at that pin and a minimum delay from
 the early arrival, each with the 5% derate in. A new layout picks its own register.
 
-Table 5 gives the mean and the reference register's arrivals at each corner on the
-release layout, with the SPEF of the views. They come from ``make view-port-reference``
-in run V3 (run record "Hand-off views"). The reference register lies within 0.4 ps of the
-mean at every corner. On release 1.1's views (ECO 1, whose database SO6 rebuilt to the
-same cells) the same command gave every figure within 0.1 ps of these, because ECO 1 left
-the clock tree as it was.
+Table 5 gives the mean and the reference register's arrivals at each corner on release
+2.0's layout, with the SPEF of the views, from ``make view-port-reference`` on the views
+of run SO10, whose layout SO11 rebuilt. The reference register lies within 0.3 ps of the
+mean at every corner.
 
 .. list-table:: Table 5. Clock arrival behind the port budgets (ps)
    :header-rows: 1
@@ -197,31 +196,34 @@ the clock tree as it was.
      - cfg_clk mean
      - cfg_clk reference, early / late
    * - SS_aged
-     - 284.2
-     - 261.7 / 306.7
-     - 278.1
-     - 256.1 / 299.3
+     - 281.3
+     - 259.9 / 302.5
+     - 284.5
+     - 262.6 / 307.1
    * - TT
-     - 198.6
-     - 183.4 / 213.9
-     - 194.5
-     - 180.0 / 209.3
+     - 197.6
+     - 183.3 / 212.4
+     - 201.6
+     - 186.2 / 217.1
    * - FF
-     - 158.8
-     - 147.2 / 170.5
-     - 155.7
-     - 144.6 / 167.4
+     - 158.7
+     - 147.4 / 170.1
+     - 163.1
+     - 150.8 / 175.2
    * - FF_aged
-     - 167.0
-     - 154.7 / 179.3
-     - 163.8
-     - 152.1 / 176.1
+     - 166.7
+     - 154.8 / 178.6
+     - 171.3
+     - 158.4 / 184.0
 
 2.4 Test
 --------
 
-Table 6 gives the scan structure. Every register of the block is on a chain, clock gates
-are held open by test_mode, and the chains shift on core_clk alone.
+Table 6 gives the scan structure. Every register of the block is on a chain, every clock
+gate is held open by scan_en through its test enable (the divider's by test_mode), and
+the chains shift on core_clk alone. Each SRAM is clocked through a gate of its own, which
+scan_en holds open too. A chain is stitched through the registers of one clock leaf at a
+time.
 
 .. list-table:: Table 6. Scan
    :header-rows: 1
@@ -232,22 +234,24 @@ are held open by test_mode, and the chains shift on core_clk alone.
    * - Chains
      - 16, from ``scan_in[15:0]`` to ``scan_out[15:0]``
    * - Length
-     - 1,067 or 1,068 registers (17,085 in all, run SO4)
+     - 1,037 or 1,038 registers (16,604 in all, run SO11)
    * - Shift
      - 100 MHz, with scan_en and test_mode high
    * - Functional
      - scan_en and test_mode low
    * - Inversion
      - the kit's scan flop has an inverting output, so a chain inverts its data once for
-       each register it passes
+       each register it passes and once for each inverter that repair put on a link
+       (1,037 to 1,052 times, run SO11)
 
 Shift timing must read the kit's clock-gate cells (ICG*) without the condition on their
 CLK to GCLK fall arc. The kit's Liberty gives that arc under ``(ENA) + (!ENA * SE)``
 beside an arc for both edges with no condition. With test_mode held high the condition
 is true, the timer drops the arc without a condition, and no rising core_clk edge passes a
-gate. Read with the kit's Liberty as shipped, the shift SDC view therefore leaves 7,636
-endpoints behind the gates unconstrained, and none once the condition is removed (run
-V3). Sign-off reads the cells without it.
+gate. Read with the kit's Liberty as shipped, the shift SDC view therefore leaves the
+endpoints behind the gates unconstrained (7,636 in release 1.1, run V3, and more in
+release 2.0, whose gates hold 77% of the registers), and none once the condition is
+removed. Sign-off reads the cells without it.
 
 2.5 Power
 ---------
@@ -271,12 +275,13 @@ block's share of the chip's budget.
    * - Feed points in the analysis
      - three points along each strap under a bump, 5 um apart
    * - Power
-     - 87.8 mW at TT with the workload run's activity, 63.9 mW of it in the SRAMs
-       (SO4, an estimate)
+     - 53.3 mW at TT with the workload run's activity, 36.1 mW of it in the SRAMs, of
+       which 29.6 mW are the specification's SRAM powers (SO11, an estimate). Release
+       1.1 drew 87.9 mW
    * - Current per rail
-     - about 125 mA (87.8 mW at 0.7 V, SO4, an estimate)
+     - about 76 mA (53.3 mW at 0.7 V, SO11, an estimate)
    * - Static drop
-     - 2.54% on VDD and 2.69% on VSS (SO4), within the 3% for the block
+     - 1.08% on VDD and 1.37% on VSS (SO11), within the 3% for the block
 
 The drop adds to the chip grid's own drop from the bumps, so the chip shares its budget
 out between the levels. The figures hold for the bump pattern above; a sparser pattern

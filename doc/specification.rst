@@ -799,19 +799,22 @@ and detailed routing starts only from a global route with no gcell edge over tha
 
 Every clock net above the leaf buffers is routed on M6 and M7, apart from pin access, from
 a root at the south-centre clock pin through an H-tree. Each SRAM's clock gate is taken
-off the tree while it is built and then fed from the net above the nearest leaf buffer, so
-that the macro is clocked at the registers' depth and not on a tree of its own. The gate
+off the tree while it is built and then fed from the net above the nearest leaf buffer of
+registers, so that the macro is clocked at the registers' depth and not on a tree of its
+own. No two gates share that net, because each gate's clock pin takes 5.7 fF. The gate
 stands under the macro's clock pin and is an ICGx8DC, which drives the pin's 25 fF with
-about 45 ps of slew at SS_aged. The other clock gates are sinks of the tree with a tree of
+about 45 ps of slew at SS_aged by the kit's tables. The other clock gates are sinks of the tree with a tree of
 their own behind them: the divider's, those of the RTL (the staging ring's frame classes,
 the login table, the sequencer's group numbers, the scratch register) and those that
 synthesis puts on every group of 16 or more register bits that share an enable, 385 in
 release 2.0. The tree is sized at SS_aged, where the 70 ps limit binds (a leaf can drive
 about 48 fF for 70 ps, and leaf clusters of 24 registers hold it near 35 fF), and that
 also meets the 60 ps that sign-off holds clock pins to at TT. The skew target is 80 ps
-within core_clk. The detailed router can change tracks on a trunk through the layers
+within core_clk. A clock net that drives a buffer of the tree is a trunk net, whatever
+sinks it also reaches, and every trunk net is held to M6 and M7 for routing, its pin
+access aside. The detailed router can still change tracks on a trunk through the layers
 below, so the ECO stage routes again any trunk net with a shape below M6 more than 1.5 um
-from its pins.
+from its pins, for up to two rounds.
 
 6 Grade and corners
 ===================

@@ -414,3 +414,23 @@ Table 1 lists every run with its figures and the title of its record.
      - 12,173
      - 76,008
      - Release 2.0: layout runs to a clean route
+   * - SO9
+     - make signoff, clean checkout of a195a7a (R5's flow): failed structure and rtl, own checks ended at the clock-tree check
+     - +42.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 12,183
+     - 75,784
+     - Release 2.0
+   * - SO10
+     - make signoff, clean checkout of bceceff (R8's flow): failed rtl alone, every own check passed
+     - +64.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 12,218
+     - 76,096
+     - Release 2.0
