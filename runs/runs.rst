@@ -434,3 +434,13 @@ Table 1 lists every run with its figures and the title of its record.
      - 12,218
      - 76,096
      - Release 2.0
+   * - SO11
+     - make signoff, clean checkout of 6d69747: release 2.0, SIGNOFF PASS and every own check, recorded
+     - +64.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 12,218
+     - 76,096
+     - Release 2.0
