@@ -146,6 +146,9 @@ thinnest margin of the release.
 
 in 1,391 s beside SO11. Its equivalence step proved the placed netlist equal
 to the RTL, and its floorplan step read the scan enable tree 18 levels deep.
+``.ci/run`` on a clean clone of 209a537, this record's commit, whose changes
+after 6d69747 are records and documents, passed 6 of 6 in 1,017 s with no
+other run on the machine.
 
 4 Breakdown before and after
 ============================
