@@ -59,7 +59,7 @@ set_memory_limit 16384
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16
 
 read_rtl -top wae {*}$sources
-read_sdc -read_dir /opt/signoff constraints/wae_flow.sdc
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/wae_flow.sdc
 
 # Clock gates stay as instantiated, also one whose enable turns out constant
 set_dont_touch [get_cells *u_icg]
@@ -81,7 +81,7 @@ synthesize -effort medium -stages $out_dir/stages
 
 write_netlist $out_dir/wae.v
 
-read_sdc -read_dir /opt/signoff constraints/wae_flow.sdc
+read_sdc -read_dir /opt/signoff -read_dir [pwd] constraints/wae_flow.sdc
 
 # --------------------------------------------------------------
 # Reports

@@ -50,6 +50,7 @@ POPPY         ?= poppy
 BENCH_SIM_DIR     ?= build/bench-sim
 BENCH_SIM_RUNS    ?= $(shell sed -n '/^runs="/,/"$$/p' tb/run_bench.sh | tr -d '"' | sed 's/^runs=//')
 BENCH_SIM_TIMEOUT ?= 600
+BENCH_SIM_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_SIM_TOP     := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_SIM_SCALE   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
 BENCH_SIM_FILES   := $(DESIGN_FILES) $(sort $(wildcard sim/models/*.sv)) \
@@ -66,7 +67,7 @@ bench-sim: $(BENCH_SIM_FILES)
 	  log=$(BENCH_SIM_DIR)/$$(echo "$$run" | tr '=,' '__').log; \
 	  start=$$(date +%s.%N); \
 	  timeout $(BENCH_SIM_TIMEOUT) $(POPPY) sim --top $(BENCH_SIM_TOP) --timescale $(BENCH_SIM_SCALE) \
-	      --seed 1 --threads 2 --build-threads 2 -f $(BENCH_SIM_DIR)/files.f $$args +period_ns=1 > $$log 2>&1; \
+	      --seed 1 --threads 2 --build-threads 2 -f $(BENCH_SIM_DIR)/files.f $$args +period_ns=$(BENCH_SIM_PERIOD) > $$log 2>&1; \
 	  code=$$?; \
 	  seconds=$$(printf '%.1f' "$$(echo "$$(date +%s.%N) - $$start" | bc)"); \
 	  if [ $$code -eq 0 ] && grep -qx "BENCH PASS" $$log; then \
