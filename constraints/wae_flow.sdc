@@ -6,7 +6,20 @@
 # core_clk
 # --------------------------------------------------------------
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The period comes from the design description, in ns, as sign-off and the
+# testbench read it. The grade of this release is 0.833 ns (1.2 GHz).
+proc wae_core_period_ps {} {
+    set path [file join [file dirname [file normalize [info script]]] .. design.json]
+    set source [open $path]
+    set text [read $source]
+    close $source
+    if {![regexp {"port"\s*:\s*"core_clk"\s*,\s*"period_ns"\s*:\s*([0-9.]+)} $text -> ns]} {
+        error "wae_flow.sdc: no period_ns of core_clk in $path"
+    }
+    return [expr {round($ns * 1000.0)}]
+}
+set core_period [wae_core_period_ps]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 

@@ -118,7 +118,12 @@ if {$side eq "flat"} {
     read_verilog $shell_file
     link_design wae_shell
 
-    create_clock -name core_clk -period 1000 [get_ports core_clk]
+    # Period of the design description, in ps
+    package require json
+    set description [open design.json]
+    set core_period [expr {round(1000.0 * [dict get [lindex [dict get [json::json2dict [read $description]] clocks] 0] period_ns])}]
+    close $description
+    create_clock -name core_clk -period $core_period [get_ports core_clk]
     set_clock_uncertainty -setup 30 [get_clocks core_clk]
     set_clock_uncertainty -hold  10 [get_clocks core_clk]
     set_propagated_clock [all_clocks]

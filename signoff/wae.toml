@@ -11,15 +11,22 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/wae.gds"
 
 # --------------------------------------------------------------
-# Targets of release 2.0
+# Targets of release 3.0, the 1.2 GHz grade
 # --------------------------------------------------------------
 
-# 10% below release 1.1's 87.9 mW on the same workload, corner and method
+# The specification's limits give each clock's longest period; the grade
+# runs core_clk at 0.833 ns
+[[goal]]
+figure = "period_ns"
+max    = 0.833
+
+# Release 2.0's 53.3 mW less the 29.6 mW of the specification's SRAM
+# powers, scaled by 1.2 and 10% on top, with those SRAM powers added back
 [[goal]]
 figure = "power_mw"
-max    = 79.1
+max    = 61.0
 
-# 5% below release 1.1's 13,515 um2 of standard cells
+# Release 2.0's 12,218 um2 of standard cells and 10%
 [[goal]]
 figure = "cell_area_um2"
-max    = 12840
+max    = 13440

@@ -54,13 +54,16 @@ if [ $? -ne 0 ] || [ ! -x "$build/obj/Vwae_tb" ]; then
   exit 1
 fi
 
+# The clock period of the design description, as sign-off gives it
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 status=0
 for run in $runs; do
   args=$(echo "$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' ')
   log="$build/$(echo "$run" | tr '=,' '__').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/Vwae_tb" $args +probes +period_ns=1 > "$log" 2>&1
+  "$build/obj/Vwae_tb" $args +probes +period_ns="$period" > "$log" 2>&1
   end=$(date +%s.%N)
   last=$(grep -v '^- \|^$' "$log" | tail -1)
   seconds=$(echo "$end - $start" | bc)
