@@ -161,11 +161,16 @@ detailed_placement
 # Port budgets against the tree
 # ==============================================================
 
+# The port budgets take their reference register from the tree with its
+# wires, so the constraints are read once the parasitics are in
+estimate_parasitics -placement
 read_tree_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_arrivals tree
 report_stage_figures tree
+report_path_classes tree $build_dir/4_tree_classes.rpt SS_aged
+report_hold_endpoints tree $hold_margin
 
 # ==============================================================
 # Timing repair
@@ -188,6 +193,9 @@ report_clock_skew
 report_clock_arrivals cts
 report_stage_figures cts
 report_corner_slacks cts
+report_path_classes cts $build_dir/4_cts_classes.rpt SS_aged
+report_buffer_causes cts
+report_hold_endpoints cts $hold_margin
 report_checks -path_delay max -group_path_count 20 > $build_dir/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 20 > $build_dir/4_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/4_cts_limits.rpt

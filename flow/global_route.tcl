@@ -30,8 +30,12 @@ keep_clock_trunks
 file delete -force $build_dir/5_1_grt_congestion.rpt
 global_route -congestion_report_file $build_dir/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_tree_constraints
+estimate_parasitics -global_routing
 report_stage_figures global_route
 report_corner_slacks global_route
+report_path_classes global_route $build_dir/5_1_grt_start_classes.rpt SS_aged
+report_hold_endpoints global_route $hold_margin
 
 # ==============================================================
 # Repair on global routes
@@ -51,6 +55,9 @@ estimate_parasitics -global_routing
 report_clock_arrivals global_route_repair
 report_stage_figures global_route_repair
 report_corner_slacks global_route_repair
+report_path_classes global_route_repair $build_dir/5_1_grt_classes.rpt SS_aged
+report_buffer_causes global_route_repair
+report_hold_endpoints global_route_repair $hold_margin
 
 # ==============================================================
 # Antennas

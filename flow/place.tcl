@@ -50,6 +50,8 @@ check_placement
 
 estimate_parasitics -placement
 report_stage_figures place
+report_path_classes place $build_dir/3_place_classes.rpt
+report_buffer_causes place
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $build_dir/3_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place_limits.rpt
 
