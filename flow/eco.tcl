@@ -4,13 +4,11 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
-read_stage $build_dir/5_route.odb all
+
+set eco_name 6_eco
+read_mode_stage $build_dir/5_route.odb
 
 set_dont_use [dont_use_list]
-set_max_transition $max_slew_data [current_design]
-set_max_transition $max_slew_clock -clock_path [all_clocks]
-set_max_fanout $max_fanout [current_design]
-read_tree_constraints
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
@@ -21,16 +19,28 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # A round starts from sign-off's own extraction where one is named,
 # else from the kit's rules on the routed layout
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+set spef_files {}
 if {$spef_dir ne ""} {
     foreach corner {SS_aged FF FF_aged} {
-        read_spef -corner $corner $spef_dir/$corner.spef
+        dict set spef_files $corner $spef_dir/$corner.spef
     }
     puts "eco: parasitics from $spef_dir"
 } else {
-    extract_routed_parasitics $build_dir/6_eco_start.spef
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build_dir/${eco_name}_start.spef
+    foreach corner {SS_aged FF FF_aged} {
+        dict set spef_files $corner $build_dir/${eco_name}_start.spef
+    }
 }
-report_corner_slacks eco_start
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_eco_start_limits.rpt
+
+# The port budgets take their reference register from the extracted
+# tree, so the constraints are read once the SPEF is in. The SPEF is
+# read again after them, as sign-off does.
+read_mode_parasitics $spef_files
+read_mode_constraints
+read_mode_parasitics $spef_files
+report_mode_slacks eco_start
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${eco_name}_start_limits.rpt
 
 # ==============================================================
 # Edits
@@ -127,9 +137,9 @@ dict for {name net} $touched {
 }
 puts "eco: $removed cells removed, [dict size $touched] nets routed again"
 
-file delete -force $build_dir/6_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
-set overflow [count_overflow $build_dir/6_eco_congestion.rpt]
+file delete -force $build_dir/${eco_name}_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${eco_name}_congestion.rpt
+set overflow [count_overflow $build_dir/${eco_name}_congestion.rpt]
 puts "eco: $overflow gcell edges over capacity on the global routes"
 if {$overflow > 0} {
     error "eco: $overflow gcell edges over capacity before detailed routing"
@@ -145,10 +155,10 @@ check_placement
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
-    -output_drc           $build_dir/6_eco_drc.rpt \
+    -output_drc           $build_dir/${eco_name}_drc.rpt \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer    $top_layer
-puts "eco: [count_route_markers $build_dir/6_eco_drc.rpt] routing violations left"
+puts "eco: [count_route_markers $build_dir/${eco_name}_drc.rpt] routing violations left"
 
 # A trunk net that the router took off the trunk layers again is routed
 # once more on its own, for up to two rounds
@@ -164,26 +174,34 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     global_route -end_incremental
     detailed_route \
-        -output_drc           $build_dir/6_eco_drc.rpt \
+        -output_drc           $build_dir/${eco_name}_drc.rpt \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer    $top_layer
-    puts "eco: [count_route_markers $build_dir/6_eco_drc.rpt] routing violations left"
+    puts "eco: [count_route_markers $build_dir/${eco_name}_drc.rpt] routing violations left"
 }
 
-set antenna_count [check_antennas -report_file $build_dir/6_eco_antenna.rpt]
+set antenna_count [check_antennas -report_file $build_dir/${eco_name}_antenna.rpt]
 puts "eco: $antenna_count antenna violations"
 
-write_db  $build_dir/6_eco.odb
-write_def $build_dir/6_eco.def
+write_db  $build_dir/${eco_name}.odb
+write_def $build_dir/${eco_name}.def
 
 # ==============================================================
 # Extracted timing
 # ==============================================================
 
-extract_routed_parasitics $build_dir/6_eco.spef
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/${eco_name}.spef
+set spef_files [dict create SS_aged $build_dir/${eco_name}.spef FF $build_dir/${eco_name}.spef FF_aged $build_dir/${eco_name}.spef]
+read_mode_parasitics $spef_files
+read_mode_constraints
+read_mode_parasitics $spef_files
 report_clock_arrivals eco
 report_stage_figures eco
-report_corner_slacks eco
-report_checks -path_delay max -group_path_count 20 > $build_dir/6_eco_setup.rpt
-report_checks -path_delay min -group_path_count 20 > $build_dir/6_eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_eco_limits.rpt
+report_mode_slacks eco
+report_path_classes eco $build_dir/${eco_name}_classes.rpt SS_aged
+report_buffer_causes eco
+report_hold_endpoints eco $eco_hold_margin
+report_checks -path_delay max -group_path_count 20 > $build_dir/${eco_name}_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $build_dir/${eco_name}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/${eco_name}_limits.rpt

@@ -4,12 +4,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
-read_stage $build_dir/6_eco.odb all
-
-set_max_transition $max_slew_data [current_design]
-set_max_transition $max_slew_clock -clock_path [all_clocks]
-set_max_fanout $max_fanout [current_design]
-read_tree_constraints
+read_mode_stage $build_dir/6_eco.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -103,16 +98,23 @@ foreach lib [[ord::get_db] getLibs] {
 write_db      $build_dir/6_final.odb
 write_def     $build_dir/6_final.def
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
-write_sdc     $build_dir/6_final.sdc
 
 # ==============================================================
 # Parasitics and timing
 # ==============================================================
 
-extract_routed_parasitics $build_dir/6_final.spef
+# The port budgets take their reference register from the extracted
+# tree, as in the ECO round
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/6_final.spef
+set spef_files [dict create SS_aged $build_dir/6_final.spef FF $build_dir/6_final.spef FF_aged $build_dir/6_final.spef]
+read_mode_parasitics $spef_files
+read_mode_constraints
+read_mode_parasitics $spef_files
+write_sdc $build_dir/6_final.sdc
 report_clock_arrivals final
 report_stage_figures final
-report_corner_slacks final
+report_mode_slacks final
 report_clock_skew
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $build_dir/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 20 > $build_dir/6_final_hold.rpt

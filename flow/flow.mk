@@ -4,7 +4,7 @@
 
 FLOW_BUILD          ?= build/flow
 FLOW_NETLIST        ?= build/synth/wae.v
-FLOW_SDC            ?= constraints/wae_flow.sdc
+FLOW_SDC            ?= constraints/wae_layout.sdc
 FLOW_SLOW_LIBS      ?= $(GRADE_SS_AGED)
 FLOW_FAST_AGED_LIBS ?= $(GRADE_FF_AGED)
 FLOW_FAST_LIBS      ?= $(GRADE_FF)
@@ -14,12 +14,12 @@ FLOW_PLATFORM       := $(FLOW_HOME)/platforms/asap7
 PNR                 ?= $(or $(OPENROAD_EXE),openroad) -exit
 OPENROAD            ?= openroad -no_init -no_splash -exit
 KLAYOUT             ?= klayout
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_FAST_AGED_LIBS FLOW_TOOL_SETTINGS
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_FAST_AGED_LIBS FLOW_TYPICAL_LIBS FLOW_TOOL_SETTINGS
 
-FLOW_COMMON := flow/settings.tcl flow/scan.tcl $(FLOW_TOOL_SETTINGS)
+FLOW_COMMON := flow/settings.tcl flow/scan.tcl flow/path_classes.tcl $(FLOW_TOOL_SETTINGS)
 
 FLOW_TAGS := floorplan pins taps scan pdn place cts tree global_route global_route_repair \
-             route eco_start eco final finish views
+             route eco_start eco final finish views mode_timing
 
 # Runs one stage script and keeps its log; the log's tail shows a failure.
 # $(3) sets variables for the session.
@@ -30,7 +30,7 @@ define run_stage
 endef
 space := $(subst ,, )
 
-.PHONY: floorplan pdn place cts groute route eco final gds views flow-check layout-picture
+.PHONY: floorplan pdn place cts groute route eco final gds views mode-timing flow-check layout-picture
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn:       $(FLOW_BUILD)/2_pdn.odb
@@ -46,7 +46,8 @@ gds:       $(FLOW_BUILD)/wae.gds
 # Stages, each from the database of the one before
 # ==============================================================
 
-$(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl flow/taps.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
+$(FLOW_BUILD)/1_floorplan.odb: flow/floorplan.tcl flow/taps.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) \
+                               constraints/wae_flow.sdc constraints/wae_electrical.sdc $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(call run_stage,flow/floorplan.tcl,1_floorplan)
 
 $(FLOW_BUILD)/2_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_floorplan.odb
@@ -64,7 +65,7 @@ $(FLOW_BUILD)/5_1_grt.odb: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_
 $(FLOW_BUILD)/5_route.odb: flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_1_grt.odb
 	$(call run_stage,flow/route.tcl,5_route)
 
-$(FLOW_BUILD)/6_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/6_eco.odb: flow/eco.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_route.odb constraints/wae_shift.sdc
 	$(call run_stage,flow/eco.tcl,6_eco)
 
 $(FLOW_BUILD)/6_final.odb: flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_eco.odb
@@ -136,6 +137,18 @@ $(VIEWS_DIR)/wae.gds: $(FLOW_BUILD)/wae.gds
 $(VIEWS_DIR)/wae.%: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_BUILD)/6_final.$* $@
+
+# ==============================================================
+# Timing by mode
+# ==============================================================
+
+# Each sign-off mode and corner on the final database, with sign-off's
+# extraction of that database
+MODE_TIMING_SPEF_DIR ?= build/signoff/wae/parasitics
+
+mode-timing: flow/mode_timing.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb \
+             constraints/wae_func.sdc constraints/wae_shift.sdc constraints/wae_flow.sdc
+	$(call run_stage,flow/mode_timing.tcl,mode_timing,MODE_TIMING_SPEF_DIR=$(MODE_TIMING_SPEF_DIR))
 
 # ==============================================================
 # Checks and pictures

@@ -187,8 +187,19 @@ set route_start_slack      -20
 # ECO
 # ==============================================================
 
+# The ECO round times both modes at once. Its extraction read port hold
+# paths about 5 ps above sign-off's in release 2.0 (run record "Release
+# 3.0: hold in shift mode"), against 0.3 ps on paths between registers,
+# so its hold margin keeps 5 ps on top of that.
 set eco_setup_margin       5
-set eco_hold_margin        5
+set eco_hold_margin        10
+
+# Modes of the ECO round, and the constraints of each. Functional timing
+# takes the layout constraints, shift timing sign-off's own.
+set timing_modes {
+    func   {}
+    shift  constraints/wae_shift.sdc
+}
 
 # ==============================================================
 # Hand-off views
@@ -239,6 +250,69 @@ proc read_stage {odb {corners slow}} {
     set_thread_count $::thread_count
     source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+}
+
+# Both modes in one session, each with a scene for every corner: the
+# functional scenes take the corners' names, the shift scenes a prefix.
+# Setup repair then keeps to functional timing while hold repair meets
+# both modes.
+proc mode_scene {mode corner} {
+    return [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+}
+
+proc mode_sdc {mode} {
+    set sdc [dict get $::timing_modes $mode]
+    return [expr {$sdc eq "" ? $::sdc_file : $sdc}]
+}
+
+proc read_mode_stage {odb} {
+    foreach lib [concat $::slow_libs $::fast_libs $::fast_aged_libs] {
+        read_liberty $lib
+    }
+    read_db $odb
+    set_thread_count $::thread_count
+    source $::platform_dir/setRC.tcl
+    set_routing_layers -signal $::signal_layers -clock $::clock_trunk_layers
+    foreach mode [dict keys $::timing_modes] {
+        set_mode $mode
+    }
+    foreach mode [dict keys $::timing_modes] {
+        foreach corner {SS_aged FF FF_aged} libs [list $::slow_libs $::fast_libs $::fast_aged_libs] {
+            define_scene [mode_scene $mode $corner] -mode $mode -liberty $libs
+        }
+    }
+    set_mode func
+}
+
+proc read_mode_constraints {} {
+    set ::clock_tree_built 1
+    foreach mode [dict keys $::timing_modes] {
+        read_sdc -mode $mode [mode_sdc $mode]
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+        set_max_fanout $::max_fanout [current_design]
+    }
+    set_mode func
+}
+
+# One SPEF a corner, for the scenes of every mode
+proc read_mode_parasitics {spef_files} {
+    foreach mode [dict keys $::timing_modes] {
+        dict for {corner spef_file} $spef_files {
+            read_spef -corner [mode_scene $mode $corner] $spef_file
+        }
+    }
+}
+
+proc report_mode_slacks {stage} {
+    foreach mode [dict keys $::timing_modes] {
+        set slow     [mode_scene $mode SS_aged]
+        set fast     [mode_scene $mode FF]
+        set fast_old [mode_scene $mode FF_aged]
+        puts [format "%s: %s setup at SS_aged %.1f ps (TNS %.1f ps), hold at FF %.1f ps, at FF_aged %.1f ps" \
+            $stage $mode [worst_slack -max -scene $slow] [total_negative_slack -max -scene $slow] \
+            [worst_slack -min -scene $fast] [worst_slack -min -scene $fast_old]]
+    }
 }
 
 # Port budgets count from the mean clock arrival at the port registers,
@@ -421,6 +495,8 @@ proc dont_use_list {} {
 # ==============================================================
 # Reports
 # ==============================================================
+
+source [file join [file dirname [info script]] path_classes.tcl]
 
 proc report_stage_figures {stage} {
     set block [ord::get_db_block]
