@@ -5,7 +5,9 @@ Write-acceleration engine: interface
 The write-acceleration engine (``wae``) has one clock input, two resets, a MAC-side
 pair of AXI4-Stream interfaces on its west edge, a pair of valid/ready streams toward
 the WAN transport engine on its east edge, and an AXI4-Lite slave on its south edge.
-The specification gives the internal organisation.
+Release 3.0 is the 1.2 GHz speed grade of release 2.0, which runs at 1.0 GHz. Its ports,
+pin order and behaviour in each cycle are the same. The specification gives the internal
+organisation.
 
 1 Conventions
 =============
@@ -95,7 +97,7 @@ Table 1 lists the ports.
      - in
      - 1
      -
-     - 1.0 GHz clock of the whole block
+     - 1.2 GHz clock of the whole block (0.833 ns)
    * - core_rst_n
      - in
      - 1
@@ -659,7 +661,7 @@ core_clk edge at which both are sampled asserted. From edge 2 on, ``core_cfg_pha
 high after every edge, and cfg_clk rises at every core_clk edge from edge 3 on. When either reset is
 sampled released at edge r, ``core_cfg_phase`` is still high after edge r, low after edge
 r+1, and alternates from there, so cfg_clk rises at edges r+1 and r+3 and then every
-second edge. No cfg_clk cycle is shorter than 2.0 ns while any control register is out of
+second edge. No cfg_clk cycle is shorter than 1.666 ns while any control register is out of
 reset. If cfg_rst_n is released at such a time, the control domain leaves reset at edge
 r+3, so the AXI4-Lite slave raises its ready outputs after edge r+5. A reset of either
 domain alone never holds the divider open and never moves a cfg_clk edge.

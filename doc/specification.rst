@@ -19,10 +19,12 @@ remote's other frames to the MAC. When any remote write fails, every group is su
 and the engine drains.
 
 The block is one flat level on ASAP7 with twelve SRAM macros and about 50,000 instances.
-Its main clock, core_clk, runs at 1.0 GHz at the SS corner (0.63 V, 100 C) with the
-long-life aging derate. The engine moves one 128-bit beat a cycle in each direction, or
-16 GB/s of bus rate, which covers two 64GFC ports at line rate (2 x 6.4 GB/s of payload).
-The interface document gives the ports, messages and registers.
+Its main clock, core_clk, runs at 1.2 GHz (0.833 ns) at the SS corner (0.63 V, 100 C)
+with the long-life aging derate. Release 3.0 is this speed grade. Release 2.0 is the
+1.0 GHz grade of the same RTL, outline and pins. The engine moves one 128-bit beat a cycle
+in each direction, or 19.2 GB/s of bus rate at 1.2 GHz. The requirement is 16.0 GB/s in
+each direction, which covers two 64GFC ports at line rate (2 x 6.4 GB/s of payload). The
+interface document gives the ports, messages and registers.
 
 2 Clocks, resets and modes
 ==========================
@@ -44,16 +46,24 @@ The block has one clock input. Table 1 lists the clocks that the constraints def
      - Domain
    * - core_clk
      - port core_clk
-     - 1.0 ns
+     - 0.833 ns
      - 30 / 10 ps
      - 350 ps at most
      - all units but u_control
    * - cfg_clk
      - output of the divider's clock gate ``u_clocks/u_cfg_gate``
-     - 2.0 ns
+     - 1.666 ns
      - 60 / 10 ps
      - 420 ps at most
      - u_control, cfg side of u_cfg_bridge
+
+The uncertainties and insertion delay limits are those of release 2.0 and do not scale
+with the period. The port budgets (integration notes, section 2.3) stay as well, because
+the MAC, the transport engine and the AXI4-Lite master keep their own delays. They take a
+larger share of the shorter cycle. The time left inside the block after the budget and
+the setup uncertainty is 833 - 500 - 30 = 303 ps on an east port,
+833 - 400 - 30 = 403 ps on a west port or a reset or test pin, and
+1,666 - 900 - 60 = 706 ps on an AXI4-Lite port.
 
 cfg_clk is core_clk passed through a clock gate whose enable is a toggle register, so it
 rises on every second rising edge of core_clk. It is a generated clock with edges
@@ -104,19 +114,19 @@ cfg_clk registers leave any unknown state, and no path runs from a register behi
 gate back to its enable. The count of two cycles follows from the cfg reset's path. Let
 edge 0 be the first core_clk edge at which both samples are asserted. The control unit's
 reset register takes the port at the first cfg_clk edge from edge 0 on, which is edge 0
-or edge 1, and the registers behind it take their reset at the next cfg_clk edge, 2.0 ns
+or edge 1, and the registers behind it take their reset at the next cfg_clk edge, 1.666 ns
 later, which is edge 2 or edge 3. The hold term is first seen at edge 2, so the first
-1.0 ns cfg_clk cycle ends at edge 3 or edge 4, one cycle after the registers took their
+0.833 ns cfg_clk cycle ends at edge 3 or edge 4, one cycle after the registers took their
 reset, and it loads reset values only. With the gate held from the first cycle of both,
-the cycle from edge 1 to edge 2 would load a next state launched 1.0 ns earlier on paths
-timed at 2.0 ns.
+the cycle from edge 1 to edge 2 would load a next state launched 0.833 ns earlier on paths
+timed at 1.666 ns.
 
 When either sample is released, the toggle runs freely from the next edge, so the last
-held cfg_clk edge is followed by a 2.0 ns cycle in either release order. The control
+held cfg_clk edge is followed by a 1.666 ns cycle in either release order. The control
 unit's reset register takes cfg_rst_n only while ``cfg_gate_held`` is low. A release of
 cfg_rst_n that is sampled at a held edge is therefore taken at the first cfg_clk edge
-after the divider runs freely again, and the first working cfg_clk cycle is 2.0 ns long
-as well.
+after the divider runs freely again, and the first working cfg_clk cycle is 1.666 ns
+long as well.
 
 Table 3 gives the minimum lengths. cfg_rst_n is counted in core_clk cycles because it
 is timed against core_clk. Eight successive core_clk edges hold four cfg_clk edges.
@@ -175,7 +185,7 @@ Two modes are signed off. Table 4 lists them.
      - Case analysis
    * - func
      - constraints/wae_func.sdc
-     - core_clk 1.0 ns, cfg_clk 2.0 ns
+     - core_clk 0.833 ns, cfg_clk 1.666 ns
      - scan_en = 0, test_mode = 0
    * - shift
      - constraints/wae_shift.sdc
@@ -183,10 +193,29 @@ Two modes are signed off. Table 4 lists them.
      - scan_en = 1, test_mode = 1
 
 In shift mode the divider's clock gate is held open through its test enable, so the
-cfg_clk registers shift on core_clk and no cfg_clk is created. The layout flow reads one
-constraint set with scan_en and test_mode left free, because a clock gate whose test
-enable is held at 1 passes no edge in the timer and the shift paths behind it would get
-no hold repair. Every register is a scan register. The registers form 16 chains
+cfg_clk registers shift on core_clk and no cfg_clk is created.
+
+The layout flow reads constraints of its own (``constraints/wae_layout.sdc``), which
+sign-off never reads. They take the functional clocks and port budgets with scan_en and
+test_mode left free, because a clock gate whose test enable is held at 1 passes no edge in
+the timer and the shift paths behind it would get no hold repair. From release 3.0 they
+add one exception. The setup of paths from scan_en is not timed in layout, because
+scan_en is held low in functional mode and moves only in shift mode. Sign-off times it
+there against the 100 MHz shift clock with its 3 ns input delay, which leaves about 7 ns
+of slack. Hold from scan_en stays timed.
+
+The routed block gets one ECO round of repair. From release 3.0 it times both modes in
+one session, with a scene for each mode and corner: the functional scenes under the layout
+constraints and the shift scenes under the shift-mode constraints. Setup repair then keeps
+to functional timing, and hold repair meets both modes without taking setup slack that
+functional timing needs. The shift scenes are needed because the layout constraints count
+the AXI4-Lite ports from cfg_clk, while shift mode counts them from core_clk, whose mean
+register is earlier. The round reads the extracted parasitics before the constraints and
+again after them, so that the port budgets take their reference register from the
+extracted tree, as sign-off does. Its hold margin is 10 ps, because its own extraction
+read port hold paths about 5 ps above sign-off's in release 2.0.
+
+Every register is a scan register. The registers form 16 chains
 (``scan_in[15:0]`` to ``scan_out[15:0]``), balanced to within one register and stitched by
 placement. Each chain takes a column of the core and is stitched again once the clock tree
 is built, so that it takes the registers of one leaf buffer in a row and needs no hold
@@ -329,14 +358,15 @@ and passes east, where the remote rejects it.
 3.3 Sequencer
 -------------
 
-The sequencer keeps a state for each of GROUPS consistency groups (16, set at RTL
-freeze from the accepted 16 to 48). Each state holds a 64-bit next sequence number, a 9-bit count of outstanding
-writes and a mode (active, suspended or draining). A write is stamped when its first data
-frame is classified, so an exchange that ends before its data uses no number. The stamp
-reads, increments and writes back the next number in one cycle, so back-to-back first
-data frames of one group need no bypass. The outstanding count changes in place each
-cycle by the stamps less the acknowledgements. The failure takes the mode over every other
-writer. Software writes a group's number and mode only while the group is not active.
+The sequencer keeps a state for each of GROUPS consistency groups (16, set at release
+1.0's RTL freeze from the accepted 16 to 48). Each state holds a 64-bit next sequence
+number, a 9-bit count of outstanding writes and a mode (active, suspended or draining). A
+write is stamped when its first data frame is classified, so an exchange that ends before
+its data uses no number. The stamp reads, increments and writes back the next number in
+one cycle, so back-to-back first data frames of one group need no bypass. The outstanding
+count changes in place each cycle by the stamps less the acknowledgements. The failure
+takes the mode over every other writer. Software writes a group's number and mode only
+while the group is not active.
 
 3.4 Staging and egress
 ----------------------
@@ -438,12 +468,13 @@ need 112 (2,032 / 19.0 = 106.9). At 16 entries the queue stops every fill at 12 
 a 512-byte write holds only 199 beats of the ring. The pointers wrap at a power of two, so
 64 entries cover the mix and 128 the 512-byte writes.
 
-Table 8 gives the measured effect of the depth. The beats and frames are those that the
-testbench's queue run (``+test=queue``) takes at ``mac_rx`` up to the first stall, with no
-credit and the ring empty at the start. They include the few beats still in the ingress
-pipeline, so a full ring shows 2,042. Cells, registers and area are from synthesis at SS_aged (``make synth``),
-macros included. Both were run on the committed RTL for 16 entries and on a copy of the
-staging module with FRAMES and FRAME_BITS changed for 32, 64 and 128.
+Table 8 gives the effect of the depth as measured for release 1.0 at 1.0 GHz. The beats
+and frames are those that the testbench's queue run (``+test=queue``) takes at ``mac_rx``
+up to the first stall, with no credit and the ring empty at the start. They include the
+few beats still in the ingress pipeline, so a full ring shows 2,042. Cells, registers and
+area are from synthesis at SS_aged (``make synth``), macros included. Both were run on the
+RTL of that time for 16 entries and on a copy of the staging module with FRAMES and
+FRAME_BITS changed for 32, 64 and 128.
 
 .. list-table:: Table 8. Depth of the descriptor queue
    :header-rows: 1
@@ -487,20 +518,22 @@ staging module with FRAMES and FRAME_BITS changed for 32, 64 and 128.
 
 Each entry costs 146 registers (7,018 more at 64 entries against 48 x 146 = 7,008), and
 the rest of the growth is the FRAMES:1 read muxes, mainly the one that gives the egress
-its 130-bit class. That read sets the timing. Before repair, with ideal clocks, the worst
-slack at the egress's ``wan_tx_data`` registers is -1 ps at 16 entries, -14 ps at 32,
--82 ps at 64 and -151 ps at 128, against -142 ps for the worst path of the block at 16.
-Synthesis meets 1,000 ps by its layout estimate at every depth, and at 64 the class read
-from ``egress_frame`` becomes the block's latest path, with 2 ps to spare.
+its 130-bit class. That read sets the timing. In release 1.0, at the 1,000 ps period and
+before repair with ideal clocks, the worst slack at the egress's ``wan_tx_data`` registers
+was -1 ps at 16 entries, -14 ps at 32, -82 ps at 64 and -151 ps at 128, against -142 ps
+for the worst path of the block at 16. Synthesis met 1,000 ps by its layout estimate at
+every depth, and at 64 the class read from ``egress_frame`` became the block's latest
+path, with 2 ps to spare.
 
-The queue has 32 entries. A depth of 64 would let the ring bound admission for the mix
-and for 2,048-byte writes, but at the frozen outline it did not route: after global-route
-repair the core stood at 67% utilization with 83 gcell edges over capacity and 9.3 ps of
-setup slack (run R4), before the host-abort logic was added. At 32 entries the same stage
-gave 61%, no edge over capacity and 13.8 ps (run R5). The 32-entry queue holds 1,751 beats
-of 2,048-byte writes (86% of the ring) and 1,465 of the mix (72%), against 679 and 710 at
-16 entries. Writes of one 512-byte frame still fill only 503 beats, a quarter of the ring,
-because the class header beat (130 of the 146 bits of an entry) is held in registers.
+The queue has 32 entries, a depth chosen for release 1.0 and kept since. A depth of 64
+would let the ring bound admission for the mix and for 2,048-byte writes, but at the
+frozen outline it did not route. After global-route repair the core stood at 67%
+utilization with 83 gcell edges over capacity and 9.3 ps of setup slack at 1.0 GHz (run
+R4), before the host-abort logic was added. At 32 entries the same stage gave 61%, no edge
+over capacity and 13.8 ps (run R5). The 32-entry queue holds 1,751 beats of 2,048-byte
+writes (86% of the ring) and 1,465 of the mix (72%), against 679 and 710 at 16 entries.
+Writes of one 512-byte frame still fill only 503 beats, a quarter of the ring, because the
+class header beat (130 of the 146 bits of an entry) is held in registers.
 
 3.5 Status and failure
 ----------------------
@@ -637,6 +670,9 @@ stage two cycles later at the earliest, after the flag has been written.
 4 Latency
 =========
 
+Both latency bounds are counted in core_clk cycles, and they are the same at either speed
+grade.
+
 4.1 First data beat
 -------------------
 
@@ -720,10 +756,10 @@ latency_fail_stop_cycles count only the message in flight at the stop.
 The twelve macros take 13,040 um2. About 50,000 instances at 0.13 um2 each, with 15% more
 for the tree, hold and repair buffers, take about 7,500 um2. At 52% utilization, counted
 as cells, taps and macros over the core, the core is about 39,500 um2, which gives a first
-outline of 280 x 140 um (2:1, west and east the short edges). The outline was fixed at RTL
-freeze from the measured area at 52%: a core of 294.732 x 147.420 um inside a die of
-296.892 x 149.580 um. Later changes keep that outline, so the utilization at the floorplan
-follows the netlist.
+outline of 280 x 140 um (2:1, west and east the short edges). The outline was fixed at
+release 1.0's RTL freeze from the measured area at 52%: a core of 294.732 x 147.420 um
+inside a die of 296.892 x 149.580 um. Later changes keep that outline, so the utilization
+at the floorplan follows the netlist.
 
 5.2 Macro row
 -------------
@@ -813,7 +849,7 @@ also meets the 60 ps that sign-off holds clock pins to at TT. The skew target is
 within core_clk. A clock net that drives a buffer of the tree is a trunk net, whatever
 sinks it also reaches, and every trunk net is held to M6 and M7 for routing, its pin
 access aside. The detailed router can still change tracks on a trunk through the layers
-below, so the ECO stage routes again any trunk net with a shape below M6 more than 1.5 um
+below, so the ECO round routes again any trunk net with a shape below M6 more than 1.5 um
 from its pins, for up to two rounds.
 
 6 Grade and corners
@@ -867,8 +903,9 @@ byte.
 7.2 Testbench figures
 ---------------------
 
-The testbench is written from this specification and the interface document. Its
-workload run prints these figures, which the limits bind.
+The testbench is written from this specification and the interface document. It takes
+the clock period from sign-off, so its rates in GB/s are those of the grade being signed
+off. Its workload run prints these figures, which the limits bind.
 
 .. list-table:: Table 14. Testbench figures
    :header-rows: 1

@@ -35,7 +35,8 @@ module wae_clocks (
   // Hold-open count
   // The gate is held open only from the second cycle in which both samples
   // are asserted. By then the cfg_clk registers have taken their reset on
-  // 2.0 ns cycles, so the first 1.0 ns cycle loads only reset values.
+  // full cfg_clk cycles, so the first cycle of one core_clk period loads
+  // only reset values.
   always_ff @(posedge core_clk) begin
     both_in_reset_q <= both_in_reset;
   end

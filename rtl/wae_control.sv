@@ -67,7 +67,8 @@ module wae_control (
   logic reset_q;
 
   // The reset is kept while the divider's gate is held open, so that the
-  // registers leave it on a 2.0 ns cycle when both resets end together.
+  // registers leave it on a full cfg_clk cycle when both resets end
+  // together.
   always_ff @(posedge clk) begin
     reset_q <= cfg_rst_n && !cfg_gate_held;
   end

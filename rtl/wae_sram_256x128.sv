@@ -12,8 +12,10 @@ module wae_sram_256x128 (
   output logic [127:0] rdata
 );
 
-  // The macro draws its clock power on every edge, enabled or not, so its
-  // clock runs only in cycles that access it
+  // The kit's abstract macro view charges its clock power on every edge,
+  // enabled or not, so the clock runs only in cycles that access the macro.
+  // A compiled SRAM's energy on an idle edge is not known here, so the
+  // saving that this gate gives is an estimate.
   logic macro_clk;
 
   wae_clock_gate u_clock_gate (
