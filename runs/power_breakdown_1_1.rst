@@ -66,8 +66,10 @@ Release 1.1 draws 87.9 mW. Table 1 gives the groups.
 
 Leakage is 1.70 mW, 1.9% of the total, and 91% of it is in the SRAMs, so the
 threshold flavour of the logic is not worth changing for power. The SRAM
-clock pins are the largest group that the design can move: each macro is
-charged on every edge whatever its chip enable, while the workload enables
+clock pins are the largest group that the design can move: the kit's
+abstract macro view charges each macro on every edge whatever its chip
+enable (a compiled SRAM's energy on an idle edge is not known here, so the
+group and its saving are estimates), while the workload enables
 each staging bank in 21.6% of the cycles, the context RAM in 1.4%, the
 scoreboard in 0.4% and the volume table's macros in 0.2% and 0.04%.
 

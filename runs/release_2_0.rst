@@ -210,7 +210,9 @@ clock slew.
 
 The SRAM clock gates took 27.6 mW, as the breakdown of release 1.1 foretold
 from the enable rates, and synthesis's gates and the smaller netlist the
-rest. Registers behind a clock gate went from 7,534 of 17,097 (44%) to 12,780
+rest. That saving is an estimate: the kit's abstract macro view charges a
+macro's clock power on every edge, enabled or not, and a compiled SRAM's
+energy on an idle edge is not known here. Registers behind a clock gate went from 7,534 of 17,097 (44%) to 12,780
 of 16,604 (77%). Leakage stays at 1.7 mW, 93% of it in the SRAMs.
 
 Table 2 gives the standard-cell area by the same groups.

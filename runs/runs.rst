@@ -444,3 +444,43 @@ Table 1 lists every run with its figures and the title of its record.
      - 12,218
      - 76,096
      - Release 2.0
+   * - T0
+     - release 2.0's RTL and flow at 0.833 ns, routed; sign-off slack, electrical, clocks and power passed
+     - +21.4
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 12,114
+     - 74,176
+     - Release 3.0: trial of release 2.0 at 0.833 ns
+   * - G1
+     - scan_en's setup left to shift mode, to global route
+     - +2.8
+     - 0
+     - +10.6
+     - 0
+     - -
+     - 12,141
+     - 74,922
+     - Release 3.0: layout runs at 0.833 ns
+   * - G2
+     - budgets after parasitics, hold round in shift mode alone, routed: setup failed
+     - -26.8
+     - -200
+     - +13.5
+     - 0
+     - 0
+     - 12,222
+     - 75,922
+     - Release 3.0: layout runs at 0.833 ns
+   * - G3
+     - both modes in the ECO round, routed; sign-off slack and electrical passed
+     - +19.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,205
+     - 75,684
+     - Release 3.0: layout runs at 0.833 ns
