@@ -11,10 +11,13 @@ must each keep the rules below for the engine to work as the specification says.
 
 The block is handed over as the files in Table 1, which ``make views`` writes to
 ``build/flow/views`` from the routed database. ``make views-check`` checks each one (run
-record "Hand-off views"), and a views folder holds nothing else. Release 2.0 keeps
-release 1.1's ports, pins and outline, and its LEF abstract equals release 1.1's byte for
-byte. Its Liberty views differ in their figures, its netlist and SPEF in their cells,
-and its power and current are lower (section 2.5).
+record "Hand-off views"), and a views folder holds nothing else. Release 3.0 is the
+1.2 GHz grade of release 2.0's RTL. It keeps release 2.0's ports, pins, pin order and
+outline, and its LEF abstract equals release 2.0's byte for byte (SO12's view against
+SO11's). Its Liberty views are timed with core_clk at 0.833 ns and cfg_clk at 1.666 ns,
+its SDC views give those periods, and its netlist and SPEF differ in their cells, since
+the layout was made anew from the RTL. Its power is higher (section 2.5). The chip's
+abstract and floorplan can stay as they are for release 3.0.
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
@@ -65,8 +68,8 @@ rising edges fall on alternate core_clk rising edges. ``core_cfg_phase`` is a re
 output that is high in each core_clk cycle that ends on a cfg_clk rising edge. The chip's
 AXI4-Lite master runs on core_clk and takes its phase from ``core_cfg_phase``, so that it
 changes its outputs only at cfg_clk edges. The chip's tree balances against the block's
-insertion delay. Table 2 gives the block's clock figures from sign-off run SO11, at
-SS_aged.
+insertion delay. Table 2 gives the block's clock figures from sign-off run SO12 of
+release 3.0, at SS_aged. core_clk's period is 0.833 ns and cfg_clk's 1.666 ns.
 
 .. list-table:: Table 2. Clock figures of the block
    :header-rows: 1
@@ -78,24 +81,24 @@ SS_aged.
      - Run
    * - Insertion delay, core_clk
      - 350 ps
-     - 328.2 ps
-     - SO11, own check
+     - 339.8 ps
+     - SO12, own check
    * - Insertion delay, cfg_clk
      - 420 ps
-     - 317.9 ps
-     - SO11, own check
+     - 319.7 ps
+     - SO12, own check
    * - Skew within core_clk
      - 80 ps
-     - 42.7 ps
-     - SO11, own check
+     - 49.6 ps
+     - SO12, own check
    * - Skew at the port registers
-     - 50 ps
-     - 17.6 ps
-     - SO11
+     - 41.7 ps (5% of the period)
+     - 23.4 ps
+     - SO12
    * - Clock transition
      - 70 ps
-     - 63.7 ps
-     - SO11, own check
+     - 69.9 ps
+     - SO12, own check
 
 2.2 Resets
 ----------
@@ -175,16 +178,15 @@ Every budget counts from the mean clock arrival over the registers of its clock,
 midway between the early and the late arrival, with the SRAMs and clock gates left out.
 The SDC views give this reference as the clock pin of one register, the one whose
 arrival is nearest the mean at every corner, in ``-reference_pin`` on each port delay.
-On release 2.0's layout that register is ``u_status.expect_q[60]$_SDFFE_PP0P_`` for
-core_clk and ``u_control.req_write_q$_DFFE_PP_`` for cfg_clk in the functional view,
-and ``u_status.expect_q[99]$_SDFFE_PP0P_`` in the shift view. The
+On release 3.0's layout that register is ``u_staging.g_class[15].entry_header[89]$_DFF_P_``
+for core_clk and ``u_control.req_write_q$_DFFE_PP_`` for cfg_clk in the functional view,
+and ``u_staging.g_class[29].entry_header[22]$_DFF_P_`` in the shift view. The
 timer counts a maximum delay from the late arrival at that pin and a minimum delay from
 the early arrival, each with the 5% derate in. A new layout picks its own register.
 
 Table 5 gives the mean and the reference register's arrivals at each corner on release
-2.0's layout, with the SPEF of the views, from ``make view-port-reference`` on the views
-of run SO10, whose layout SO11 rebuilt. The reference register lies within 0.3 ps of the
-mean at every corner.
+3.0's layout, with the SPEF of the views, from ``make view-port-reference`` on the views
+of run SO12. The reference register lies within 0.3 ps of the mean at every corner.
 
 .. list-table:: Table 5. Clock arrival behind the port budgets (ps)
    :header-rows: 1
@@ -196,25 +198,25 @@ mean at every corner.
      - cfg_clk mean
      - cfg_clk reference, early / late
    * - SS_aged
-     - 281.3
-     - 259.9 / 302.5
-     - 284.5
-     - 262.6 / 307.1
+     - 289.3
+     - 265.8 / 312.6
+     - 280.1
+     - 258.2 / 302.5
    * - TT
-     - 197.6
-     - 183.3 / 212.4
-     - 201.6
-     - 186.2 / 217.1
+     - 202.0
+     - 186.4 / 217.8
+     - 196.5
+     - 181.3 / 211.4
    * - FF
-     - 158.7
-     - 147.4 / 170.1
-     - 163.1
-     - 150.8 / 175.2
+     - 161.5
+     - 149.4 / 173.8
+     - 158.0
+     - 146.0 / 169.6
    * - FF_aged
-     - 166.7
-     - 154.8 / 178.6
-     - 171.3
-     - 158.4 / 184.0
+     - 169.8
+     - 157.0 / 182.6
+     - 166.1
+     - 153.5 / 178.3
 
 2.4 Test
 --------
@@ -234,7 +236,7 @@ time.
    * - Chains
      - 16, from ``scan_in[15:0]`` to ``scan_out[15:0]``
    * - Length
-     - 1,037 or 1,038 registers (16,604 in all, run SO11)
+     - 1,037 or 1,038 registers (16,604 in all, run SO12)
    * - Shift
      - 100 MHz, with scan_en and test_mode high
    * - Functional
@@ -242,7 +244,7 @@ time.
    * - Inversion
      - the kit's scan flop has an inverting output, so a chain inverts its data once for
        each register it passes and once for each inverter that repair put on a link
-       (1,037 to 1,052 times, run SO11)
+       (1,050 to 1,110 times, run SO12)
 
 Shift timing must read the kit's clock-gate cells (ICG*) without the condition on their
 CLK to GCLK fall arc. The kit's Liberty gives that arc under ``(ENA) + (!ENA * SE)``
@@ -275,13 +277,13 @@ block's share of the chip's budget.
    * - Feed points in the analysis
      - three points along each strap under a bump, 5 um apart
    * - Power
-     - 53.3 mW at TT with the workload run's activity, 36.1 mW of it in the SRAMs, of
-       which 29.6 mW are the specification's SRAM powers (SO11, an estimate). Release
-       1.1 drew 87.9 mW
+     - 57.6 mW at TT with the workload run's activity at 1.2 GHz, 37.1 mW of it in the
+       SRAMs, of which 29.6 mW are the specification's SRAM powers (SO12, an estimate).
+       Release 2.0 drew 53.3 mW at 1.0 GHz (SO11)
    * - Current per rail
-     - about 76 mA (53.3 mW at 0.7 V, SO11, an estimate)
+     - about 82 mA (57.6 mW at 0.7 V, SO12, an estimate)
    * - Static drop
-     - 1.08% on VDD and 1.37% on VSS (SO11), within the 3% for the block
+     - 1.32% on VDD and 1.52% on VSS (SO12), within the 3% for the block
 
 The drop adds to the chip grid's own drop from the bumps, so the chip shares its budget
 out between the levels. The figures hold for the bump pattern above; a sparser pattern

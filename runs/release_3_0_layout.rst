@@ -157,3 +157,17 @@ constraints.
 The thin classes stay the ports and the group counts, each near 20 ps. G3
 has 876 hold buffers and 91 um2 more than the trial, which leaves its area
 1,235 um2 under the goal.
+
+4 SRAM gate halfway to its leaf (G4, not kept)
+==============================================
+
+SO12's worst clock transition, 69.91 ps at SS_aged against the 70 ps limit,
+is at the clock pin of the second volume-table SRAM's gate, which stands
+under the macro and hangs 56 um from the BUFx8 that drives its parent net.
+G4 placed each SRAM gate whose nearest leaf lies over 30 um away halfway to
+that leaf. The tree stage then stopped on its own limit check::
+
+    u_status.u_sb_ram.u_macro/clk          70.00   75.89   -5.89 (VIOLATED)
+
+With the gate halfway, its output drove 30 um of wire and the pin's 25 fF.
+The change was taken back, and the gates stay under their macros.

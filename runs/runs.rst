@@ -484,3 +484,23 @@ Table 1 lists every run with its figures and the title of its record.
      - 12,205
      - 75,684
      - Release 3.0: layout runs at 0.833 ns
+   * - G4
+     - SRAM gates halfway to a far leaf: tree stage stopped on a slew miss at the scoreboard SRAM
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,985
+     - 73,452
+     - Release 3.0: layout runs at 0.833 ns
+   * - SO12
+     - make signoff, clean checkout of 88bac57: release 3.0, SIGNOFF PASS and every own check, recorded
+     - +19.7
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,205
+     - 75,684
+     - Release 3.0
