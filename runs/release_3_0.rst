@@ -81,8 +81,11 @@ south, so the gate hangs at the end of a 56 um branch of a net with 13
 loads. Placing the gate halfway to the leaf was tried on a copy of the flow
 (run G4): the tree stage then stopped on the scoreboard SRAM's own clock pin,
 at 75.9 ps, because the gate's output then drove 30 um of wire and the
-pin's 25 fF. The gate stays under the macro, and a buffer of its own on the
-branch is the next step.
+pin's 25 fF. The gate stays under the macro. A buffer of its own on the
+branch would add about 20 ps to the macro's clock, which arrives at 329.2 ps
+at SS_aged (sign-off's extraction, timed in one laypnr session) against the
+350 ps insertion limit, so the next step is to take the gate's branch from a
+level higher in the tree. That was not tried in this release.
 
 4 Against release 2.0
 =====================
