@@ -133,6 +133,16 @@ SS_aged with the functional constraints.
      - 0, +14.1
      - 23, +71.8
      - 14, +77.8
+   * - Context table lookup
+     - 279
+     - 0, +134.7
+     - 6, +130.7
+     - 3, +158.2
+   * - Scoreboard
+     - 42
+     - 0, +33.3
+     - 9, +88.1
+     - 8, +89.1
    * - Failure broadcast
      - 50 to 64
      - 0, +131.2
@@ -226,7 +236,11 @@ FF session.
 The tree's latest register arrival was 326.6 ps at SS_aged against the 350 ps
 limit, with 51.1 ps of skew in the flow's timing and 41.7 ps in sign-off's.
 cfg_clk's registers arrived between 280.0 and 299.1 ps. The hold repair left
-3,109 hold buffers after global routing and 3,317 after the ECO round. SLVT
+3,109 hold buffers after global routing and 3,317 after the ECO round. T0's
+stages did not yet count the hold endpoints. Run G3, whose tree stage
+differs from T0's only by the scan enable's exception, found 1,340 endpoints
+under the 10 ps hold margin at FF and 1,089 at FF_aged before the tree's
+repair, and none after it. SLVT
 was 9.2% of cells against the limit of 32%. Table 3 gives the buffers by
 cause on the routed database.
 
