@@ -95,6 +95,7 @@ EQ_NETLIST    ?= $(SYNTH_NETLIST)
 EQ_STAGES     ?= $(SYNTH_DIR)/stages
 EQ_DIR        ?= $(SYNTH_DIR)/equiv
 EQ_OUTPUTS    := scan_out
+EQ_RENAMES    ?=
 EQ_LIBERTY     = $(GRADE_SS_AGED)
 
 .PHONY: equiv
@@ -104,6 +105,7 @@ equiv: $(EQ_NETLIST) $(GRADE_SS_AGED)
 	$(GATESYN) ref --top wae $(addprefix --lib ,$(EQ_LIBERTY)) $(addprefix --remove-port ,$(EQ_OUTPUTS)) \
 	    --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(DESIGN_FILES) > $(EQ_DIR)/ref.log 2>&1
 	tclsh tools/strip_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/wae.v $(EQ_OUTPUTS)
+	$(if $(EQ_RENAMES),python3 scripts/eco_register_names.py $(EQ_RENAMES) $(EQ_DIR)/in/wae.v)
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found && x=dont_care; \
 	sed -e 's|@LIBERTY@|$(foreach lib,$(EQ_LIBERTY),"$(realpath $(lib))",)|; s|,\]|]|' \
@@ -117,3 +119,6 @@ equiv: $(EQ_NETLIST) $(GRADE_SS_AGED)
 
 # The netlist step of an ECO stage, sourced by its layout script
 ECO_NETLIST_HOOK := tools/eco_netlist.tcl
+
+# The patch of a metal-only ECO, mapped onto the spare kinds alone
+ECO_PATCH_SYNTH = $(GATESYN) tools/eco_patch.tcl
