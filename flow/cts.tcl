@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 read_stage $build_dir/3_place.odb all
 
 set_dont_use [dont_use_list]
@@ -56,6 +57,7 @@ foreach inst [$block getInsts] {
 # gate and the functional gates are sinks of the core_clk tree, and each
 # gets a tree of its own behind it, cfg_clk's included, balanced against
 # the ungated branches.
+spare_keep free_flops
 set_wire_rc -clock -layers $cts_wire_layers
 clock_tree_synthesis \
     -root_buf                     $cts_root_buffer \
@@ -112,38 +114,96 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM's gate is fed from the net above the nearest leaf buffer, so
-# that it sits at the leaves' depth, and stands under the SRAM's clock
-# pin, sized to drive the pin's 25 fF within the clock slew limit. No two
-# SRAMs share a net, since each gate's clock pin takes 5.7 fF.
-set gate_master [$db findMaster $cts_macro_gate]
-set taken {}
-set index 0
-foreach pair $macro_gates {
-    lassign $pair macro gate
-    lassign [[$macro findITerm $cts_macro_pin] getAvgXY] found pin_x pin_y
-    set nearest ""
-    set best 0
-    dict for {name leaf} $leaves {
-        if {[dict exists $taken [[[$leaf findITerm A] getNet] getName]]} {
+# Each SRAM's gate stands under the SRAM's clock pin, sized to drive the
+# pin's 25 fF within the clock slew limit, and hangs on the nearest net
+# above the leaf buffers, so that it sits at the leaves' depth. Where that
+# net's nearest pin is over $cts_macro_branch um away (a 30 um branch took
+# the gate's clock pin and the net's other sinks to 79 ps at SS_aged in
+# this stage's estimate), the gate gets a buffer of its own
+# beside it, fed from the nearest net one level higher: the buffer takes
+# the place of the leaf level, so the SRAM's clock keeps the leaves'
+# arrival. No two SRAMs share a net, since each gate's clock pin takes
+# 5.7 fF.
+proc pin_distance {net x y} {
+    set best -1
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
             continue
         }
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best < 0 || $distance < $best} {
             set best $distance
         }
     }
-    set parent [[$nearest findITerm A] getNet]
-    dict set taken [$parent getName] 1
-    [$gate findITerm CLK] connect $parent
-    $gate swapMaster $gate_master
+    return $best
+}
+
+proc nearest_net {nets x y taken} {
+    set nearest ""
+    set best 0
+    dict for {name net} $nets {
+        if {[dict exists $taken $name]} {
+            continue
+        }
+        set distance [pin_distance $net $x $y]
+        if {$distance >= 0 && ($nearest eq "" || $distance < $best)} {
+            set nearest $net
+            set best $distance
+        }
+    }
+    return [list $nearest $best]
+}
+
+set parent_nets {}
+set upper_nets {}
+dict for {name leaf} $leaves {
+    set parent [[$leaf findITerm A] getNet]
+    dict set parent_nets [$parent getName] $parent
+    set driver [$parent getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {$upper ne "NULL"} {
+            dict set upper_nets [$upper getName] $upper
+        }
+    }
+}
+
+set gate_master   [$db findMaster $cts_macro_gate]
+set buffer_master [$db findMaster $cts_macro_buffer]
+set branch_limit  [expr {round($cts_macro_branch * $dbu)}]
+set taken {}
+set index 0
+set buffered 0
+foreach pair $macro_gates {
+    lassign $pair macro gate
+    lassign [[$macro findITerm $cts_macro_pin] getAvgXY] found pin_x pin_y
     set below [expr {[[$macro getBBox] yMin] - round(([lindex $macro_halo 1] + 0.5) * $dbu)}]
+    $gate swapMaster $gate_master
     $gate setLocation [expr {round($pin_x)}] $below
     $gate setPlacementStatus PLACED
-    puts [format "cts: %s gated by %s, clocked from %s, %.1f um from the SRAM's clock pin" [$macro getName] \
-        [$gate getName] [$nearest getName] [expr {$best / double($dbu)}]]
+    lassign [nearest_net $parent_nets $pin_x $below $taken] parent distance
+    if {$distance <= $branch_limit} {
+        dict set taken [$parent getName] 1
+        [$gate findITerm CLK] connect $parent
+        puts [format "cts: %s gated by %s, clocked from %s, %.1f um from its nearest pin" \
+            [$macro getName] [$gate getName] [$parent getName] [expr {$distance / double($dbu)}]]
+    } else {
+        lassign [nearest_net $upper_nets $pin_x $below $taken] upper upper_distance
+        dict set taken [$upper getName] 1
+        set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$buffered"]
+        set branch [odb::dbNet_create $block "clknet_sram_$buffered"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $upper
+        [$buffer findITerm Y] connect $branch
+        [$gate findITerm CLK] connect $branch
+        $buffer setLocation [expr {round($pin_x) - [$buffer_master getWidth]}] $below
+        $buffer setPlacementStatus PLACED
+        puts [format "cts: %s gated by %s behind %s, clocked from %s, %.1f um from its nearest pin (the leaves' parent %s was %.1f um)" \
+            [$macro getName] [$gate getName] [$buffer getName] [$upper getName] \
+            [expr {$upper_distance / double($dbu)}] [$parent getName] [expr {$distance / double($dbu)}]]
+        incr buffered
+    }
     incr index
 }
 puts "cts: $index SRAM clock gates joined the register tree"
@@ -154,6 +214,7 @@ if {$index != [llength $macro_gates]} {
 # Shift links within a leaf
 scan_restitch_by_leaf
 scan_write_record $build_dir/scan_chains.txt
+puts "cts: [spare_keep all] spare cells kept from repair"
 
 detailed_placement
 

@@ -16,7 +16,7 @@ OPENROAD            ?= openroad -no_init -no_splash -exit
 KLAYOUT             ?= klayout
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_SLOW_LIBS FLOW_FAST_LIBS FLOW_FAST_AGED_LIBS FLOW_TYPICAL_LIBS FLOW_TOOL_SETTINGS
 
-FLOW_COMMON := flow/settings.tcl flow/scan.tcl flow/path_classes.tcl $(FLOW_TOOL_SETTINGS)
+FLOW_COMMON := flow/settings.tcl flow/scan.tcl flow/spares.tcl flow/path_classes.tcl $(FLOW_TOOL_SETTINGS)
 
 FLOW_TAGS := floorplan pins taps scan pdn place cts tree global_route global_route_repair \
              route eco_start eco final finish views mode_timing
@@ -30,7 +30,7 @@ define run_stage
 endef
 space := $(subst ,, )
 
-.PHONY: floorplan pdn place cts groute route eco final gds views mode-timing flow-check layout-picture
+.PHONY: floorplan pdn place cts groute route eco final gds views mode-timing flow-check layout-picture spare-picture
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn:       $(FLOW_BUILD)/2_pdn.odb
@@ -157,6 +157,11 @@ mode-timing: flow/mode_timing.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb \
 flow-check: $(FLOW_BUILD)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_STAGE=place CHECK_DEF=$(FLOW_BUILD)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# The spare cells on the routed block
+spare-picture: $(FLOW_BUILD)/6_final.odb
+	LAYOUT_DEF=$(FLOW_BUILD)/6_final.def ECO_CELLS=/dev/null SPARE_CELLS=$(FLOW_BUILD)/spares.txt \
+	    LAYOUT_PNG=build/spares.png LAYOUT_WIDTH=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/eco_picture.tcl
 
 layout-picture: $(FLOW_BUILD)/6_final.odb
 	LAYOUT_DEF=$(FLOW_BUILD)/6_final.def LAYOUT_PNG=build/layout_routed.png LAYOUT_WIDTH=600 \

@@ -26,10 +26,13 @@ estimate_parasitics -placement
 report_stage_figures global_placement
 
 # ==============================================================
-# Scan chains
+# Spare cells and scan chains
 # ==============================================================
 
+source $flow_dir/spares.tcl
+place_spares
 scan_stitch_chains
+spare_keep all
 
 # ==============================================================
 # Repair and legal placement

@@ -128,6 +128,32 @@ set dont_use_cells {
     DFFASRHQNx1_*
 }
 
+# Spare cells, derived in the specification's floorplan section. Each
+# kind's inputs go to the group's low or high tie, which splits the
+# ties' fanout about evenly.
+set spare_prefix           spare_
+set spare_pitch            {20.0 20.0}
+set spare_group {
+    inv    INVx2_ASAP7_75t_R     2
+    nand2  NAND2x1_ASAP7_75t_R   2
+    nor2   NOR2x1_ASAP7_75t_R    2
+    aoi21  AOI21x1_ASAP7_75t_R   1
+    oai21  OAI21x1_ASAP7_75t_R   1
+    mux    AO22x2_ASAP7_75t_R    2
+    buf    BUFx4_ASAP7_75t_R     2
+    flop   SDFHx2_ASAP7_75t_R    2
+}
+set spare_tie_level        {inv lo nand2 hi nor2 lo aoi21 lo oai21 hi mux hi buf lo flop lo}
+set spare_tie_lo           TIELOx1_ASAP7_75t_R
+set spare_tie_hi           TIEHIx1_ASAP7_75t_R
+set spare_clock_gates      {u_clocks.u_cfg_gate.u_icg}
+set spare_clock_reach      30.0
+
+# A metal-only ECO routes its nets below the clock trunks and the grid
+set eco_layers             M2-M5
+set eco_slew_target        80
+set eco_buffer_reach       12.0
+
 # ==============================================================
 # Clock tree
 # ==============================================================
@@ -147,6 +173,8 @@ set cts_tool_options       {}
 # An SRAM clock pin takes 25 fF. ICGx8DC leaves about 45 ps on it at
 # SS_aged, where ICGx5 would leave about 70.
 set cts_macro_gate         ICGx8DC_ASAP7_75t_L
+set cts_macro_buffer       BUFx4_ASAP7_75t_L
+set cts_macro_branch       15.0
 set cts_macro_pin          clk
 set cts_gate_pattern       ICG*
 

@@ -17,30 +17,40 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32} 
 }
 read_def $def_file
 
-# Macro outlines, with the ECO's added cells highlighted. Routing and the
-# other cells would hide them.
+# Macro outlines and highlighted cells. Routing and the other cells would
+# hide them.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
+# Spare cells in one colour, the cells that an ECO added or took from the
+# spares in another
 set block [ord::get_db_block]
-set added 0
-set record [open $cells_file]
-while {[gets $record line] >= 0} {
-    if {![regexp {^added\s+(\S+)} $line -> name]} {
-        continue
+proc highlight_file {file_name pattern group} {
+    set count 0
+    set record [open $file_name]
+    while {[gets $record line] >= 0} {
+        if {![regexp $pattern $line -> name]} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "picture: $name is not in $::def_file"
+        }
+        gui::highlight_inst [$inst getName] $group
+        incr count
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "picture: $name is not in $def_file"
-    }
-    gui::highlight_inst [$inst getName] 2
-    incr added
+    close $record
+    return $count
 }
-close $record
-puts "picture: $added added cells highlighted"
+if {[info exists ::env(SPARE_CELLS)]} {
+    set spares [highlight_file $::env(SPARE_CELLS) {^(spare_\S+)} 1]
+    puts "picture: $spares spare cells highlighted"
+}
+set added [highlight_file $cells_file {^(?:added\s+|(?:register|gate)\s+\S+\s+)(\S+)} 2]
+puts "picture: $added added or used cells highlighted"
 
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
