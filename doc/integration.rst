@@ -390,6 +390,25 @@ reads each group's next expected number from the remote, which then drops every 
 at or above it, writes that number to the group, and sets the group active again. Every
 group's OUTSTANDING count is 0 at that point.
 
+From release 3.2 the engine raises an interrupt when it has drained (IRQ_STATUS bit 1,
+interface section 5.3), so the driver need not poll. With IRQ_ENABLE set to 3, the driver
+takes a failure interrupt as follows:
+
+1. Write 3 to IRQ_STATUS. This clears bit 0 and any bit 1 left from an earlier stop. If
+   the engine has already drained, bit 1 stays set, because the drained level wins over
+   the clear.
+2. Wait for the drained interrupt (bit 1), then write ENGINE.resume and wait for its write
+   response. The resume is taken, since the engine is drained.
+3. Write 2 to IRQ_STATUS. The drained level is low by the time of the resume's response,
+   so the clear holds.
+4. Read ENGINE: stop reads 0. Then write each group's next sequence number and set the
+   groups active, as above.
+
+A bit 1 seen while ENGINE.stop reads 0 is left from a stop that has already been resumed,
+and the driver clears it. A cfg reset alone while the engine is stopped sets bit 0 again,
+and bit 1 if the engine has drained, a few cycles after the reset ends, so the driver
+takes the failure again from step 1.
+
 A host abort (ABTS) needs no action from the driver. The remote answers it, and the write
 costs no sequence number of its group. ABORTS counts the aborts that the engine took. An
 ABTS that the host sends before it has the first transfer-ready is not counted there,

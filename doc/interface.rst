@@ -406,6 +406,44 @@ in the ring. A resume written in the first cycle of the stop is ignored too. Dra
 wait for WAN credit, because the abort beat and any frames ahead of the discarded ones need
 credit to leave.
 
+From release 3.2 (ECO 2) the drain raises an interrupt. Call the engine *drained* after a
+core_clk edge d when, after that edge, ENGINE.stop has been set for at least one cycle, no
+context is closed, the failure walk has ended and the egress reports the abort beat sent
+and no COMMAND or DATA frame from before the stop left in the ring: the conditions under
+which a write of ENGINE.resume in the next cycle is taken. The drained level is
+registered at core_clk edge d+1 and taken into the control domain at the first cfg_clk
+edge after edge d+1, like the failure level. IRQ_STATUS.drained (bit 1) is set at the
+next cfg_clk edge, the second cfg_clk edge after edge d+1, and at every later cfg_clk
+edge at which the level is still seen high. ``cfg_irq`` is registered and rises one
+cfg_clk edge later if IRQ_ENABLE[1] is set. The level falls once ENGINE.stop is cleared,
+by a resume or a core reset, and reaches the control domain with the same delay; the bit
+then stays set until software clears it. The bit therefore follows these rules:
+
+- A write of 1 to IRQ_STATUS[1] clears it at the cfg_clk edge that takes the write,
+  unless the level is seen high at that edge: setting wins, so the bit cannot be cleared
+  while the engine is still stopped and drained.
+- A failure with nothing open drains as soon as the failure walk ends, about 770 core_clk
+  cycles after the stop: 256 answer steps of one cycle and 256 cancel steps of two, since
+  a cancel step cannot follow another at once. Bit 1 is therefore set well after bit 0 of
+  the same stop.
+- A resume write clears ENGINE.stop, and the level is low in the control domain before the
+  write's response leaves ``cfg_bvalid``, so a clear written after that response holds.
+- A new failure while bit 1 is still set from an earlier drain does not touch bit 1. A
+  clear of bit 1 then holds until the new stop has drained, and the bit sets again.
+- While the engine is stopped and drained and IRQ_ENABLE[1] is set, ``cfg_irq`` stays
+  asserted, because a clear of bit 1 cannot take effect until the resume. Software that
+  puts off the resume masks bit 1 in IRQ_ENABLE meanwhile.
+- A bit 1 left set from an earlier stop reads the same as a new drain. Software therefore
+  clears bit 1 when it takes a failure interrupt and trusts only a bit 1 set after that
+  clear (integration notes, section 4).
+- A core reset alone clears ENGINE.stop and the level, and leaves both bits as they are.
+  Where the core reset is first sampled at edge d-1 or d, the level may last too short a
+  time for any cfg_clk edge to see it, so bit 1 may or may not be set, depending on the
+  cfg_clk phase. Bit 0 is kept either way.
+  A cfg reset alone clears both bits and both enables; if the engine is still stopped and
+  drained when it ends, bit 0 and bit 1 are set again at the second cfg_clk edge after the
+  control domain leaves reset. Both resets together clear everything.
+
 5.4 Host abort
 --------------
 
@@ -543,11 +581,13 @@ the registers.
    * - 0x0004
      - IRQ_STATUS
      - W1C
-     - [0] failure, set when ENGINE.stop rises. Reset 0
+     - [0] failure, set when ENGINE.stop rises. [1] drained, set in every cfg_clk cycle
+       in which the engine is stopped and drained (section 5.3; from release 3.2).
+       Reset 0
    * - 0x0008
      - IRQ_ENABLE
      - RW
-     - [0], reset 0
+     - [0] failure, [1] drained (from release 3.2), reset 0
    * - 0x000C
      - SCRATCH
      - RW
