@@ -839,7 +839,14 @@ off the tree while it is built and then fed from the net above the nearest leaf 
 registers, so that the macro is clocked at the registers' depth and not on a tree of its
 own. No two gates share that net, because each gate's clock pin takes 5.7 fF. The gate
 stands under the macro's clock pin and is an ICGx8DC, which drives the pin's 25 fF with
-about 45 ps of slew at SS_aged by the kit's tables. The other clock gates are sinks of the tree with a tree of
+about 45 ps of slew at SS_aged by the kit's tables. The net is the one whose nearest pin
+lies closest to the gate. Where that pin is over 15 um away, the branch and the gate's
+load take the net near or over the 70 ps limit (release 3.0 read 69.9 ps on a 56 um
+branch after routing, and a 30 um branch read 79 ps in the tree stage's estimate), so the
+gate gets a BUFx4 of its own beside it, fed from the nearest net one level higher.
+That buffer takes the place of the leaf level, so the macro keeps the leaves' clock
+arrival, where hanging the gate on the higher net alone clocked one macro about 30 ps
+early and took the skew over 80 ps (release 3.1's first layout). The other clock gates are sinks of the tree with a tree of
 their own behind them: the divider's, those of the RTL (the staging ring's frame classes,
 the login table, the sequencer's group numbers, the scratch register) and those that
 synthesis puts on every group of 16 or more register bits that share an enable, 385 in
@@ -851,6 +858,88 @@ sinks it also reaches, and every trunk net is held to M6 and M7 for routing, its
 access aside. The detailed router can still change tracks on a trunk through the layers
 below, so the ECO round routes again any trunk net with a shape below M6 more than 1.5 um
 from its pins, for up to two rounds.
+
+5.6 Spare cells
+---------------
+
+From release 3.1 the block carries spare cells, so that a change of function after the
+masks exist can be made in the metal layers alone (section 7.4). A metal fix adds a few
+gates and registers to each changed cone: an enable or clear term, a bit of a read
+multiplexer, an inversion, a register, and a buffer for each net that must reach a spare
+beyond its driver's reach. The spares are therefore grouped, and each group holds the
+kinds in Table 12a. The kit has no 2:1 multiplexer cell, so an AO22 with an inverter on
+its select serves as one. Every input of a spare is tied to the group's TIELO or TIEHI
+cell, which also give an ECO its constants, and every output is open. The spares are RVT
+cells, because an ECO cannot change a threshold flavour and RVT leaks least.
+
+.. list-table:: Table 12a. Spare group
+   :header-rows: 1
+   :widths: 22 10 18 50
+
+   * - Cell
+     - Count
+     - Reach (um)
+     - Use
+   * - INVx2
+     - 2
+     - 60
+     - inversion, multiplexer select
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 23, 25
+     - enable and clear terms
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - 24, 23
+     - set-and-clear register terms
+   * - AO22x2
+     - 2
+     - 57
+     - 2:1 multiplexer, read data bit
+   * - BUFx4
+     - 2
+     - 118
+     - a net beyond its driver's reach, hold delay
+   * - SDFHx2
+     - 2
+     - 44
+     - register
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     -
+     - ties of the group's inputs
+
+The reach is the length of wire that the cell drives, with one input pin at its end, for a
+90 ps output transition at SS_aged from a 40 ps input transition, by the kit's tables and
+the platform's 0.173 fF/um for signal wire. It leaves 10 ps below the 100 ps data limit.
+At 0.833 ns the wire's own delay over such a length is under 2 ps, so the transition and
+not the period sets how far a spare may stand from its loads. The release's own drivers
+bind as well: an INVx1 of the logic reaches about 26 um with one load, and less with the
+loads it already has. The groups therefore stand on a staggered grid of 20 um pitch,
+every second row of groups moved by half a pitch, so that no point of the logic band lies
+more than about 15 um from a group, and a group's two buffers lie within reach of most
+drivers. A read multiplexer bit and a buffer are the kinds that a fix most often needs
+several of, so a group holds two of each. A group is placed where its footprint lies on
+rows clear of the macros' halos. On the release 3.1 floorplan this gives 51 groups of 16
+cells, 816 cells or 1.1% of the block's cells, and 104 um2.
+
+Spare registers take a clock in the base layout and are on the scan chains:
+
+- A register clocked in the base is a sink of the tree, which balances it and holds its
+  clock pin within the slew limit at sign-off. A metal ECO then loads no clock net, so it
+  cannot change a leaf's transition or the skew. A register with a tied clock would have
+  to join a leaf net in the ECO, which the tree was not built for.
+- Each register of a group takes in turn the clocks whose registers lie within 30 um of
+  the group, the most common first, on that clock's free-running tree (core_clk, or
+  cfg_clk behind the divider's gate), never behind a functional clock gate. Groups beside
+  the AXI4-Lite slave, where the cfg_clk registers stand, so get one register of each.
+- On a chain, a spare register is tested like any other, and a register that an ECO uses
+  shifts without a change to the chains. Its data input is tied low, so it holds 0 after
+  the first edge and draws only the power of its clock pin.
+
+The spares are placed after global placement and before the chains are stitched, and
+repair and optimization may not change them. Their registers stay free while the tree is
+built and the chains are restitched, because both rewire them.
 
 6 Grade and corners
 ===================
@@ -939,9 +1028,9 @@ workload and eleven others fill them.
 ------------
 
 Sign-off is the ``signoff`` command with ``signoff/wae.toml``, which includes the locked
-limits and the settings in ``signoff/wae.common.toml``, and adds release 2.0's goals on
-power (79.1 mW, 10% below release 1.1's 87.9 mW on the same workload and method) and on
-standard-cell area (12,840 um2, 5% below release 1.1's 13,515 um2). The project's own
+limits and the settings in ``signoff/wae.common.toml``, and adds the goals of the 1.2 GHz
+grade: a period of 0.833 ns, power of 61.0 mW and standard-cell area of 13,440 um2.
+ECO 2 is signed off with ``signoff/wae_eco2.toml`` (section 7.4). The project's own
 scripts measure utilization, skew, insertion delay, the clock layers and clock transition,
 the SLVT share, the scan chains and the four-state reset check, and
 ``scripts/power_breakdown.py`` splits a sign-off run's power and area by group.
@@ -949,17 +1038,37 @@ the SLVT share, the scan chains and the four-state reset check, and
 7.4 Changes after release
 -------------------------
 
-A change of function after a release is made as an ECO on the release's routed
-database. The release's RTL, scripts and database stay as they are, so that ``make``
-rebuilds them. The RTL, reference model and testbench changes are patches in ``eco/``,
-which ``make`` applies to a copy (``eco/NAME/``, with ``make eco-gds ECO=NAME``). The ECO
-stage takes the database to the netlist of the
-patched RTL with only the cells that the changed registers need: no cell of the release
-moves or changes size, new cells go into free sites near their nets, new registers are
-scan registers on a chain, and only the changed nets are routed again. The clock tree's
-buffers, the pins and the outline are not touched. The ECO has its own sign-off
-configuration with the locked limits, a frozen table against the release database, and
-targets on the cells added, removed, moved and resized and the nets routed again, which
-its run record derives from the size of the patched logic before its sign-off run. Its
-netlist is proved equal to the patched RTL by sign-off and by the project's own
-equivalence run.
+A change of function after a release is made as an ECO on the release's routed database.
+The release's RTL, scripts and database stay as they are, so that ``make`` rebuilds them.
+The RTL, reference model and testbench changes are patches in ``eco/NAME/``, which
+``make`` applies to a copy (``make eco-gds ECO=NAME``). Release 1.1 was such a change with
+new cells (ECO 1). From release 3.1 an ECO is a metal-only change on the spare cells of
+section 5.6, so that the base layers of a released die stay as they are:
+
+1. The patched RTL is synthesized whole. Synthesis draws some logic anew that the patch
+   does not change (its clock gating and names differ from one build to the next), so the
+   ECO lists the registers that it adds or changes (``eco/NAME/registers.txt``), and the
+   equivalence check of the final netlist shows whether that list is whole.
+2. On a copy of the routed database, the router's netlist step takes the synthesized
+   netlist and records the new gates and rewired pins in the fan-in cones of the listed
+   registers. The copy is then dropped.
+3. Synthesis maps that logic again onto the spare kinds alone.
+4. On the routed database, each new register takes the nearest free spare register on
+   its clock, and each gate the nearest free spare of its kind, seen from the cells that
+   drive its inputs. Spare inputs leave their ties for the patch's nets, the loads move to
+   the new nets, and nothing is added, removed, moved or resized.
+5. A net that the patch stretches beyond its driver's reach, by the placement estimate
+   held to 80 ps, gets the spare buffer nearest its driver (within 12 um), which takes the
+   loads that the patch added.
+6. The changed nets lose their wires and are routed again on M2 to M5 (M1 for pin access),
+   below the clock trunks on M6 and M7 and the grid on M8 and M9. The stage stops if a
+   changed net is over its slew or load limit once routed and extracted. Fill and the GDS
+   follow as in the release.
+
+The ECO has its own sign-off configuration with the locked limits, a frozen table
+against the release database that holds the base layers, the pins, their order, the
+outline and the wires and vias of M6 to M9 and V5 to V9, and goals of zero cells added,
+removed, moved and resized, a ceiling on the nets routed again that its run record
+derives from the patch's cones before the layout run, and the release's goals. Its
+netlist is proved equal to the patched RTL's synthesis by sign-off and by the project's
+own equivalence run.

@@ -90,7 +90,46 @@ endif
 # Netlist change on the routed release database
 # ==============================================================
 
+# An ECO's own settings; ECO_KIND = metal makes it a metal-only change on
+# the release's spare cells
+ECO_KIND ?= functional
+-include eco/$(ECO)/eco.mk
+
 ifneq ($(FLOW_BUILD),$(ECO_FLOW))
+ifeq ($(ECO_KIND),metal)
+
+# The netlist step on a copy of the routed database records the logic to
+# add, synthesis maps it onto the spare kinds, and the layout step builds
+# it from spares and routes the changed nets
+SPARE_KINDS := $(shell sed -n '/^set spare_group {/,/^}/p' flow/settings.tcl | awk 'NF == 3 && $$3 ~ /^[0-9]+$$/ {print $$2}') \
+               TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+
+$(ECO_FLOW)/eco_patch.txt: flow/metal_eco_patch.tcl scripts/eco_target.py $(ECO_NETLIST_HOOK) $(FLOW_COMMON) \
+                           $(FLOW_BUILD)/6_final.odb $(ECO_SYNTH) eco/$(ECO)/registers.txt
+	@mkdir -p $(ECO_FLOW)
+	FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_SYNTH) ECO_START_ODB=$(FLOW_BUILD)/6_final.odb \
+	    ECO_SYNTH=$(ECO_SYNTH) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) ECO_REGISTERS=eco/$(ECO)/registers.txt \
+	    $(PNR) flow/metal_eco_patch.tcl > $(ECO_FLOW)/eco_patch.log 2>&1 || (tail -n 40 $(ECO_FLOW)/eco_patch.log; exit 1)
+	@grep -h "^eco" $(ECO_FLOW)/eco_patch.log
+
+$(ECO_FLOW)/eco_patch.v: $(ECO_FLOW)/eco_patch.txt scripts/eco_patch.py $(GRADE_SS_AGED)
+	python3 scripts/eco_patch.py module $< $(GRADE_SS_AGED) > $@
+
+$(ECO_FLOW)/eco_patch_mapped.v: $(ECO_FLOW)/eco_patch.v tools/eco_patch.tcl flow/settings.tcl
+	$(ECO_PATCH_SYNTH) $@ $(GRADE_DIR) $< $(SPARE_KINDS) > $(ECO_FLOW)/eco_patch_mapped.log 2>&1 \
+	    || (tail -n 20 $(ECO_FLOW)/eco_patch_mapped.log; exit 1)
+
+$(ECO_FLOW)/eco_plan.tcl: $(ECO_FLOW)/eco_patch_mapped.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py plan $(ECO_FLOW)/eco_patch.json $< > $@
+
+$(ECO_FLOW)/6_eco.odb: flow/metal_eco.tcl $(ECO_FLOW)/eco_plan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(ECO_FLOW)
+	FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_SYNTH) ECO_START_ODB=$(FLOW_BUILD)/6_final.odb \
+	    ECO_PLAN=$(ECO_FLOW)/eco_plan.tcl ECO_NAME=$(ECO) \
+	    $(PNR) flow/metal_eco.tcl > $(ECO_FLOW)/6_eco.log 2>&1 || (tail -n 40 $(ECO_FLOW)/6_eco.log; exit 1)
+	@grep -h "^metal_eco" $(ECO_FLOW)/6_eco.log
+
+else
 $(ECO_FLOW)/6_eco.odb: flow/functional_eco.tcl scripts/eco_target.py $(ECO_NETLIST_HOOK) $(FLOW_COMMON) \
                        $(FLOW_BUILD)/6_final.odb $(ECO_SYNTH)
 	@mkdir -p $(ECO_FLOW)
@@ -98,6 +137,7 @@ $(ECO_FLOW)/6_eco.odb: flow/functional_eco.tcl scripts/eco_target.py $(ECO_NETLI
 	    ECO_SYNTH=$(ECO_SYNTH) ECO_NETLIST_HOOK=$(ECO_NETLIST_HOOK) \
 	    $(PNR) flow/functional_eco.tcl > $(ECO_FLOW)/6_eco.log 2>&1 || (tail -n 40 $(ECO_FLOW)/6_eco.log; exit 1)
 	@grep -h "^eco" $(ECO_FLOW)/6_eco.log | grep -v "enters the chain"
+endif
 
 # The release's rules finish, stream and hand off the ECO database. Each
 # target is removed first and its input marked as made, so that make does
@@ -151,16 +191,21 @@ eco-signoff: eco-views $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 # own, so it is marked as made for the equivalence rule.
 eco-equiv: $(ECO_FLOW)/6_final.odb $(ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(ECO_FLOW)/6_final.v EQ_DIR=$(ECO_DIR)/equiv \
-	    EQ_STAGES=$(ECO_DIR)/synth/stages DESIGN_FILES="$(ECO_FILES)" -o $(ECO_FLOW)/6_final.v
+	    EQ_STAGES=$(ECO_DIR)/synth/stages DESIGN_FILES="$(ECO_FILES)" -o $(ECO_FLOW)/6_final.v \
+	    $(if $(filter metal,$(ECO_KIND)),EQ_RENAMES=$(ECO_FLOW)/eco_spares.txt)
 
 # The patched copy's design and bench, without the layout
 eco-function: $(ECO_DESIGN) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out build/signoff/ci-$(ECO)-function
 
-# The routed block with the ECO's added cells highlighted
+# The routed block with the ECO's added cells, or the spares that it used,
+# highlighted
+ECO_CELL_RECORD = $(if $(filter metal,$(ECO_KIND)),$(ECO_FLOW)/eco_spares.txt,$(ECO_FLOW)/eco_cells.txt)
+
 eco-picture: $(ECO_FLOW)/6_final.odb
-	LAYOUT_DEF=$(ECO_FLOW)/6_final.def ECO_CELLS=$(ECO_FLOW)/eco_cells.txt LAYOUT_PNG=$(ECO_DIR)/$(ECO)_cells.png \
+	LAYOUT_DEF=$(ECO_FLOW)/6_final.def ECO_CELLS=$(ECO_CELL_RECORD) LAYOUT_PNG=$(ECO_DIR)/$(ECO)_cells.png \
+	    $(if $(filter metal,$(ECO_KIND)),SPARE_CELLS=$(FLOW_BUILD)/spares.txt) \
 	    LAYOUT_WIDTH=600 QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui scripts/eco_picture.tcl
 
 endif

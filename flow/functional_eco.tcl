@@ -65,34 +65,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Chains as they run, with the inverters in front of each SI pin
-set record [open $chains_file w]
-for {set k 0} {$k < $scan_chains} {incr k} {
-    set net [[$block findBTerm "$scan_in_port\[$k\]"] getNet]
-    set position 0
-    while 1 {
-        set reached [scan_reach $net]
-        set next_flops [lsearch -all -inline -index 0 $reached flop]
-        if {[llength $next_flops] == 0} {
-            break
-        }
-        if {[llength $next_flops] > 1} {
-            error "eco: chain $k forks after $position registers"
-        }
-        lassign [lindex $next_flops 0] kind inst inversions
-        puts $record "flop $k $position [$inst getName] [[$inst getMaster] getName] $inversions"
-        set net [[$inst findITerm QN] getNet]
-        incr position
-    }
-    set out_name "$scan_out_port\[$k\]"
-    set end [lsearch -inline -exact -index 1 [lmap port [lsearch -all -inline -index 0 $reached port] {
-        list [lindex $port 2] [[lindex $port 1] getName]}] $out_name]
-    if {$end eq ""} {
-        error "eco: chain $k ends short of $out_name"
-    }
-    set out_driver [[[[$block findBTerm $out_name] getNet] getFirstOutput] getInst]
-    puts $record "out $k [lindex $end 0] [$out_driver getName] [[$out_driver getMaster] getName]"
-}
-close $record
+scan_write_chain_record $chains_file
 
 # ==============================================================
 # Netlist change

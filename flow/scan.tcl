@@ -417,3 +417,41 @@ proc scan_restitch_by_leaf {} {
     }
     puts [format "scan: chains restitched by clock leaf, %d steps between leaves" $crossings]
 }
+
+# ==============================================================
+# Chain record, for an ECO's target netlist
+# ==============================================================
+
+# flop CHAIN POSITION NAME MASTER INVERSIONS for each register, and
+# out CHAIN INVERSIONS BUFFER MASTER for each scan output
+proc scan_write_chain_record {record_file} {
+    set block [ord::get_db_block]
+    set record [open $record_file w]
+    for {set k 0} {$k < $::scan_chains} {incr k} {
+        set net [[$block findBTerm "$::scan_in_port\[$k\]"] getNet]
+        set position 0
+        while 1 {
+            set reached [scan_reach $net]
+            set next_flops [lsearch -all -inline -index 0 $reached flop]
+            if {[llength $next_flops] == 0} {
+                break
+            }
+            if {[llength $next_flops] > 1} {
+                error "scan: chain $k forks after $position registers"
+            }
+            lassign [lindex $next_flops 0] kind inst inversions
+            puts $record "flop $k $position [$inst getName] [[$inst getMaster] getName] $inversions"
+            set net [[$inst findITerm QN] getNet]
+            incr position
+        }
+        set out_name "$::scan_out_port\[$k\]"
+        set end [lsearch -inline -exact -index 1 [lmap port [lsearch -all -inline -index 0 $reached port] {
+            list [lindex $port 2] [[lindex $port 1] getName]}] $out_name]
+        if {$end eq ""} {
+            error "scan: chain $k ends short of $out_name"
+        }
+        set out_driver [[[[$block findBTerm $out_name] getNet] getFirstOutput] getInst]
+        puts $record "out $k [lindex $end 0] [$out_driver getName] [[$out_driver getMaster] getName]"
+    }
+    close $record
+}
