@@ -9,7 +9,8 @@ interface document carry its fixes. The findings of the protocol models are in
 Protocol models, section 5. A later change of the reset scheme, which moved
 cfg_rst_n onto core_clk, got the same review (section 3), and so did the
 handling of a host abort (section 4), the FCP_CMND length rule of ECO 1
-(section 5) and release 2.0's power and area recovery (section 6).
+(section 5), release 2.0's power and area recovery (section 6) and ECO 2's
+drained interrupt with release 3.1's spare cells (section 7).
 
 1 First review
 --------------
@@ -587,3 +588,96 @@ RTL that was left as it is), and its last row the fix of E11.
      - Both read the port register's copy in the cycle of the command's
        record, so every input goes straight into a register.
      - Locked bench, every run; sign-off slack at the ports
+
+7 Drained interrupt and spare cells
+-----------------------------------
+
+ECO 2 adds the drained interrupt (IRQ_STATUS and IRQ_ENABLE bit 1) as a
+metal-only change on release 3.1's spare cells. A review that had no part in
+the change read the requirements, the specification with its spare-cell plan
+and the RTL patch, and worked eight cases: a new failure while bit 1 is still
+set from an earlier drain; a drain in the cycle of a clear of bit 1 and of a
+resume write; a failure with nothing open; each reset alone and both together
+at their minimum length in each cycle of the bit's transfer, with an access in
+the first cycle after the reset; hold on each new register path; setup and
+the data transition limit on a net from a far spare; clock transition and
+skew on a leaf that gains a spare register; and scan. It ran its own
+simulations of the patched RTL for the first four and static timing of a first
+ECO layout (on the 24 um spare grid of that time, with one AO22 and one
+buffer in each group) for the others. Table 7 gives its findings.
+
+.. list-table:: Table 7. Drained interrupt and spare cells
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - (case 6) The patch needs five AO22 gates beside the control unit, and
+       each group held one, so three came from groups 32 to 38 um away. The
+       release's drivers, sized for their own loads, then reached them: 46
+       pins over the 100 ps data limit at SS_aged, the worst 157.5 ps on a
+       net whose INVx1 gained a spare 40 um off. The plan's reach figures
+       covered the spare's own output and not the driver that must reach it.
+     - serious
+     - The grid pitch became 20 um and a group holds two AO22 and two
+       BUFx4 (specification, section 5.6). Each gate takes the spare whose
+       longest reach to its drivers and loads is shortest, a net stretched
+       beyond its driver's reach gets the spare buffer nearest its driver,
+       and the ECO stage stops if a changed net is over its limit once
+       routed.
+     - The ECO stage's routed check; sign-off electrical on ECO 2
+   * - D2
+     - (case 8) The ECO had no testbench patch yet, so the reference model
+       read both registers as one bit, and the registers and failure runs
+       failed on the patched RTL.
+     - serious
+     - ``eco/eco2/bench.patch`` teaches the model and the bench the new bits
+       and adds the drained runs.
+     - Sign-off bench, mutants and coverage on ECO 2; CI step ci-eco
+   * - D3
+     - (case 4) A core reset first sampled at edge d or d-1 cuts the drained
+       level short: at one cfg_clk phase no cfg_clk edge sees it and bit 1
+       stays clear, at the other it is set. The interface gave one outcome.
+     - medium
+     - Interface, section 5.3, says that bit 1 may or may not be set there
+       and that bit 0 is kept.
+     - Bench patch, drained reset runs (order only)
+   * - D4
+     - (case 3) With nothing open the engine drained 772 cycles after the
+       stop, where the interface said about 512, because a cancel step
+       cannot follow another at once.
+     - low
+     - Interface, section 5.3, gives about 770 cycles and why.
+     - Bench patch, drained runs
+   * - D5
+     - (case 1) A bit 1 left from an earlier, resumed stop reads 0x3 with
+       the new failure, some 750 cycles before the new drain, and the
+       interface gave no sequence for software. With IRQ_ENABLE[1] set,
+       cfg_irq stays asserted until the resume, since a clear cannot win
+       while the engine is drained.
+     - low
+     - Interface, section 5.3, and the integration notes, section 4, give
+       the rules and the driver's sequence: clear bit 1 on the failure
+       interrupt and trust only a bit 1 set after that clear; mask bit 1
+       while a resume is put off.
+     - Bench patch, software sequence run
+
+The other cases showed no fault. A drain and a clear of bit 1 in the same
+cycle leave the bit set, and a resume write, which always lands between
+cfg_clk edges through the bridge, does not hide even a drained level of one
+cycle (case 2). A cfg reset alone and both resets together, at 13 offsets
+around the drain and both cfg_clk phases, matched the interface (case 4).
+The new register paths meet hold without delay cells, because the core and
+cfg spare registers stand on leaves of equal depth: the tightest, from the
+core_clk spare to the cfg_clk spare, had +27.1 ps at FF and +29.4 ps at
+FF_aged on the first layout, like the release's own failure_core to
+failure_q path (case 5). Setup on the new paths had +181.2 ps (case 6). The
+ECO rewires only the spares' data pins, so no clock pin moves and no leaf
+gains a sink (case 7), and the used spares keep their shift connections, so
+the chains are unchanged (case 8). ECO 2 takes the cfg_clk spare registers
+nearest the control unit, and the review's figures for cases 5 to 8 are those
+of the first layout; the ECO's own sign-off run times the final one.

@@ -415,9 +415,9 @@ registered at core_clk edge d+1 and taken into the control domain at the first c
 edge after edge d+1, like the failure level. IRQ_STATUS.drained (bit 1) is set at the
 next cfg_clk edge, the second cfg_clk edge after edge d+1, and at every later cfg_clk
 edge at which the level is still seen high. ``cfg_irq`` is registered and rises one
-cfg_clk edge later if IRQ_ENABLE[1] is set. The level falls once ENGINE.stop is cleared,
-by a resume or a core reset, and reaches the control domain with the same delay; the bit
-then stays set until software clears it. The bit therefore follows these rules:
+cfg_clk edge later if IRQ_ENABLE[1] is set. The level falls once ENGINE.stop is cleared by
+a resume and reaches the control domain with the same delay, or with ENGINE.stop in a core
+reset (below); the bit then stays set until software clears it. The bit therefore follows these rules:
 
 - A write of 1 to IRQ_STATUS[1] clears it at the cfg_clk edge that takes the write,
   unless the level is seen high at that edge: setting wins, so the bit cannot be cleared
@@ -436,13 +436,14 @@ then stays set until software clears it. The bit therefore follows these rules:
 - A bit 1 left set from an earlier stop reads the same as a new drain. Software therefore
   clears bit 1 when it takes a failure interrupt and trusts only a bit 1 set after that
   clear (integration notes, section 4).
-- A core reset alone clears ENGINE.stop and the level, and leaves both bits as they are.
-  Where the core reset is first sampled at edge d-1 or d, the level may last too short a
-  time for any cfg_clk edge to see it, so bit 1 may or may not be set, depending on the
-  cfg_clk phase. Bit 0 is kept either way.
-  A cfg reset alone clears both bits and both enables; if the engine is still stopped and
-  drained when it ends, bit 0 and bit 1 are set again at the second cfg_clk edge after the
-  control domain leaves reset. Both resets together clear everything.
+- A core reset alone clears ENGINE.stop and the registered level together, two core_clk
+  edges after the first edge a that samples it, and leaves both bits as they are. Bit 1 is
+  therefore set only if the first cfg_clk edge after edge d+1 is edge a+2 or earlier: it
+  is always set where a is d+1 or later, never where a is d-1 or earlier, and at a = d
+  only at one of the two cfg_clk phases. Bit 0 is kept either way.
+  A cfg reset alone clears both bits and both enables; if the engine is still stopped when
+  it ends, bit 0 is set again, and bit 1 too if the engine has drained, at the second
+  cfg_clk edge after the control domain leaves reset. Both resets together clear everything.
 
 5.4 Host abort
 --------------
