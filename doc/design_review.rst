@@ -665,6 +665,18 @@ buffer in each group) for the others. Table 7 gives its findings.
        interrupt and trust only a bit 1 set after that clear; mask bit 1
        while a resume is put off.
      - Bench patch, software sequence run
+   * - D6
+     - (case 4, found by the testbench patch, not the review) The interface
+       said that the level falls with the same delay as it rises, so a core
+       reset first sampled at edge a would still show the level at a cfg_clk
+       edge at a+3. The RTL resets the registered level with ENGINE.stop at
+       a+2, as it does the failure level, and the bench's sweep read
+       ``00000111`` where the text gave ``00001111``.
+     - low
+     - Interface, section 5.3, gives the RTL's rule: bit 1 is set only if the
+       first cfg_clk edge after d+1 is a+2 or earlier. The bench checks that
+       rule.
+     - Bench patch, drained core-reset sweep
 
 The other cases showed no fault. A drain and a clear of bit 1 in the same
 cycle leave the bit set, and a resume write, which always lands between
