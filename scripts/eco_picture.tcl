@@ -49,7 +49,7 @@ if {[info exists ::env(SPARE_CELLS)]} {
     set spares [highlight_file $::env(SPARE_CELLS) {^(spare_\S+)} 1]
     puts "picture: $spares spare cells highlighted"
 }
-set added [highlight_file $cells_file {^(?:added\s+|(?:register|gate)\s+\S+\s+)(\S+)} 2]
+set added [highlight_file $cells_file {^(?:added\s+|(?:register|gate|buffer)\s+\S+\s+)(\S+)} 2]
 puts "picture: $added added or used cells highlighted"
 
 set die [$block getDieArea]
