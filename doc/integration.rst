@@ -19,6 +19,15 @@ its SDC views give those periods, and its netlist and SPEF differ in their cells
 the layout was made anew from the RTL. Its power is higher (section 2.5). The chip's
 abstract and floorplan can stay as they are for release 3.0.
 
+Release 3.1 is release 3.0's RTL laid out again with 816 spare cells (specification,
+section 5.6). Its LEF abstract equals release 3.0's byte for byte, and its Liberty views,
+netlist and SPEF are those of the new layout. Release 3.2 (ECO 2) is a metal-only change
+of release 3.1: every cell and fill cell keeps its master and place, and M6 to M9 with V5
+to V9 are unchanged, so only the masks of M1 to M5 and V1 to V4 change. Its pins, pin
+order, outline and LEF abstract are release 3.1's (the LEF equals release 3.0's too). Its
+netlist, SPEF and Liberty views change where the ECO's nets run, and software sees the
+new interrupt bit (section 4).
+
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
    :widths: 14 24 62
