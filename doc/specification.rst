@@ -20,8 +20,10 @@ and the engine drains.
 
 The block is one flat level on ASAP7 with twelve SRAM macros and about 50,000 instances.
 Its main clock, core_clk, runs at 1.2 GHz (0.833 ns) at the SS corner (0.63 V, 100 C)
-with the long-life aging derate. Release 3.0 is this speed grade. Release 2.0 is the
-1.0 GHz grade of the same RTL, outline and pins. The engine moves one 128-bit beat a cycle
+with the long-life aging derate. Release 3.0 is this speed grade. Release 3.1 is the same
+RTL laid out again with spare cells, and release 3.2 adds the drained interrupt to it as a
+change of the metal layers alone (ECO 2). Release 2.0 is the 1.0 GHz grade of the same
+RTL, outline and pins. The engine moves one 128-bit beat a cycle
 in each direction, or 19.2 GB/s of bus rate at 1.2 GHz. The requirement is 16.0 GB/s in
 each direction, which covers two 64GFC ports at line rate (2 x 6.4 GB/s of payload). The
 interface document gives the ports, messages and registers.
@@ -846,8 +848,9 @@ branch after routing, and a 30 um branch read 79 ps in the tree stage's estimate
 gate gets a BUFx4 of its own beside it, fed from the nearest net one level higher.
 That buffer takes the place of the leaf level, so the macro keeps the leaves' clock
 arrival, where hanging the gate on the higher net alone clocked one macro about 30 ps
-early and took the skew over 80 ps (release 3.1's first layout). The other clock gates are sinks of the tree with a tree of
-their own behind them: the divider's, those of the RTL (the staging ring's frame classes,
+early and took the skew over 80 ps (release 3.1's first layout).
+
+The other clock gates are sinks of the tree with a tree of their own behind them: the divider's, those of the RTL (the staging ring's frame classes,
 the login table, the sequencer's group numbers, the scratch register) and those that
 synthesis puts on every group of 16 or more register bits that share an enable, 385 in
 release 2.0. The tree is sized at SS_aged, where the 70 ps limit binds (a leaf can drive
