@@ -11,7 +11,7 @@
 # its configuration is signoff/wae_$(ECO).toml.
 
 ECO         ?=
-ECO_TARGETS := eco-gds eco-views eco-signoff eco-equiv eco-function eco-picture eco-except
+ECO_TARGETS := eco-gds eco-views eco-signoff eco-equiv eco-function eco-picture eco-except eco-nets
 ECO_GOALS   := $(filter $(ECO_TARGETS),$(MAKECMDGOALS))
 
 .PHONY: $(ECO_TARGETS)
@@ -202,6 +202,11 @@ eco-equiv: $(ECO_FLOW)/6_final.odb $(ECO_SYNTH)
 eco-function: $(ECO_DESIGN) $(GRADE_SS_AGED) $(GRADE_FF_AGED)
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out build/signoff/ci-$(ECO)-function
+
+# The nets whose routing the ECO changed, with their lengths and layers
+eco-nets: $(ECO_FLOW)/6_final.odb
+	python3 scripts/eco_net_lengths.py $(FLOW_BUILD)/6_final.def $(ECO_FLOW)/6_final.def > $(ECO_DIR)/eco_nets.txt
+	@head -n 1 $(ECO_DIR)/eco_nets.txt
 
 # The routed block with the ECO's added cells, or the spares that it used,
 # highlighted
