@@ -504,3 +504,103 @@ Table 1 lists every run with its figures and the title of its record.
      - 12,205
      - 75,684
      - Release 3.0
+   * - L1
+     - release 3.1 routed: 574 spares on a 24 um grid, SRAM gates on a higher net; own skew check failed (83.7 ps)
+     - +15.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12,251
+     - 76,245
+     - Release 3.1: spare cells and SRAM gate branch
+   * - L2
+     - release 3.1: SRAM gates on a leaves' parent up to 30 um; tree stage stopped on a 78.7 ps clock pin
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,026
+     - 73,842
+     - Release 3.1: spare cells and SRAM gate branch
+   * - L3
+     - release 3.1 routed: branch buffer over 15 um, 24 um spare grid
+     - +17.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12,322
+     - 76,413
+     - Release 3.1: spare cells and SRAM gate branch
+   * - L4
+     - release 3.1 routed: 816 spares on a 20 um grid, branch buffers; kept
+     - +17.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 12,271
+     - 76,907
+     - Release 3.1: spare cells and SRAM gate branch
+   * - E1
+     - ECO 2 on L3: frozen check passed; 46 pins over the data limit
+     - +17.0
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12,322
+     - 76,413
+     - Release 3.2: ECO 2
+   * - E2
+     - ECO 2 on L3 with far spare buffers: stage stopped on 21 nets over their limit
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - -
+     - Release 3.2: ECO 2
+   * - E3
+     - ECO 2 on L4: 24 gates, 4 registers, 8 buffers from spares, 67 nets changed; kept
+     - +17.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 12,271
+     - 76,907
+     - Release 3.2: ECO 2
+   * - SO13
+     - sign-off of L4 in the working tree: every check passed but rtl, which ended out of memory beside another run; own checks passed
+     - +18.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,271
+     - 76,907
+     - Release 3.1: spare cells and SRAM gate branch
+   * - SO14
+     - make signoff, clean checkout of 5380398: release 3.1, SIGNOFF PASS (28 passed) and every own check, recorded
+     - +18.3
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,271
+     - 76,907
+     - Release 3.1: spare cells and SRAM gate branch
+   * - SO14 ECO
+     - make signoff, the same run: release 3.2 (ECO 2), SIGNOFF FAIL: 28 passed, equiv left 33 registers undecided; recorded
+     - +18.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,271
+     - 76,907
+     - Release 3.2: ECO 2
