@@ -60,7 +60,7 @@
       "+test=traffic +seed=1",
       "+test=abort",
       "+test=errors",
-      "+test=failure",
+      "+test=failures",
       "+test=failure_offsets",
       "+test=cancel",
       "+test=contexts",

@@ -133,6 +133,7 @@ module wae
   logic        brg_error;
   logic        brg_core_ready;
   logic        brg_failure;
+  logic        brg_drained;
 
   // -----------------------------------------------------------
   // Eastbound path
@@ -232,6 +233,7 @@ module wae
   // -----------------------------------------------------------
 
   logic         sts_stop;
+  logic         sts_drained;
   logic         spl_closed_none;
 
   // Stamps returned by the failure walk
@@ -503,6 +505,7 @@ module wae
     .sts_ack_valid    (sts_ack_valid),
     .sts_ack_group    (sts_ack_group),
     .sts_stop         (sts_stop),
+    .sts_drained      (sts_drained),
     .spl_closed_none  (spl_closed_none),
     .egr_drained      (egr_drained),
     .spl_release_valid (spl_release_valid),
@@ -588,7 +591,8 @@ module wae
     .brg_rdata      (brg_rdata),
     .brg_error      (brg_error),
     .brg_core_ready (brg_core_ready),
-    .brg_failure    (brg_failure)
+    .brg_failure    (brg_failure),
+    .brg_drained    (brg_drained)
   );
 
   wae_cfg_bridge u_cfg_bridge (
@@ -603,9 +607,11 @@ module wae
     .brg_error            (brg_error),
     .brg_core_ready       (brg_core_ready),
     .brg_failure          (brg_failure),
+    .brg_drained          (brg_drained),
     .core_clk             (core_clk),
     .core_reset_n         (core_reset_n),
     .sts_stop             (sts_stop),
+    .sts_drained          (sts_drained),
     .cfg_enable           (cfg_enable),
     .cfg_session          (cfg_session),
     .cfg_burst            (cfg_burst),

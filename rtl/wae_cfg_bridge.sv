@@ -17,11 +17,13 @@ module wae_cfg_bridge
   output logic        brg_error,
   output logic        brg_core_ready,
   output logic        brg_failure,
+  output logic        brg_drained,
 
   // core_clk side
   input  logic        core_clk,
   input  logic        core_reset_n,
   input  logic        sts_stop,
+  input  logic        sts_drained,
   output logic        cfg_enable,
   output logic [7:0]  cfg_session,
   output logic [23:0] cfg_burst,
@@ -66,6 +68,7 @@ module wae_cfg_bridge
   logic [31:0] result_rdata;
   logic        result_error;
   logic        failure_core;
+  logic        drained_core;
 
   logic        core_take;
   logic        core_decode;
@@ -220,12 +223,15 @@ module wae_cfg_bridge
     end
   end
 
-  // Failure level
+  // Failure and drained levels
   always_ff @(posedge core_clk) begin
-    if (!core_reset_q)
+    if (!core_reset_q) begin
       failure_core <= 1'b0;
-    else
+      drained_core <= 1'b0;
+    end else begin
       failure_core <= sts_stop;
+      drained_core <= sts_drained;
+    end
   end
 
   // ===========================================================
@@ -236,6 +242,7 @@ module wae_cfg_bridge
   logic done_q;
   logic core_ready_q;
   logic failure_q;
+  logic drained_q;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
@@ -244,9 +251,11 @@ module wae_cfg_bridge
       done_q       <= 1'b0;
       core_ready_q <= 1'b0;
       failure_q    <= 1'b0;
+      drained_q    <= 1'b0;
     end else begin
       done_q    <= waiting && handshake_idle;
       failure_q <= failure_core;
+      drained_q <= drained_core;
 
       if (ctl_req_valid) begin
         req_level <= !req_level;
@@ -267,5 +276,6 @@ module wae_cfg_bridge
   assign brg_error      = result_error;
   assign brg_core_ready = core_ready_q;
   assign brg_failure    = failure_q;
+  assign brg_drained    = drained_q;
 
 endmodule

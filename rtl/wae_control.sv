@@ -38,7 +38,8 @@ module wae_control (
   input  logic [31:0] brg_rdata,
   input  logic        brg_error,
   input  logic        brg_core_ready,
-  input  logic        brg_failure
+  input  logic        brg_failure,
+  input  logic        brg_drained
 );
 
   // ===========================================================
@@ -228,7 +229,9 @@ module wae_control (
   // ===========================================================
 
   logic        irq_failure;
+  logic        irq_drained;
   logic        irq_enable;
+  logic        irq_drained_enable;
   logic [31:0] scratch;
   logic        failure_q;
   logic        failure_rise;
@@ -240,13 +243,15 @@ module wae_control (
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      irq_failure <= 1'b0;
-      irq_enable  <= 1'b0;
-      failure_q   <= 1'b0;
-      irq_q       <= 1'b0;
+      irq_failure        <= 1'b0;
+      irq_drained        <= 1'b0;
+      irq_enable         <= 1'b0;
+      irq_drained_enable <= 1'b0;
+      failure_q          <= 1'b0;
+      irq_q              <= 1'b0;
     end else begin
       failure_q <= brg_failure;
-      irq_q     <= irq_failure && irq_enable;
+      irq_q     <= (irq_failure && irq_enable) || (irq_drained && irq_drained_enable);
 
       // A new failure wins over a clear in the same cycle
       if (failure_rise)
@@ -254,8 +259,16 @@ module wae_control (
       else if (local_write && (start_addr[3:2] == REG_IRQ_STATUS) && w_data[0])
         irq_failure <= 1'b0;
 
-      if (local_write && (start_addr[3:2] == REG_IRQ_ENABLE))
-        irq_enable <= w_data[0];
+      // A high drained level wins over a clear
+      if (brg_drained)
+        irq_drained <= 1'b1;
+      else if (local_write && (start_addr[3:2] == REG_IRQ_STATUS) && w_data[1])
+        irq_drained <= 1'b0;
+
+      if (local_write && (start_addr[3:2] == REG_IRQ_ENABLE)) begin
+        irq_enable         <= w_data[0];
+        irq_drained_enable <= w_data[1];
+      end
     end
   end
 
@@ -279,8 +292,8 @@ module wae_control (
   always_comb begin
     case (start_addr[3:2])
       REG_ID:         local_rdata = ID_VALUE;
-      REG_IRQ_STATUS: local_rdata = {31'b0, irq_failure};
-      REG_IRQ_ENABLE: local_rdata = {31'b0, irq_enable};
+      REG_IRQ_STATUS: local_rdata = {30'b0, irq_drained, irq_failure};
+      REG_IRQ_ENABLE: local_rdata = {30'b0, irq_drained_enable, irq_enable};
       default:        local_rdata = scratch;
     endcase
   end

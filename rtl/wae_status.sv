@@ -32,6 +32,7 @@ module wae_status
   output logic                  sts_ack_valid,
   output logic [GROUP_BITS-1:0] sts_ack_group,
   output logic                  sts_stop,
+  output logic                  sts_drained,
   input  logic                  spl_closed_none,
   input  logic                  egr_drained,
 
@@ -549,6 +550,10 @@ module wae_status
   end
 
   assign sts_stop = stop_q;
+
+  // Drained as the resume checks it. stop_q is added because stop_seen_q
+  // still shows the stop in the cycle after a resume.
+  assign sts_drained = stop_q && stop_seen_q && spl_closed_none && egr_drained;
 
   // -----------------------------------------------------------
   // Counters

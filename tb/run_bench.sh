@@ -15,6 +15,7 @@ test=traffic,seed=1
 test=traffic,seed=2
 test=errors
 test=failure
+test=drained
 test=failure_offsets
 test=cancel
 test=contexts

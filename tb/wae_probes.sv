@@ -17,7 +17,11 @@ module wae_probes
   input logic                  request_reset_n,
   input logic                  take,
   input logic                  finish,
-  input logic                  take_reset_n
+  input logic                  take_reset_n,
+  input logic                  engine_stop,
+  input logic                  engine_stop_seen,
+  input logic                  closed_none,
+  input logic                  egress_drained
 );
 
   realtime core_rise;
@@ -40,6 +44,8 @@ module wae_probes
   bit                    retake;
   bit                    cfg_armed;
   bit                    bridge_armed;
+  bit                    drained;
+  bit                    drained_before;
   int                    cycle;
 
   initial begin
@@ -54,6 +60,7 @@ module wae_probes
     retake           = 1'b0;
     cfg_armed        = 1'b0;
     bridge_armed     = 1'b0;
+    drained_before   = 1'b0;
     cycle            = 0;
   end
 
@@ -141,6 +148,15 @@ module wae_probes
     take_reset_before    = take_reset_n;
   end
 
+  // Drained after the edge just passed: the terms of a resume that the next
+  // cycle would take, with ENGINE.stop still set
+  always @(negedge core_clk) begin
+    drained = engine_stop === 1'b1 && engine_stop_seen === 1'b1 && closed_none === 1'b1 && egress_drained === 1'b1;
+    if (drained && !drained_before)
+      probe_drained_at = core_rise;
+    drained_before = drained;
+  end
+
 endmodule
 
 // Only the bench script compiles this file. The bench that sign-off runs
@@ -150,13 +166,17 @@ endmodule
 bind wae_tb wae_probes #(
   .CFG_RESETS (1)
 ) u_probes (
-  .core_clk        (core_clk),
-  .cfg_clk         (dut.cfg_clk),
-  .core_cfg_phase  (core_cfg_phase),
-  .cfg_resets_n    ({dut.u_control.reset_q}),
-  .request         (dut.u_cfg_bridge.ctl_req_valid),
-  .request_reset_n (dut.u_cfg_bridge.cfg_reset_n),
-  .take            (dut.u_cfg_bridge.core_take),
-  .finish          (dut.u_cfg_bridge.core_finish),
-  .take_reset_n    (dut.u_cfg_bridge.core_reset_q)
+  .core_clk         (core_clk),
+  .cfg_clk          (dut.cfg_clk),
+  .core_cfg_phase   (core_cfg_phase),
+  .cfg_resets_n     ({dut.u_control.reset_q}),
+  .request          (dut.u_cfg_bridge.ctl_req_valid),
+  .request_reset_n  (dut.u_cfg_bridge.cfg_reset_n),
+  .take             (dut.u_cfg_bridge.core_take),
+  .finish           (dut.u_cfg_bridge.core_finish),
+  .take_reset_n     (dut.u_cfg_bridge.core_reset_q),
+  .engine_stop      (dut.u_status.stop_q),
+  .engine_stop_seen (dut.u_status.stop_seen_q),
+  .closed_none      (dut.u_status.spl_closed_none),
+  .egress_drained   (dut.u_status.egr_drained)
 );
