@@ -67,7 +67,12 @@
       "+test=ring_full",
       "+test=resets",
       "+test=reset_lengths",
-      "+test=registers"
+      "+test=registers",
+      "+test=stop_port +seed=1",
+      "+test=stop_busy",
+      "+test=results",
+      "+test=enable_off",
+      "+test=zero_length"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,6 +16,9 @@ test=traffic,seed=2
 test=errors
 test=failure
 test=drained
+test=stop_port,seed=1
+test=stop_port,seed=2
+test=stop_busy
 test=failure_offsets
 test=cancel
 test=contexts
@@ -27,7 +30,10 @@ test=reset_offsets,seed=1,verilator+rand+reset+2,verilator+seed+1
 test=reset_offsets,seed=2,verilator+rand+reset+2,verilator+seed+2
 test=reset_accesses,seed=1,verilator+rand+reset+2,verilator+seed+3
 test=registers
-test=abort"
+test=abort
+test=results
+test=enable_off
+test=zero_length"
 
 # Runs named on the command line, as "test=traffic,seed=2", replace the list
 if [ $# -gt 0 ]; then

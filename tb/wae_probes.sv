@@ -46,6 +46,7 @@ module wae_probes
   bit                    bridge_armed;
   bit                    drained;
   bit                    drained_before;
+  logic                  stop_before;
   int                    cycle;
 
   initial begin
@@ -61,6 +62,7 @@ module wae_probes
     cfg_armed        = 1'b0;
     bridge_armed     = 1'b0;
     drained_before   = 1'b0;
+    stop_before      = 1'b0;
     cycle            = 0;
   end
 
@@ -155,6 +157,13 @@ module wae_probes
     if (drained && !drained_before)
       probe_drained_at = core_rise;
     drained_before = drained;
+  end
+
+  // Edge that loaded ENGINE.stop
+  always @(negedge core_clk) begin
+    if (engine_stop === 1'b1 && stop_before !== 1'b1)
+      probe_stop_at = core_rise;
+    stop_before = engine_stop;
   end
 
 endmodule
