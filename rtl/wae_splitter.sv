@@ -496,9 +496,11 @@ module wae_splitter
 
   // The command's last beat is on the beat stream one cycle after its
   // record, so its CRC verdict is on ing_bad now. So is that of an ABTS,
-  // whose last beat is beat 1.
+  // whose last beat is beat 1. A write with FCP_DL 0 would hold a context
+  // that no data frame ever stamps, so it is refused like one of the wrong
+  // length.
   assign cmd_written  = cmd_write_q & !ing_bad;
-  assign cmd_eligible = cmd_written & cmd_full_q;
+  assign cmd_eligible = cmd_written & cmd_full_q & (cmd_dl_q != 32'h0);
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -543,7 +545,7 @@ module wae_splitter
   logic       data_first;
   logic [1:0] s2_class;
 
-  assign data_match = cfg_enable & s2_low_q & !s2_stale_q & s2_hit_q & (s2_entry_login_q == s2_login_q) & (s2_entry_oxid_q == s2_oxid_q);
+  assign data_match = s2_low_q & !s2_stale_q & s2_hit_q & (s2_entry_login_q == s2_login_q) & (s2_entry_oxid_q == s2_oxid_q);
   assign data_open  = data_match & (s2_state_q == CTX_OPEN);
   assign data_ours  = data_open & !s2_aborted_q;
   assign data_held  = (data_open & s2_aborted_q) | (data_match & ((s2_state_q == CTX_CLOSED) | (s2_state_q == CTX_RESPONDING)));
