@@ -1215,6 +1215,7 @@ module wae_splitter
     .event_xfer    (framer_xfer),
     .event_error   (framer_error),
     .event_silent  (framer_silent),
+    .event_first   (ctx_first[e2_ctx_q]),
     .event_ctx     (e2_ctx_q),
     .event_offset  (e2_offset_q),
     .event_length  (e2_length_q),

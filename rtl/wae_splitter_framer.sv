@@ -27,6 +27,7 @@ module wae_splitter_framer (
   input  logic         event_xfer,
   input  logic         event_error,
   input  logic         event_silent,
+  input  logic         event_first,
   input  logic [7:0]   event_ctx,
   input  logic [31:0]  event_offset,
   input  logic [31:0]  event_length,
@@ -191,45 +192,97 @@ module wae_splitter_framer (
   end
 
   // -----------------------------------------------------------
-  // Event queue
+  // Event slots
   // -----------------------------------------------------------
 
-  logic        slot_xfer_q     [EVENTS];
-  logic        slot_error_q    [EVENTS];
-  logic        slot_silent_q   [EVENTS];
-  logic [7:0]  slot_ctx_q      [EVENTS];
-  logic [31:0] slot_offset_q   [EVENTS];
-  logic [31:0] slot_length_q   [EVENTS];
-  logic        slot_fetched_q  [EVENTS];
-  logic        slot_inflight_q [EVENTS];
-  logic [4:0]  slot_login_q    [EVENTS];
-  logic [15:0] slot_oxid_q     [EVENTS];
-  logic        slot_port_q     [EVENTS];
-  logic [1:0]  event_write_q;
-  logic [1:0]  event_read_q;
-  logic [2:0]  event_count_q;
-  logic        event_pop;
+  logic [EVENTS-1:0] slot_valid_q;
+  logic [EVENTS-1:0] slot_wait_q;
+  logic [EVENTS-1:0] slot_before_q [EVENTS];
+  logic [EVENTS-1:0] slot_xfer_q;
+  logic [EVENTS-1:0] slot_error_q;
+  logic [EVENTS-1:0] slot_silent_q;
+  logic [7:0]        slot_ctx_q      [EVENTS];
+  logic [31:0]       slot_offset_q   [EVENTS];
+  logic [31:0]       slot_length_q   [EVENTS];
+  logic [EVENTS-1:0] slot_fetched_q;
+  logic [EVENTS-1:0] slot_inflight_q;
+  logic [4:0]        slot_login_q    [EVENTS];
+  logic [15:0]       slot_oxid_q     [EVENTS];
+  logic [EVENTS-1:0] slot_port_q;
+  logic [2:0]        event_count_q;
+  logic [1:0]        push_slot;
+  logic [1:0]        first_held;
+  logic              push_wait;
+  logic              take_event;
+  logic              skip_event;
+  logic [1:0]        event_head_q;
+  logic [1:0]        head;
+  logic              head_valid;
+
+  // Lowest free slot
+  always_comb begin
+    push_slot = '0;
+    for (int e = EVENTS - 1; e >= 0; e--) begin
+      if (!slot_valid_q[e]) begin
+        push_slot = 2'(e);
+      end
+    end
+  end
+
+  // An event waits while its context's first transfer-ready is still in
+  // the search or in the queue here. It counts as left once taken for its
+  // frame, which this cycle's take may do.
+  for (genvar f = 0; f < FIRSTS; f++) begin : g_held
+    assign first_held[f] = ((first_count_q == 2'd2) | ((first_count_q == 2'd1) & (first_read_q == 1'(f))))
+                         & (first_ctx_q[f] == event_ctx)
+                         & !(first_pop & (first_read_q == 1'(f)));
+  end
+
+  assign push_wait = event_first | (|first_held);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      event_write_q <= '0;
-      event_read_q  <= '0;
+      slot_valid_q  <= '0;
+      slot_wait_q   <= '0;
       event_count_q <= '0;
+      for (int e = 0; e < EVENTS; e++) begin
+        slot_before_q[e] <= '0;
+      end
     end else begin
-      event_write_q <= event_write_q + {1'b0, event_push};
-      event_read_q  <= event_read_q + {1'b0, event_pop};
-      event_count_q <= event_count_q + {2'b00, event_push} - {2'b00, event_pop};
+      event_count_q <= event_count_q + {2'b00, event_push} - {2'b00, take_event} - {2'b00, skip_event};
+
+      for (int e = 0; e < EVENTS; e++) begin
+        if (first_pop & (slot_ctx_q[e] == first_ctx_q[first_read_q])) begin
+          slot_wait_q[e] <= 1'b0;
+        end
+        if (event_push & (push_slot != 2'(e))) begin
+          slot_before_q[e][push_slot] <= 1'b0;
+        end
+      end
+
+      if (take_event) begin
+        slot_valid_q[event_head_q] <= 1'b0;
+      end
+      if (skip_event) begin
+        slot_valid_q[head] <= 1'b0;
+      end
+
+      if (event_push) begin
+        slot_valid_q[push_slot]  <= 1'b1;
+        slot_wait_q[push_slot]   <= push_wait;
+        slot_before_q[push_slot] <= ~(EVENTS'(1) << push_slot);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (event_push) begin
-      slot_xfer_q[event_write_q]   <= event_xfer;
-      slot_error_q[event_write_q]  <= event_error;
-      slot_silent_q[event_write_q] <= event_silent;
-      slot_ctx_q[event_write_q]    <= event_ctx;
-      slot_offset_q[event_write_q] <= event_offset;
-      slot_length_q[event_write_q] <= event_length;
+      slot_xfer_q[push_slot]   <= event_xfer;
+      slot_error_q[push_slot]  <= event_error;
+      slot_silent_q[push_slot] <= event_silent;
+      slot_ctx_q[push_slot]    <= event_ctx;
+      slot_offset_q[push_slot] <= event_offset;
+      slot_length_q[push_slot] <= event_length;
     end
   end
 
@@ -239,27 +292,31 @@ module wae_splitter_framer (
   // Context fetch, first transfer-readies ahead of events
   // -----------------------------------------------------------
 
-  logic        candidate_valid;
-  logic        candidate_first;
-  logic [1:0]  candidate;
-  logic        fetch_valid_q;
-  logic        fetch_first_q;
-  logic [1:0]  fetch_slot_q;
-  logic [7:0]  fetch_ctx_q;
-  logic        capture_q;
-  logic        capture_first_q;
-  logic [1:0]  capture_slot_q;
-  logic        fetch_load;
+  logic              candidate_valid;
+  logic              candidate_first;
+  logic [1:0]        candidate;
+  logic [EVENTS-1:0] fetch_set;
+  logic              fetch_valid_q;
+  logic              fetch_first_q;
+  logic [1:0]        fetch_slot_q;
+  logic [7:0]        fetch_ctx_q;
+  logic              capture_q;
+  logic              capture_first_q;
+  logic [1:0]        capture_slot_q;
+  logic              fetch_load;
 
-  // Oldest entry not yet fetched and not in flight
+  // Oldest entry not waiting, not yet fetched and not in flight. Slots of
+  // one context wait and stop waiting together, so they are read in order.
+  assign fetch_set = slot_valid_q & ~slot_wait_q & ~slot_fetched_q & ~slot_inflight_q;
+
   always_comb begin
     candidate_valid = 1'b0;
     candidate_first = 1'b0;
     candidate       = '0;
-    for (int i = EVENTS - 1; i >= 0; i--) begin
-      if ((3'(i) < event_count_q) & !slot_fetched_q[event_read_q + 2'(i)] & !slot_inflight_q[event_read_q + 2'(i)]) begin
+    for (int e = 0; e < EVENTS; e++) begin
+      if (fetch_set[e] & !(|(fetch_set & slot_before_q[e]))) begin
         candidate_valid = 1'b1;
-        candidate       = event_read_q + 2'(i);
+        candidate       = 2'(e);
       end
     end
     for (int i = FIRSTS - 1; i >= 0; i--) begin
@@ -275,12 +332,10 @@ module wae_splitter_framer (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fetch_valid_q <= 1'b0;
-      capture_q     <= 1'b0;
-      for (int e = 0; e < EVENTS; e++) begin
-        slot_fetched_q[e]  <= 1'b0;
-        slot_inflight_q[e] <= 1'b0;
-      end
+      fetch_valid_q   <= 1'b0;
+      capture_q       <= 1'b0;
+      slot_fetched_q  <= '0;
+      slot_inflight_q <= '0;
       for (int f = 0; f < FIRSTS; f++) begin
         first_fetched_q[f]  <= 1'b0;
         first_inflight_q[f] <= 1'b0;
@@ -289,8 +344,8 @@ module wae_splitter_framer (
       capture_q <= fetch_issued;
 
       if (event_push) begin
-        slot_fetched_q[event_write_q]  <= 1'b0;
-        slot_inflight_q[event_write_q] <= 1'b0;
+        slot_fetched_q[push_slot]  <= 1'b0;
+        slot_inflight_q[push_slot] <= 1'b0;
       end
 
       if (first_take) begin
@@ -349,6 +404,121 @@ module wae_splitter_framer (
   assign done_ctx   = slot_ctx_q[capture_slot_q];
 
   // -----------------------------------------------------------
+  // Source choice, round robin a cycle ahead of the take
+  // -----------------------------------------------------------
+
+  localparam logic [1:0] SOURCE_REFUSE = 2'd0;
+  localparam logic [1:0] SOURCE_FIRST  = 2'd1;
+  localparam logic [1:0] SOURCE_EVENT  = 2'd2;
+
+  logic [EVENTS-1:0] head_set;
+  logic              first_capture;
+  logic              event_capture;
+  logic              refuse_wait;
+  logic              first_wait;
+  logic              event_wait;
+  logic              pick_refuse;
+  logic              pick_first;
+  logic              pick_event;
+  logic              pick_refuse_q;
+  logic              pick_first_q;
+  logic              pick_event_q;
+  logic [1:0]        last_source_q;
+  logic [4:0]        login_entry_q;
+  logic              build_free;
+  logic              take_refuse;
+  logic              take_first;
+
+  // The oldest slot that does not wait leads the events
+  assign head_set = slot_valid_q & ~slot_wait_q;
+
+  always_comb begin
+    head_valid = 1'b0;
+    head       = '0;
+    for (int e = 0; e < EVENTS; e++) begin
+      if (head_set[e] & !(|(head_set & slot_before_q[e]))) begin
+        head_valid = 1'b1;
+        head       = 2'(e);
+      end
+    end
+  end
+
+  // An entry whose fields arrive this cycle counts as waiting, and its login
+  // index is taken from the RAM, so that the registered choice adds no cycle
+  assign first_capture = capture_q & capture_first_q & (capture_slot_q[0] == first_read_q);
+  assign event_capture = capture_q & !capture_first_q & (capture_slot_q == head);
+  assign refuse_wait   = (refuse_count != 2'd0) | refuse_push;
+  assign first_wait    = (first_count_q != 2'd0) & (first_fetched_q[first_read_q] | first_capture);
+  assign event_wait    = head_valid & (slot_fetched_q[head] | event_capture) & !slot_silent_q[head];
+
+  // Of the sources with a frame to build, the first after the one last
+  // taken
+  always_comb begin
+    pick_refuse = 1'b0;
+    pick_first  = 1'b0;
+    pick_event  = 1'b0;
+    case (last_source_q)
+      SOURCE_REFUSE: begin
+        pick_first  = first_wait;
+        pick_event  = !first_wait & event_wait;
+        pick_refuse = !first_wait & !event_wait & refuse_wait;
+      end
+      SOURCE_FIRST: begin
+        pick_event  = event_wait;
+        pick_refuse = !event_wait & refuse_wait;
+        pick_first  = !event_wait & !refuse_wait & first_wait;
+      end
+      default: begin
+        pick_refuse = refuse_wait;
+        pick_first  = !refuse_wait & first_wait;
+        pick_event  = !refuse_wait & !first_wait & event_wait;
+      end
+    endcase
+  end
+
+  // A choice made in the cycle of a take is stale, but the build is never
+  // free in the cycle after a take, so it is never used.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pick_refuse_q <= 1'b0;
+      pick_first_q  <= 1'b0;
+      pick_event_q  <= 1'b0;
+      last_source_q <= SOURCE_EVENT;
+    end else begin
+      pick_refuse_q <= pick_refuse;
+      pick_first_q  <= pick_first;
+      pick_event_q  <= pick_event;
+      if (take_refuse) begin
+        last_source_q <= SOURCE_REFUSE;
+      end else if (take_first) begin
+        last_source_q <= SOURCE_FIRST;
+      end else if (take_event) begin
+        last_source_q <= SOURCE_EVENT;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_head_q  <= head;
+    if (pick_first) begin
+      login_entry_q <= first_capture ? fetch_login : first_login_q[first_read_q];
+    end else begin
+      login_entry_q <= event_capture ? fetch_login : slot_login_q[head];
+    end
+  end
+
+  assign take_refuse = build_free & pick_refuse_q;
+  assign take_first  = build_free & pick_first_q & !login_busy;
+  assign take_event  = build_free & pick_event_q & !login_busy;
+  assign refuse_pop  = take_refuse;
+  assign first_pop   = take_first;
+  assign login_entry = login_entry_q;
+
+  // A silent entry, for an aborted exchange, frees its context at its fetch
+  // like a response and then leaves without a frame.
+  assign skip_event = head_valid & slot_fetched_q[head] & slot_silent_q[head];
+
+  // -----------------------------------------------------------
   // Build, head CRC and then the CRC field
   // -----------------------------------------------------------
 
@@ -361,13 +531,6 @@ module wae_splitter_framer (
   frame_t       build_q;
   logic         build_port_q;
   logic         build_to_cur;
-  logic         build_free;
-  logic         first_ready;
-  logic         event_ready;
-  logic         take_refuse;
-  logic         take_first;
-  logic         take_event;
-  logic         skip_event;
   frame_t       refuse_frame;
   frame_t       first_frame;
   frame_t       event_frame;
@@ -380,23 +543,8 @@ module wae_splitter_framer (
   logic [31:0]  head_128;
   logic [31:0]  fcs;
 
-  // An event waits while any first transfer-ready does, so that one for
-  // its own context always leads.
-  assign first_ready  = (first_count_q != 2'd0) & first_fetched_q[first_read_q];
-  assign event_ready  = (event_count_q != 3'd0) & slot_fetched_q[event_read_q] & (first_count_q == 2'd0) & !first_found;
   assign build_to_cur = build_valid_q & build_stage_q & cur_free;
   assign build_free   = !build_valid_q | build_to_cur;
-  assign take_refuse  = build_free & (refuse_count != 2'd0);
-  assign take_first   = build_free & (refuse_count == 2'd0) & first_ready & !login_busy;
-  assign take_event   = build_free & (refuse_count == 2'd0) & !first_ready & event_ready & !login_busy & !slot_silent_q[event_read_q];
-  assign refuse_pop   = take_refuse;
-  assign first_pop    = take_first;
-  assign login_entry  = first_ready ? first_login_q[first_read_q] : slot_login_q[event_read_q];
-
-  // A silent entry, for an aborted exchange, frees its context at its fetch
-  // like a response and then leaves the queue without a frame.
-  assign skip_event = event_ready & slot_silent_q[event_read_q];
-  assign event_pop  = take_event | skip_event;
 
   // A refused command is answered with RX_ID FFFF
   always_comb begin
@@ -424,14 +572,14 @@ module wae_splitter_framer (
   end
 
   always_comb begin
-    event_frame.xfer   = slot_xfer_q[event_read_q];
-    event_frame.status = scsi_status(slot_error_q[event_read_q] ? STATUS_CHECK : STATUS_GOOD);
-    event_frame.rxid   = {8'h00, slot_ctx_q[event_read_q]};
+    event_frame.xfer   = slot_xfer_q[event_head_q];
+    event_frame.status = scsi_status(slot_error_q[event_head_q] ? STATUS_CHECK : STATUS_GOOD);
+    event_frame.rxid   = {8'h00, slot_ctx_q[event_head_q]};
     event_frame.did    = login_host;
     event_frame.sid    = login_target;
-    event_frame.oxid   = slot_oxid_q[event_read_q];
-    event_frame.offset = slot_xfer_q[event_read_q] ? slot_offset_q[event_read_q] : 32'h0;
-    event_frame.length = slot_xfer_q[event_read_q] ? slot_length_q[event_read_q] : 32'h0;
+    event_frame.oxid   = slot_oxid_q[event_head_q];
+    event_frame.offset = slot_xfer_q[event_head_q] ? slot_offset_q[event_head_q] : 32'h0;
+    event_frame.length = slot_xfer_q[event_head_q] ? slot_length_q[event_head_q] : 32'h0;
   end
 
   always_ff @(posedge clk) begin
@@ -448,16 +596,19 @@ module wae_splitter_framer (
     end
   end
 
+  // The frame is selected by the registered choice, off the take's path
   always_ff @(posedge clk) begin
-    if (take_refuse) begin
-      build_q      <= refuse_frame;
-      build_port_q <= head_port;
-    end else if (take_first) begin
-      build_q      <= first_frame;
-      build_port_q <= first_port_q[first_read_q];
-    end else if (take_event) begin
-      build_q      <= event_frame;
-      build_port_q <= slot_port_q[event_read_q];
+    if (take_refuse | take_first | take_event) begin
+      if (pick_refuse_q) begin
+        build_q      <= refuse_frame;
+        build_port_q <= head_port;
+      end else if (pick_first_q) begin
+        build_q      <= first_frame;
+        build_port_q <= first_port_q[first_read_q];
+      end else begin
+        build_q      <= event_frame;
+        build_port_q <= slot_port_q[event_head_q];
+      end
     end
   end
 
