@@ -93,6 +93,14 @@ module wae_status
   logic                  skid_pop;
   logic                  skid_push;
 
+  // Early decode at the port register
+  logic [7:0]            port_ctx;
+  logic                  port_status;
+  logic                  skid0_same;
+  logic                  skid1_same;
+  logic                  early_live;
+  logic                  early_fail;
+
   // Decode of the head beat
   logic                  head_valid;
   logic [BEAT-1:0]       head_beat;
@@ -114,9 +122,9 @@ module wae_status
   logic                  live_status;
   logic                  live_grant;
   logic                  unknown;
-  logic                  fail_status;
   logic                  consume;
   logic                  issue;
+  logic                  status_pop;
 
   // Context state
   logic [255:0]          expect_q;
@@ -124,28 +132,84 @@ module wae_status
   logic                  stamp_write;
   logic                  release_valid_q;
   logic [7:0]            release_ctx_q;
+  logic [1:0]            release_count_q;
+  logic [1:0]            release_count_next;
+  logic                  release_push;
+  logic                  release_pop;
+  logic [7:0]            release0_ctx_q;
+  logic [7:0]            release1_ctx_q;
+  logic                  release_read;
+  logic [7:0]            release_read_ctx;
 
-  // Scoreboard
+  // Scoreboard and stamp buffer
+  logic [30:0]           stamp_data;
+  logic                  read_now;
+  logic [7:0]            read_ctx;
+  logic                  read_hit_q;
+  logic [30:0]           read_hit_data_q;
+  logic                  write_now;
+  logic [1:0]            buffer_count_q;
+  logic [1:0]            buffer_count_next;
+  logic                  buffer_push;
+  logic                  buffer_pop;
+  logic [7:0]            buffer0_ctx_q;
+  logic [30:0]           buffer0_data_q;
+  logic [7:0]            buffer1_ctx_q;
+  logic [30:0]           buffer1_data_q;
   logic                  sb_enable;
   logic [7:0]            sb_addr;
   logic [31:0]           sb_wdata;
   logic [31:0]           sb_rdata;
 
+  // Check stage
+  logic                  check_valid_q;
+  logic                  check_live_q;
+  logic                  check_direct_q;
+  logic                  check_stamped_q;
+  logic [7:0]            check_ctx_q;
+  logic [1:0]            check_code_q;
+  logic [30:0]           check_fields_q;
+  logic [GROUP_BITS-1:0] read_group;
+  logic                  read_equal;
+  logic                  check_equal;
+  logic                  check_late;
+  logic [GROUP_BITS-1:0] check_group;
+  logic                  early_mismatch;
+
+  // Checks held for the head decode
+  logic [1:0]            held_count_q;
+  logic                  held_push;
+  logic                  held_pop;
+  logic [7:0]            held0_ctx_q;
+  logic                  held0_equal_q;
+  logic                  held0_live_q;
+  logic [GROUP_BITS-1:0] held0_group_q;
+  logic [GROUP_BITS-1:0] held0_group_now;
+  logic [7:0]            held1_ctx_q;
+  logic                  held1_equal_q;
+  logic                  held1_live_q;
+  logic [GROUP_BITS-1:0] held1_group_q;
+  logic [GROUP_BITS-1:0] held1_group_now;
+
   // Match stage
   logic                  match_valid_q;
   logic                  match_status_q;
   logic                  match_release_q;
+  logic                  match_direct_q;
+  logic                  match_equal_q;
+  logic                  match_live_q;
+  logic [GROUP_BITS-1:0] match_group_q;
   logic [7:0]            match_ctx_q;
-  logic [7:0]            match_field_q;
+  logic [1:0]            match_code_q;
   logic [63:0]           match_wide_q;
-  logic [GROUP_BITS-1:0] match_group;
-  logic [1:0]            match_code;
   logic                  match_taken;
   logic                  match_return;
   logic                  stamp_late;
   logic                  match_stamped;
   logic                  match_equal;
+  logic [GROUP_BITS-1:0] match_read_group;
   logic                  mismatch;
+  logic                  late_fail;
   logic [EVENT-1:0]      match_event;
 
   // Event queue
@@ -191,6 +255,8 @@ module wae_status
   // The ready register counts a beat that may arrive this cycle as already
   // held, so it needs no look at wan_rx_valid. It also looks at rst_n
   // itself, so that it is low from the first cycle of the unit's reset.
+  // It falls while a stamp or a walk release waits for the scoreboard, so
+  // that a status read never meets a full stamp buffer or release queue.
   assign skid_empty      = skid_count_q == 2'd0;
   assign skid_pop        = consume && !skid_empty;
   assign skid_push       = port_valid_q && !(consume && skid_empty);
@@ -202,7 +268,8 @@ module wae_status
       port_valid_q <= 1'b0;
       skid_count_q <= 2'd0;
     end else begin
-      ready_q      <= rst_n && ({1'b0, skid_count_next} + {2'b00, ready_q}) <= 3'd1;
+      ready_q      <= rst_n && ({1'b0, skid_count_next} + {2'b00, ready_q}) <= 3'd1
+                      && buffer_count_next == 2'd0 && release_count_next == 2'd0;
       port_valid_q <= wan_rx_valid && ready_q;
       skid_count_q <= skid_count_next;
     end
@@ -227,6 +294,26 @@ module wae_status
   end
 
   assign wan_rx_ready = ready_q;
+
+  // -----------------------------------------------------------
+  // Early decode at the port register
+  // -----------------------------------------------------------
+
+  // Every beat spends exactly one cycle in the port register, so a status is
+  // judged there whatever waits ahead of it in the skid. A status of the
+  // same session and context still in the skid takes the context first, and
+  // the head decode will then find this one stray.
+  assign port_ctx    = port_beat_q[7:0];
+  assign port_status = port_valid_q && port_beat_q[SOP] && port_beat_q[135:134] == RX_KIND_STATUS;
+
+  assign skid0_same  = skid_count_q != 2'd0 && skid0_q[SOP] && skid0_q[135:134] == RX_KIND_STATUS
+                       && skid0_q[15:0] == port_beat_q[15:0];
+  assign skid1_same  = skid_count_q == 2'd2 && skid1_q[SOP] && skid1_q[135:134] == RX_KIND_STATUS
+                       && skid1_q[15:0] == port_beat_q[15:0];
+
+  assign early_live  = port_status && port_beat_q[15:8] == cfg_session && expect_q[port_ctx] && !skid0_same
+                       && !skid1_same;
+  assign early_fail  = early_live && port_beat_q[23:22] == STATUS_FAILED;
 
   // -----------------------------------------------------------
   // Head decode
@@ -254,23 +341,23 @@ module wae_status
   assign live_status = event_beat && !stray && kind == RX_KIND_STATUS;
   assign live_grant  = event_beat && !stray && kind == RX_KIND_GRANT;
   assign unknown     = in_message && head_sop && kind == 2'd3;
-  assign fail_status = live_status && head_data[23:22] == STATUS_FAILED;
 
   assign stamp_write = seq_stamp_valid && seq_stamp_ok;
 
   // A grant or status waits for room even when it turns out stray, so that
   // the expect lookup stays off the skid and ready paths. It also waits
-  // while a walk release holds the scoreboard and the match stage.
+  // while a walk release takes the match stage.
   always_comb begin
     consume = head_valid;
     if (frame_beat) begin
       consume = tx_free;
     end else if (event_beat) begin
-      consume = event_room && !release_valid_q && !(kind == RX_KIND_STATUS && stamp_write);
+      consume = event_room && !release_read;
     end
   end
 
-  assign issue = consume && (live_status || live_grant);
+  assign issue      = consume && (live_status || live_grant);
+  assign status_pop = consume && event_beat && kind == RX_KIND_STATUS && !skid_empty;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -334,33 +421,183 @@ module wae_status
     end
   end
 
-  // A status head reads its entry whether or not it issues, so the enable
-  // does not wait for the stray and room checks. A stamp write wins, then
-  // a release. Releases come only during the failure walk, long after the
-  // last stamp that the stop lets through, so a release is never held.
-  assign sb_enable = stamp_write || release_valid_q || (head_valid && head_sop && head_kind == RX_KIND_STATUS);
+  // A release reads in a cycle without a status read and waits in a
+  // two-entry queue otherwise. It also gives way to a full stamp buffer,
+  // although releases come only during the failure walk, after the last
+  // stamp that the stop lets through.
+  assign release_read       = (release_valid_q || release_count_q != 2'd0) && !port_status
+                              && buffer_count_q != 2'd2;
+  assign release_read_ctx   = (release_count_q != 2'd0) ? release0_ctx_q : release_ctx_q;
+  assign release_push       = release_valid_q && !(release_read && release_count_q == 2'd0);
+  assign release_pop        = release_read && release_count_q != 2'd0;
+  assign release_count_next = release_count_q + {1'b0, release_push} - {1'b0, release_pop};
 
-  always_comb begin
-    if (stamp_write) begin
-      sb_addr = seq_stamp_ctx;
-    end else if (release_valid_q) begin
-      sb_addr = release_ctx_q;
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      release_count_q <= 2'd0;
     end else begin
-      sb_addr = head_ctx;
+      release_count_q <= release_count_next;
     end
   end
 
-  assign sb_wdata  = {1'b1, seq_stamp_group, seq_stamp_number[24:0]};
+  always_ff @(posedge clk) begin
+    if (release_pop && release_count_q == 2'd2) begin
+      release0_ctx_q <= release1_ctx_q;
+    end else if (release_push && (release_count_q == 2'd0 || (release_count_q == 2'd1 && release_pop))) begin
+      release0_ctx_q <= release_ctx_q;
+    end
+
+    if (release_push && ((release_count_q == 2'd1 && !release_pop) || (release_count_q == 2'd2 && release_pop))) begin
+      release1_ctx_q <= release_ctx_q;
+    end
+  end
+
+  // Reads win the port. A stamp that meets a read, or finds older stamps
+  // waiting, joins the buffer, which writes its oldest entry in the next
+  // cycle without a read. A read takes the newest stamp of its context from
+  // the buffer or the stamp of the same cycle in place of the macro's word.
+  assign stamp_data        = {seq_stamp_group, seq_stamp_number[24:0]};
+  assign read_now          = port_status || release_read;
+  assign read_ctx          = port_status ? port_ctx : release_read_ctx;
+  assign write_now         = !read_now && (buffer_count_q != 2'd0 || stamp_write);
+  assign buffer_push       = stamp_write && (read_now || buffer_count_q != 2'd0);
+  assign buffer_pop        = write_now && buffer_count_q != 2'd0;
+  assign buffer_count_next = buffer_count_q + {1'b0, buffer_push} - {1'b0, buffer_pop};
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      buffer_count_q <= 2'd0;
+      read_hit_q     <= 1'b0;
+    end else begin
+      buffer_count_q <= buffer_count_next;
+      read_hit_q     <= read_now && ((stamp_write && seq_stamp_ctx == read_ctx)
+                                     || (buffer_count_q == 2'd2 && buffer1_ctx_q == read_ctx)
+                                     || (buffer_count_q != 2'd0 && buffer0_ctx_q == read_ctx));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_pop && buffer_count_q == 2'd2) begin
+      buffer0_ctx_q  <= buffer1_ctx_q;
+      buffer0_data_q <= buffer1_data_q;
+    end else if (buffer_push && (buffer_count_q == 2'd0 || (buffer_count_q == 2'd1 && buffer_pop))) begin
+      buffer0_ctx_q  <= seq_stamp_ctx;
+      buffer0_data_q <= stamp_data;
+    end
+
+    if (buffer_push && ((buffer_count_q == 2'd1 && !buffer_pop) || (buffer_count_q == 2'd2 && buffer_pop))) begin
+      buffer1_ctx_q  <= seq_stamp_ctx;
+      buffer1_data_q <= stamp_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      if (stamp_write && seq_stamp_ctx == read_ctx) begin
+        read_hit_data_q <= stamp_data;
+      end else if (buffer_count_q == 2'd2 && buffer1_ctx_q == read_ctx) begin
+        read_hit_data_q <= buffer1_data_q;
+      end else begin
+        read_hit_data_q <= buffer0_data_q;
+      end
+    end
+  end
+
+  assign sb_enable = read_now || write_now;
+  assign sb_addr   = read_now ? read_ctx : (buffer_count_q != 2'd0 ? buffer0_ctx_q : seq_stamp_ctx);
+  assign sb_wdata  = {1'b1, buffer_count_q != 2'd0 ? buffer0_data_q : stamp_data};
 
   wae_sram_256x32 u_sb_ram (
     .clk         (clk),
     .test_enable (scan_en),
     .enable      (sb_enable),
-    .write       (stamp_write),
+    .write       (write_now),
     .addr        (sb_addr),
     .wdata       (sb_wdata),
     .rdata       (sb_rdata)
   );
+
+  // -----------------------------------------------------------
+  // Check stage
+  // -----------------------------------------------------------
+
+  // The stamped bit is taken with the read, and a stamp of the read cycle
+  // counts as written before it
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      check_valid_q  <= 1'b0;
+      check_live_q   <= 1'b0;
+      check_direct_q <= 1'b0;
+    end else begin
+      check_valid_q  <= port_status;
+      check_live_q   <= early_live;
+      check_direct_q <= port_status && skid_empty && consume;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_status) begin
+      check_ctx_q     <= port_ctx;
+      check_code_q    <= port_beat_q[23:22];
+      check_fields_q  <= {port_beat_q[21:16], port_beat_q[88:64]};
+      check_stamped_q <= stamped_q[port_ctx] || (stamp_write && seq_stamp_ctx == port_ctx);
+    end
+  end
+
+  // Compare straight on the macro output, so that a mismatch stops the
+  // engine one cycle after a failed status would. A stamp in this cycle
+  // misses the compare and is returned with the status.
+  assign read_group     = read_hit_q ? read_hit_data_q[30:25] : sb_rdata[30:25];
+  assign read_equal     = read_hit_q ? read_hit_data_q == check_fields_q : sb_rdata[30:0] == check_fields_q;
+  assign check_equal    = check_stamped_q && read_equal;
+  assign check_late     = stamp_write && seq_stamp_ctx == check_ctx_q;
+  assign check_group    = check_late ? seq_stamp_group : read_group;
+  assign early_mismatch = check_valid_q && check_live_q && check_code_q == STATUS_APPLIED && !check_equal;
+
+  // -----------------------------------------------------------
+  // Checks held for the head decode
+  // -----------------------------------------------------------
+
+  // One entry per status in the skid, oldest first. A status that reaches
+  // the head in its own check cycle takes the check directly. A later stamp
+  // of the context replaces the group, so that the status returns it.
+  assign held_pop        = status_pop && held_count_q != 2'd0;
+  assign held_push       = check_valid_q && !check_direct_q && !(status_pop && held_count_q == 2'd0);
+  assign held0_group_now = (stamp_write && seq_stamp_ctx == held0_ctx_q) ? seq_stamp_group : held0_group_q;
+  assign held1_group_now = (stamp_write && seq_stamp_ctx == held1_ctx_q) ? seq_stamp_group : held1_group_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      held_count_q <= 2'd0;
+    end else begin
+      held_count_q <= held_count_q + {1'b0, held_push} - {1'b0, held_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_pop && held_count_q == 2'd2) begin
+      held0_ctx_q   <= held1_ctx_q;
+      held0_equal_q <= held1_equal_q;
+      held0_live_q  <= held1_live_q;
+      held0_group_q <= held1_group_now;
+    end else if (held_push && (held_count_q == 2'd0 || (held_count_q == 2'd1 && held_pop))) begin
+      held0_ctx_q   <= check_ctx_q;
+      held0_equal_q <= check_equal;
+      held0_live_q  <= check_live_q;
+      held0_group_q <= check_group;
+    end else begin
+      held0_group_q <= held0_group_now;
+    end
+
+    if (held_push && ((held_count_q == 2'd1 && !held_pop) || (held_count_q == 2'd2 && held_pop))) begin
+      held1_ctx_q   <= check_ctx_q;
+      held1_equal_q <= check_equal;
+      held1_live_q  <= check_live_q;
+      held1_group_q <= check_group;
+    end else begin
+      held1_group_q <= held1_group_now;
+    end
+  end
 
   // -----------------------------------------------------------
   // Match stage
@@ -371,47 +608,64 @@ module wae_status
       match_valid_q   <= 1'b0;
       match_status_q  <= 1'b0;
       match_release_q <= 1'b0;
+      match_direct_q  <= 1'b0;
     end else begin
       match_valid_q   <= issue;
       match_status_q  <= live_status;
-      match_release_q <= release_valid_q;
+      match_release_q <= release_read;
+      if (consume) begin
+        match_direct_q <= skid_empty;
+      end
     end
   end
 
-  // Context, then group and code, then offset and length or the number
+  // Context, then code, then offset and length, then the check of a status
+  // that comes from the skid
   always_ff @(posedge clk) begin
-    if (release_valid_q) begin
-      match_ctx_q <= release_ctx_q;
+    if (release_read) begin
+      match_ctx_q <= release_read_ctx;
     end else if (consume) begin
       match_ctx_q <= head_ctx;
     end
 
     if (consume) begin
-      match_field_q <= head_data[23:16];
+      match_code_q  <= head_data[23:22];
       match_wide_q  <= head_data[95:32];
+      if (held_count_q == 2'd0) begin
+        match_equal_q <= check_equal;
+        match_live_q  <= check_live_q;
+        match_group_q <= check_group;
+      end else begin
+        match_equal_q <= held0_equal_q;
+        match_live_q  <= held0_live_q;
+        match_group_q <= held0_group_now;
+      end
     end
   end
 
-  assign match_group   = match_field_q[5:0];
-  assign match_code    = match_field_q[7:6];
   assign match_taken   = match_valid_q && match_status_q;
   assign match_return  = match_taken || match_release_q;
   assign stamp_late    = stamp_write && seq_stamp_ctx == match_ctx_q;
   assign match_stamped = stamped_q[match_ctx_q];
 
-  // Compare straight on the macro output, so that a mismatch stops the
-  // engine one cycle after a failed status would.
-  assign match_equal = match_stamped && sb_rdata[30:25] == match_group && sb_rdata[24:0] == match_wide_q[56:32];
-  assign mismatch    = match_taken && match_code == STATUS_APPLIED && !match_equal;
+  assign match_equal      = match_direct_q ? check_equal : match_equal_q;
+  assign match_read_group = (match_release_q || match_direct_q) ? read_group : match_group_q;
+  assign mismatch         = match_taken && match_code_q == STATUS_APPLIED && !match_equal;
+
+  // A status that the port decode found stray but the head decode takes
+  // stops the engine here, late but exactly once. It needs a status that
+  // arrives before its context's command-sent pulse.
+  assign late_fail = match_taken && !match_direct_q && !match_live_q
+                     && (match_code_q == STATUS_FAILED || (match_code_q == STATUS_APPLIED && !match_equal_q));
 
   always_comb begin
     match_event = '0;
     match_event[71:64] = match_ctx_q;
     if (match_status_q) begin
       match_event[74] = 1'b1;
-      if (match_code == STATUS_APPLIED && match_equal) begin
+      if (match_code_q == STATUS_APPLIED && match_equal) begin
         match_event[73:72] = RESULT_GOOD;
-      end else if (match_code == STATUS_ABORTED) begin
+      end else if (match_code_q == STATUS_ABORTED) begin
         match_event[73:72] = RESULT_ABORTED;
       end else begin
         match_event[73:72] = RESULT_ERROR;
@@ -431,7 +685,7 @@ module wae_status
     end else begin
       ack_valid_q <= match_return && (match_stamped || stamp_late);
       if (match_return && match_stamped) begin
-        ack_group_q <= sb_rdata[30:25];
+        ack_group_q <= match_read_group;
       end else if (match_return && stamp_late) begin
         ack_group_q <= seq_stamp_group;
       end
@@ -528,11 +782,11 @@ module wae_status
   // Stop register
   // -----------------------------------------------------------
 
-  // A failed status sets the stop from the head decode and a mismatch from
-  // the match stage. A new failure wins over a resume in the same cycle.
+  // A failed status sets the stop from the port decode and a mismatch from
+  // the check stage. A new failure wins over a resume in the same cycle.
   // The closed and drained flags are registers and still show the state
   // before the stop in its first cycle, so a resume then is ignored.
-  assign stop_set = fail_status || mismatch;
+  assign stop_set = early_fail || early_mismatch || late_fail;
   assign resume   = cbus_valid && cbus_write && register_hit && cbus_addr[3:2] == 2'd0 && cbus_wdata[0] && stop_seen_q && spl_closed_none && egr_drained;
 
   always_ff @(posedge clk) begin
