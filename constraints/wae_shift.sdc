@@ -2,9 +2,11 @@
 # wae_shift.sdc    scan shift mode for sign-off
 # ==============================================================
 
-# Shift holds scan_en and test_mode high, so every clock gate is held
-# open through its test enable and the chains shift on core_clk alone.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds test_mode high, so the clock divider's gate is held open and
+# the chains shift on core_clk alone. scan_en is left free: its paths to the
+# registers' scan enables and to the clock gates' test enables are timed
+# here, for setup and hold, against the shift clock and the tester's port
+# budgets below.
 set_case_analysis 1 [get_ports test_mode]
 
 # --------------------------------------------------------------

@@ -119,7 +119,7 @@ VIEW_SDC_CHECKS       := $(foreach mode,$(CHECK_MODES),view-check-sdc-$(mode))
 VIEW_CHECKS           := view-check-lef view-check-timing $(VIEW_SDC_CHECKS) view-check-gds view-check-netlist \
                          view-check-grade
 
-.PHONY: views-check $(VIEW_CHECKS) view-port-reference
+.PHONY: views-check $(VIEW_CHECKS) view-port-reference scan-enable-report
 
 view-check-lef:
 	@mkdir -p $(CHECK_VIEW_DIR)
@@ -188,6 +188,20 @@ view-port-reference:
 	    CHECK_NETLIST=$(CHECK_VIEWS)/wae.v CHECK_SPEF=$(CHECK_VIEWS)/wae.spef \
 	    $(CHECK_STA) scripts/report_port_reference.tcl > $(CHECK_VIEW_DIR)/port_reference_$(corner).log 2>&1 || status=1; \
 	grep -h "^port_reference:" $(CHECK_VIEW_DIR)/port_reference_$(corner).log || { tail -n 5 $(CHECK_VIEW_DIR)/port_reference_$(corner).log; status=1; };) \
+	exit $$status
+
+# Paths from scan_en in shift mode, with the view netlist and sign-off's
+# extraction: a report for the run record. It fails where none is timed.
+SCAN_ENABLE_CORNERS := SS_aged FF FF_aged
+
+scan-enable-report:
+	@mkdir -p $(CHECK_VIEW_DIR)
+	@status=0; \
+	$(foreach corner,$(SCAN_ENABLE_CORNERS), \
+	CHECK_CORNER=$(corner) CHECK_LIBS="$(check_libs_$(corner))" CHECK_NETLIST=$(CHECK_VIEWS)/wae.v \
+	    CHECK_SPEF=$(CHECK_SPEF_DIR)/$(corner).spef \
+	    $(CHECK_STA) scripts/report_scan_enable.tcl > $(CHECK_VIEW_DIR)/scan_enable_$(corner).log 2>&1 || status=1; \
+	grep -h "^scan_enable:" $(CHECK_VIEW_DIR)/scan_enable_$(corner).log || { tail -n 5 $(CHECK_VIEW_DIR)/scan_enable_$(corner).log; status=1; };) \
 	exit $$status
 
 view-check-gds:
