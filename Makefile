@@ -38,7 +38,7 @@ SIGNOFF_FLAGS  ?=
 PLACED_DEF     := $(FLOW_BUILD)/3_place.def
 PLACED_NETLIST := $(FLOW_BUILD)/3_place.v
 
-.PHONY: help bench ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-eco signoff
+.PHONY: help bench ci ci-function ci-flow ci-equiv ci-early ci-floorplan signoff
 
 help:
 	@echo "make bench      testbench runs on the RTL"
@@ -58,7 +58,7 @@ bench:
 
 # Each step runs even when an earlier one failed, and the summary
 # line counts them.
-CI_STEPS := ci-function bench-sim ci-flow ci-equiv ci-early ci-floorplan ci-eco
+CI_STEPS := ci-function bench-sim ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -87,31 +87,17 @@ ci-early: $(FLOW_BUILD)/3_place.odb
 
 ci-floorplan: flow-check
 
-# The patched copy's design and testbench for each ECO
-ci-eco:
-	@status=0; \
-	for eco in $(RELEASE_ECOS); do \
-	  $(MAKE) --no-print-directory eco-function ECO=$$eco || status=1; \
-	done; \
-	exit $$status
-
 # --------------------------------------------------------------
 # Sign-off
 # --------------------------------------------------------------
 
-# ECOs that the release carries, each on the release's routed database
-# with a sign-off configuration of its own
-RELEASE_ECOS := eco2
-
 # Every stage from synthesis to GDS and the views, the sign-off command,
-# then the project's own checks, and the same for each ECO. Each runs even
-# when the one before failed. SIGNOFF_FLAGS=--record writes the runs'
-# figures to runs/signoff.csv.
+# then the project's own checks. Each runs even when the one before
+# failed. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv. The release carries no ECO: eco/ keeps the patches and
+# scripts of earlier releases' ECOs, which apply to those releases' trees.
 signoff: views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	for eco in $(RELEASE_ECOS); do \
-	  $(MAKE) --no-print-directory eco-signoff ECO=$$eco || status=1; \
-	done; \
 	exit $$status
