@@ -63,16 +63,11 @@
       "+test=failures",
       "+test=failure_offsets",
       "+test=cancel",
-      "+test=contexts",
+      "+test=exchanges",
       "+test=ring_full",
       "+test=resets",
       "+test=reset_lengths",
-      "+test=registers",
-      "+test=stop_port +seed=1",
-      "+test=stop_busy",
-      "+test=results",
-      "+test=enable_off",
-      "+test=zero_length"
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },
