@@ -233,6 +233,7 @@ module wae
   // -----------------------------------------------------------
 
   logic         sts_stop;
+  logic         sts_walk_hold;
   logic         sts_drained;
   logic         spl_closed_none;
 
@@ -354,6 +355,7 @@ module wae
     .seq_stamp_group  (seq_stamp_group),
     .seq_stamp_number (seq_stamp_number),
     .sts_stop         (sts_stop),
+    .sts_walk_hold    (sts_walk_hold),
     .sts_grant_valid  (sts_grant_valid),
     .sts_grant_ctx    (sts_grant_ctx),
     .sts_grant_offset (sts_grant_offset),
@@ -505,6 +507,7 @@ module wae
     .sts_ack_valid    (sts_ack_valid),
     .sts_ack_group    (sts_ack_group),
     .sts_stop         (sts_stop),
+    .sts_walk_hold    (sts_walk_hold),
     .sts_drained      (sts_drained),
     .spl_closed_none  (spl_closed_none),
     .egr_drained      (egr_drained),

@@ -60,6 +60,7 @@ module wae_splitter
 
   // Status handler
   input  logic                  sts_stop,
+  input  logic                  sts_walk_hold,
   input  logic                  sts_grant_valid,
   input  logic [7:0]            sts_grant_ctx,
   input  logic [31:0]           sts_grant_offset,
@@ -1087,23 +1088,30 @@ module wae_splitter
 
   // A stamp refused for an open context needs no answer of its own,
   // because its group can leave ACTIVE only through the failure, whose
-  // walk answers it.
+  // walk answers it. The walk waits while the status handler still holds a
+  // status accepted before the failing one, so that every such status
+  // reaches the result queue, which goes ahead of the walk's steps.
   logic stop_q;
   logic stop_rise;
+  logic walk_due_q;
+  logic walk_begin;
   logic closed_none_q;
 
-  assign stop_rise = sts_stop & !stop_q;
+  assign stop_rise  = sts_stop & !stop_q;
+  assign walk_begin = (stop_rise | walk_due_q) & !sts_walk_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       stop_q       <= 1'b0;
+      walk_due_q   <= 1'b0;
       walk_phase_q <= WALK_IDLE;
       walk_index_q <= '0;
     end else begin
-      stop_q <= sts_stop;
+      stop_q     <= sts_stop;
+      walk_due_q <= (stop_rise | walk_due_q) & !walk_begin;
       case (walk_phase_q)
         WALK_IDLE: begin
-          if (stop_rise) begin
+          if (walk_begin) begin
             walk_phase_q <= WALK_ANSWER;
             walk_index_q <= '0;
           end
@@ -1137,7 +1145,7 @@ module wae_splitter
     if (!reset_q) begin
       closed_none_q <= 1'b0;
     end else begin
-      closed_none_q <= (closed_count_q == 9'd0) & (walk_phase_q == WALK_IDLE) & !stop_rise;
+      closed_none_q <= (closed_count_q == 9'd0) & (walk_phase_q == WALK_IDLE) & !stop_rise & !walk_due_q;
     end
   end
 

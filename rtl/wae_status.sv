@@ -32,6 +32,7 @@ module wae_status
   output logic                  sts_ack_valid,
   output logic [GROUP_BITS-1:0] sts_ack_group,
   output logic                  sts_stop,
+  output logic                  sts_walk_hold,
   output logic                  sts_drained,
   input  logic                  spl_closed_none,
   input  logic                  egr_drained,
@@ -92,6 +93,8 @@ module wae_status
   logic                  skid_empty;
   logic                  skid_pop;
   logic                  skid_push;
+  logic                  frame_open_q;
+  logic                  frame_open_next;
 
   // Early decode at the port register
   logic [7:0]            port_ctx;
@@ -218,6 +221,7 @@ module wae_status
   logic [EVENT-1:0]      event1_q;
   logic                  event_pop;
   logic                  event_room;
+  logic [1:0]            event_count_next;
 
   // Relay register
   logic                  tx_valid_q;
@@ -231,7 +235,11 @@ module wae_status
   logic                  stop_q;
   logic                  stop_seen_q;
   logic                  stop_set;
+  logic                  stop_load;
   logic                  resume;
+  logic [1:0]            ahead_beats_q;
+  logic [1:0]            ahead_events_q;
+  logic                  ahead_beats_end;
   logic                  stray_q;
   logic                  mismatch_q;
   logic                  unknown_q;
@@ -253,32 +261,48 @@ module wae_status
   // -----------------------------------------------------------
 
   // The ready register counts a beat that may arrive this cycle as already
-  // held, so it needs no look at wan_rx_valid. It also looks at rst_n
-  // itself, so that it is low from the first cycle of the unit's reset.
-  // It falls while a stamp or a walk release waits for the scoreboard, so
-  // that a status read never meets a full stamp buffer or release queue.
+  // held, so the skid term needs no look at wan_rx_valid. It also looks at
+  // rst_n itself, so that it is low from the first cycle of the unit's
+  // reset. Between messages it falls while a stamp or a walk release waits
+  // for the scoreboard, so that a status read never meets a full stamp
+  // buffer or release queue. Inside a FRAME, whose beats make no read, it
+  // stays up for them, so that a relayed frame reaches mac_tx without gaps.
+  // That term must see the beat taken in this cycle.
   assign skid_empty      = skid_count_q == 2'd0;
   assign skid_pop        = consume && !skid_empty;
   assign skid_push       = port_valid_q && !(consume && skid_empty);
   assign skid_count_next = skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
+
+  always_comb begin
+    frame_open_next = frame_open_q;
+    if (wan_rx_valid && ready_q) begin
+      if (wan_rx_eop) begin
+        frame_open_next = 1'b0;
+      end else if (wan_rx_sop) begin
+        frame_open_next = wan_rx_kind == RX_KIND_FRAME;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       ready_q      <= 1'b0;
       port_valid_q <= 1'b0;
       skid_count_q <= 2'd0;
+      frame_open_q <= 1'b0;
     end else begin
       ready_q      <= rst_n && ({1'b0, skid_count_next} + {2'b00, ready_q}) <= 3'd1
-                      && buffer_count_next == 2'd0 && release_count_next == 2'd0;
+                      && (frame_open_next || (buffer_count_next == 2'd0 && release_count_next == 2'd0));
       port_valid_q <= wan_rx_valid && ready_q;
       skid_count_q <= skid_count_next;
+      frame_open_q <= frame_open_next;
     end
   end
 
+  // Taken every cycle, so that the port's inputs reach these registers with
+  // no clock gate on the way. port_valid_q qualifies every use.
   always_ff @(posedge clk) begin
-    if (wan_rx_valid && ready_q) begin
-      port_beat_q <= {wan_rx_kind, wan_rx_bytes, wan_rx_eop, wan_rx_sop, wan_rx_data};
-    end
+    port_beat_q <= {wan_rx_kind, wan_rx_bytes, wan_rx_eop, wan_rx_sop, wan_rx_data};
   end
 
   always_ff @(posedge clk) begin
@@ -701,8 +725,9 @@ module wae_status
 
   // The match stage cannot stall, because the macro output lasts one
   // cycle, so a beat issues only while the queue has room for it.
-  assign event_pop  = (event0_q[75] || event0_q[74]) && spl_event_ready;
-  assign event_room = ({1'b0, event_count_q} + {2'b00, match_valid_q} - {2'b00, event_pop}) <= 3'd1;
+  assign event_pop        = (event0_q[75] || event0_q[74]) && spl_event_ready;
+  assign event_room       = ({1'b0, event_count_q} + {2'b00, match_valid_q} - {2'b00, event_pop}) <= 3'd1;
+  assign event_count_next = event_count_q + {1'b0, match_valid_q} - {1'b0, event_pop};
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -710,7 +735,7 @@ module wae_status
       event0_q      <= '0;
       event1_q      <= '0;
     end else begin
-      event_count_q <= event_count_q + {1'b0, match_valid_q} - {1'b0, event_pop};
+      event_count_q <= event_count_next;
       case (event_count_q)
         2'd0: begin
           event0_q <= match_valid_q ? match_event : '0;
@@ -786,8 +811,9 @@ module wae_status
   // the check stage. A new failure wins over a resume in the same cycle.
   // The closed and drained flags are registers and still show the state
   // before the stop in its first cycle, so a resume then is ignored.
-  assign stop_set = early_fail || early_mismatch || late_fail;
-  assign resume   = cbus_valid && cbus_write && register_hit && cbus_addr[3:2] == 2'd0 && cbus_wdata[0] && stop_seen_q && spl_closed_none && egr_drained;
+  assign stop_set  = early_fail || early_mismatch || late_fail;
+  assign stop_load = stop_set && !stop_q;
+  assign resume    = cbus_valid && cbus_write && register_hit && cbus_addr[3:2] == 2'd0 && cbus_wdata[0] && stop_seen_q && spl_closed_none && egr_drained;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -804,6 +830,40 @@ module wae_status
   end
 
   assign sts_stop = stop_q;
+
+  // -----------------------------------------------------------
+  // Hold of the failure walk
+  // -----------------------------------------------------------
+
+  // The stop is decoded ahead of the in-order decode, so the walk must not
+  // reach a context whose status was accepted earlier and still waits here.
+  // The beats in the skid after the stop's edge are counted out as they are
+  // consumed, then the events queued up to the last of them as the splitter
+  // takes them, and the splitter holds the walk until both counts are zero.
+  // A beat accepted after the failing status may be counted too, which only
+  // delays the walk.
+  assign ahead_beats_end = stop_load ? skid_count_next == 2'd0 : ahead_beats_q == 2'd1 && skid_pop;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      ahead_beats_q  <= 2'd0;
+      ahead_events_q <= 2'd0;
+    end else begin
+      if (stop_load) begin
+        ahead_beats_q <= skid_count_next;
+      end else if (ahead_beats_q != 2'd0 && skid_pop) begin
+        ahead_beats_q <= ahead_beats_q - 2'd1;
+      end
+
+      if (ahead_beats_end) begin
+        ahead_events_q <= event_count_next + {1'b0, issue};
+      end else if (ahead_events_q != 2'd0 && event_pop) begin
+        ahead_events_q <= ahead_events_q - 2'd1;
+      end
+    end
+  end
+
+  assign sts_walk_hold = ahead_beats_q != 2'd0 || ahead_events_q != 2'd0;
 
   // Drained as the resume checks it. stop_q is added because stop_seen_q
   // still shows the stop in the cycle after a resume.
