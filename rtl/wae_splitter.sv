@@ -494,14 +494,17 @@ module wae_splitter
   logic        s2_write_q;
   logic        cmd_eligible;
   logic        cmd_written;
+  logic        cmd_empty;
 
   // The command's last beat is on the beat stream one cycle after its
   // record, so its CRC verdict is on ing_bad now. So is that of an ABTS,
-  // whose last beat is beat 1. A write with FCP_DL 0 would hold a context
-  // that no data frame ever stamps, so it is refused like one of the wrong
-  // length.
-  assign cmd_written  = cmd_write_q & !ing_bad;
-  assign cmd_eligible = cmd_written & cmd_full_q & (cmd_dl_q != 32'h0);
+  // whose last beat is beat 1. A well-formed write with FCP_DL 0 carries
+  // no data and passes east as a frame. FCP_DL is trusted only when the
+  // frame's length follows L, so a malformed write is refused whatever it
+  // reads.
+  assign cmd_empty    = cmd_full_q & (cmd_dl_q == 32'h0);
+  assign cmd_written  = cmd_write_q & !ing_bad & !cmd_empty;
+  assign cmd_eligible = cmd_written & cmd_full_q;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
