@@ -10,7 +10,8 @@ Protocol models, section 5. A later change of the reset scheme, which moved
 cfg_rst_n onto core_clk, got the same review (section 3), and so did the
 handling of a host abort (section 4), the FCP_CMND length rule of ECO 1
 (section 5), release 2.0's power and area recovery (section 6) and ECO 2's
-drained interrupt with release 3.1's spare cells (section 7).
+drained interrupt with release 3.1's spare cells (section 7), and release
+3.3's repair of the failure stop and the result arbitration (section 8).
 
 1 First review
 --------------
@@ -693,3 +694,140 @@ gains a sink (case 7), and the used spares keep their shift connections, so
 the chains are unchanged (case 8). ECO 2 takes the cfg_clk spare registers
 nearest the control unit, and the review's figures for cases 5 to 8 are those
 of the first layout; the ECO's own sign-off run times the final one.
+
+8 Failure stop and result arbitration
+-------------------------------------
+
+Release 3.3 counts the failure stop at the ``wan_tx`` port, decodes a failure
+at the ``wan_rx`` port register, takes the framer's three kinds of result in
+turn, lets CONTROL.enable gate only new commands, passes a command with
+FCP_DL 0 east and times scan_en in shift mode. A review that had no part in
+the change read the requirements, the interface, the specification and the
+integration notes as changed, but not the RTL, and worked cases through them
+cycle by cycle. The cases that showed no fault were the bound with
+``wan_tx_ready`` high, including a COMMAND or DATA sop that leaves at the end
+of the stop's cycle; a COMMAND's last beat waiting at the stop; the last
+command-sent pulse; a withdrawn DATA sop ahead of a FRAME in the skid buffer;
+an ABTS in flight, presented or still in the ring at the stop; resume and
+drain; a second failure and a core reset during the stop; the early decode
+against the in-order decode for stray statuses, older sessions, a status of
+the same context ahead, a duplicate status and an aborted context; the stamp
+buffer's depth and the walk's releases; the bound behind relayed beats; four
+waiting events filling every slot; the order of one context's frames;
+CONTROL.enable cleared with writes open; and the shift mode's setup and hold
+budget for the scan enable's tree. Table 8 gives its findings.
+
+.. list-table:: Table 8. Failure stop and result arbitration
+   :header-rows: 1
+   :widths: 5 36 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Writes X and A are open and ``mac_tx_tready`` is low. X's good APPLIED
+       waits in the status handler behind the last beat of a relayed FRAME
+       when A's FAILED is accepted. The early decode sets ENGINE.stop at
+       e0+1, the walk reaches X before its APPLIED is taken, answers CHECK
+       CONDITION and sends a CANCEL, and the APPLIED then frees X with no
+       response, where the in-order decode gave GOOD.
+     - serious
+     - The walk starts only once every beat that ``wan_rx`` accepted before
+       the edge that loads ENGINE.stop has left the status handler and the
+       splitter has taken the result or grant of each (interface, section
+       5.3). With nothing waiting it starts at edge e0+4.
+     - +test=failures (stop_behind_result). The case was not reached on the
+       RTL before this fix, because the status handler holds at most two
+       beats ahead of an accepted STATUS; a copy of the RTL with walk steps
+       ahead of results fails it
+   * - F2
+     - A STATUS is accepted at e0 and a relayed FRAME's first beat at e0+1. A
+       stamp meets the STATUS's scoreboard read in cycle 1, so
+       ``wan_rx_ready`` falls in cycles 2 to 4 inside the FRAME and
+       ``mac_tx_tvalid`` falls inside the relayed frame, although the
+       transport engine sent it without gaps (integration notes, section
+       3.1). A walk release that meets a read does the same.
+     - serious
+     - For these two reasons ``wan_rx_ready`` now falls only between
+       messages and stays high from a FRAME's first beat to its last
+       (interface, section 3.2). The ready register sees the first beat in
+       the cycle that takes it, an exception to the port rule of interface
+       section 2.
+     - +test=exchanges (results: the relay-flow monitor and the stamp and
+       walk sweeps), which failed on the RTL before this fix
+   * - F3
+     - With ``wan_tx_ready`` low, a DATA message has two beats out and three
+       waiting at the stop. The first waiting one becomes the abort beat and
+       two never leave, but the interface returned credits only for the
+       beats of messages that had not begun.
+     - minor
+     - The RTL returns the credit of every waiting beat that does not leave.
+       Interface, section 3.2 says so, and that an abort beat made from a
+       waiting beat uses its credit.
+     - +test=failures (stop_port: a frame that uses up every credit after
+       the stops, which fails on a copy of the RTL that keeps the credits
+       of withdrawn beats)
+   * - F4
+     - The integration notes told the transport engine only that
+       ``wan_tx_valid`` may fall. A presented beat may also change into the
+       abort beat under a steady ``wan_tx_valid``, which a receiver that
+       checks stability would flag.
+     - document
+     - Integration notes, section 3.2: the transport engine takes a beat only
+       when valid and ready are both high and assumes no presented beat stays.
+     - None needed (document)
+   * - F5
+     - The walk's CANCEL meets a FRAME whose first beat the egress has read
+       from the ring but that is neither in the ring nor in the output stage
+       (in the realignment stages), so the documents gave no order.
+     - document
+     - Interface, section 5.4 and Table 5: the CANCEL goes ahead of every frame
+       that the egress has not begun to read, and a frame that it has begun
+       goes first.
+     - None needed (document)
+   * - F6
+     - A FAILED for context C is in the port register while C's first data
+       frame is stamped in the same cycle. Table 5 did not say whether the
+       stamp is compared and returned with the STATUS.
+     - document
+     - Table 5: a STATUS spends exactly one cycle in the port register, and
+       a stamp of its context made by the end of that cycle is merged into
+       the read, compared, returned once and counted off its own group.
+     - +test=failures (stop_busy: the stamp sweep over 2 to 12 cycles)
+   * - F7
+     - After a stop the walk's answers always wait, and twenty back-to-back
+       refused commands arrive. Taken in turn, one refusal leaves for every
+       two frames, so about 8 of the 20 are dropped, where strict priority
+       dropped none.
+     - minor
+     - None in the RTL: strict priority for refusals starves responses as
+       the repair request shows. Interface, section 5.1 gives the rate at
+       which refusals are answered while other kinds wait.
+     - None: no run measures the refusal rate beside events
+   * - F8
+     - The framer's 12-cycle bound held only with ``mac_tx_tready`` high and
+       no relayed frame waiting, and the order of first transfer-readies was
+       not given.
+     - document
+     - Specification, section 3.2 gives the conditions, the order of the
+       lowest-index search and that a waiting event has no bound of its own.
+     - None needed (document)
+   * - F9
+     - A write of CONTROL = 0 lands 3 cycles after a listed write's beat 1.
+       Table 5 gave no cycle for CONTROL.enable.
+     - document
+     - Table 5: a command reads CONTROL.enable 4 cycles after its last beat,
+       one cycle before its decision.
+     - None needed (document)
+   * - F10
+     - A WRITE(10) of transfer length 0 with WRDATA set and FCP_DL 0 got CHECK
+       CONDITION with no sense data, though SBC takes it as no error and a
+       command without data cannot break a group's order.
+     - minor
+     - A command of the right length with RDDATA clear and FCP_DL 0 is no
+       write for a listed volume and passes east as a FRAME, for the remote's
+       target to answer. A write of the wrong length or with RDDATA set stays
+       refused whatever its FCP_DL.
+     - +test=exchanges (zero_length)

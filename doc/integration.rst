@@ -257,12 +257,14 @@ time.
 
 Shift timing must read the kit's clock-gate cells (ICG*) without the condition on their
 CLK to GCLK fall arc. The kit's Liberty gives that arc under ``(ENA) + (!ENA * SE)``
-beside an arc for both edges with no condition. With test_mode held high the condition
-is true, the timer drops the arc without a condition, and no rising core_clk edge passes a
-gate. Read with the kit's Liberty as shipped, the shift SDC view therefore leaves the
-endpoints behind the gates unconstrained (7,636 in release 1.1, run V3, and more in
-release 2.0, whose gates hold 77% of the registers), and none once the condition is
-removed. Sign-off reads the cells without it.
+beside an arc for both edges with no condition. Where a gate's test enable is held high,
+the condition is true, the timer drops the arc without a condition, and no rising core_clk
+edge passes the gate. The shift SDC view holds test_mode, and so the divider gate's test
+enable, high. Read with the kit's Liberty as shipped, it leaves the endpoints behind that
+gate unconstrained. A view that holds scan_en high as well leaves those behind every gate
+unconstrained (7,636 in release 1.1, run V3, and more in release 2.0, whose gates hold 77%
+of the registers). None is left once the condition is removed, and sign-off reads the cells
+without it.
 
 2.5 Power
 ---------
@@ -344,12 +346,21 @@ because the engine answers the first transfer-ready itself. FCP retry (sequence-
 error recovery) must be disabled there too, because the engine and the remote take every
 ABTS as an abort of the whole exchange.
 
+A frame that the engine builds reaches ``mac_tx`` without a gap, but ``mac_tx_tvalid`` may
+fall inside a relayed frame while ``wan_rx`` brings its beats more slowly (interface,
+section 3.1). A MAC that cannot pause inside a frame therefore holds each frame until it
+has it whole, or the transport engine sends each FRAME message without gaps.
+
 3.2 Transport engine
 --------------------
 
 The transport engine returns one credit pulse for each beat that it can take, grants its
 full window after ``wan_link_up`` rises, and discards any message left open when
-``wan_link_up`` falls. It must accept an abort beat as the end of a message.
+``wan_link_up`` falls. It must accept an abort beat as the end of a message. It takes
+a beat only in a cycle in which ``wan_tx_valid`` and ``wan_tx_ready`` are both high, and
+must not assume that a presented beat stays as it is. At a stop the engine lets
+``wan_tx_valid`` fall under a COMMAND or DATA beat that has not been taken, and turns a
+presented beat of the message in flight into its abort beat (interface, section 5.3).
 
 3.3 Remote site
 ---------------
@@ -358,7 +369,9 @@ The remote extender must keep these rules, which the specification relies on. Th
 protocol models (Protocol models) were run with them.
 
 - It answers every COMMAND that it received with exactly one STATUS, and never sends a
-  STATUS for a context twice.
+  STATUS for a context twice. A COMMAND message that ends with abort is discarded, holds
+  no write and gets no STATUS.
+- It sends no GRANT or STATUS for a context before it has the context's whole COMMAND.
 - It sends a context's grants before its STATUS and none after it.
 - It treats an aborted DATA message as voiding its write. It counts the write's sequence
   number as applied with no data whenever it knows that number, whichever of the write's

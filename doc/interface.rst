@@ -5,9 +5,10 @@ Write-acceleration engine: interface
 The write-acceleration engine (``wae``) has one clock input, two resets, a MAC-side
 pair of AXI4-Stream interfaces on its west edge, a pair of valid/ready streams toward
 the WAN transport engine on its east edge, and an AXI4-Lite slave on its south edge.
-Release 3.0 is the 1.2 GHz speed grade of release 2.0, which runs at 1.0 GHz. Its ports,
-pin order and behaviour in each cycle are the same. The specification gives the internal
-organisation.
+Release 3.0 is the 1.2 GHz speed grade of release 2.0, which runs at 1.0 GHz, with the
+same ports and pin order. This document gives release 3.3, which keeps them and adds the
+drained interrupt of release 3.2 and the failure stop, result order, CONTROL.enable and
+FCP_DL rules of sections 5.1 to 5.5. The specification gives the internal organisation.
 
 1 Conventions
 =============
@@ -77,12 +78,14 @@ L      CDB               FCP_DL bytes    Beats   Last beat's words
 =======
 
 Every input goes straight into a register and every output comes straight from one, but
-for four output bits that the interface holds at 0 (``mac_tx_tuser[1]``, ``cfg_bresp[0]``,
+for the exceptions below and four output bits that the interface holds at 0 (``mac_tx_tuser[1]``, ``cfg_bresp[0]``,
 ``cfg_rresp[0]`` and ``wan_tx_bytes[1]``), which come from tie cells. The
 ready inputs of output streams (``mac_tx_tready``, ``wan_tx_ready``, ``cfg_bready``,
 ``cfg_rready``) are the exception: each drives the enable of its output register and of a
 two-entry skid buffer, because a ready seen one cycle late cannot keep one beat per cycle.
-Table 1 lists the ports.
+``wan_rx_valid``, ``wan_rx_sop``, ``wan_rx_eop`` and ``wan_rx_kind`` also reach the
+register of ``wan_rx_ready``, so that it sees a FRAME begin in the cycle that takes its
+first beat (section 3.2). Table 1 lists the ports.
 
 .. list-table:: Table 1. Ports
    :header-rows: 1
@@ -144,7 +147,8 @@ Table 1 lists the ports.
      - out
      - 1
      - core_clk
-     - low during a core reset and for two cycles after it
+     - low during a core reset. It rises after edge r+3, where edge r is the first
+       core_clk edge that samples core_rst_n released (section 7)
    * - wan_tx_valid, _data, _sop, _eop, _bytes, _kind, _abort
      - out
      - 1, 128, 1, 1, 4, 2, 1
@@ -169,7 +173,8 @@ Table 1 lists the ports.
      - out
      - 1
      - core_clk
-     - low during a core reset and for two cycles after it
+     - low during a core reset. It rises after edge r+2, where edge r is the first
+       core_clk edge that samples core_rst_n released (section 7)
    * - cfg_rst_n
      - in
      - 1
@@ -195,14 +200,23 @@ Table 1 lists the ports.
 A beat moves on ``mac_rx`` and ``mac_tx`` in a cycle in which valid and ready are both
 high. ``mac_rx_tready`` falls when the ring has room for fewer than a few beats, so the
 MAC can be held at any beat. ``mac_tx`` never interleaves frames and leaves no idle cycle
-between two frames when a second one is waiting.
+between two frames when a second one is waiting. A frame that the engine builds has no
+gap, so ``mac_tx_tvalid`` stays high from its first beat to its last. Inside a relayed
+frame ``mac_tx_tvalid`` may fall while ``wan_rx`` brings the frame's beats more slowly
+(integration notes, section 3.1).
 
 3.2 WAN streams
 ---------------
 
 A beat moves on ``wan_tx`` when ``wan_tx_valid`` and ``wan_tx_ready`` are both high, and
-the engine raises ``wan_tx_valid`` only while it holds a credit. Every beat, an abort
-beat included, uses one credit. A one-cycle pulse on ``wan_tx_credit`` returns one. The
+the engine raises ``wan_tx_valid`` only while it holds a credit. Once raised,
+``wan_tx_valid`` stays high with the same beat until the beat leaves, except at a stop
+(section 5.3). There a presented COMMAND or DATA beat may be withdrawn, and a presented
+beat of the message in flight may become its abort beat. Every beat, an abort beat
+included, uses one credit. At a stop every waiting beat that does not leave returns its
+credit to the engine's count, and an abort beat made from a waiting beat uses that beat's
+credit.
+A one-cycle pulse on ``wan_tx_credit`` returns one. The
 credit count is zero after a core reset, and the transport engine grants its full window
 again after ``wan_link_up`` rises.
 
@@ -210,7 +224,12 @@ again after ``wan_link_up`` rises.
 ``bytes`` gives the valid bytes, with 0 meaning 16. On the ``sop`` beat of a kind-0
 message that is not also its ``eop`` beat, ``bytes[0]`` carries the FC port. ``abort`` is
 read with ``eop`` and voids the message. ``wan_rx`` follows the same rules, without
-credits, and ``wan_rx_ready`` is a register.
+credits, and ``wan_rx_ready`` is a register. Besides falling while ``mac_tx`` holds
+relayed beats back, it falls between messages for up to three cycles after a stamp meets
+a status's scoreboard read, and during the failure walk while a stamp release waits for
+the scoreboard (Table 5). For these two reasons it never falls between a FRAME's ``sop``
+and ``eop``, so a FRAME sent without gaps reaches ``mac_tx`` without gaps while
+``mac_tx_tready`` is high.
 
 4 WAN messages
 ==============
@@ -297,11 +316,13 @@ Table 3 lists the messages that the engine accepts on ``wan_rx``.
      - reserved: dropped and counted in UNKNOWN
 
 A GRANT or STATUS is dropped and counted in STRAY when its session differs from SESSION,
-or when its context is not waiting for a status. A context waits for a status from the
-cycle in which its COMMAND message leaves ``wan_tx`` until its first STATUS is taken. A
-GRANT for a context that is not open (closed after a failure, for example) is dropped
-without being counted. ABORTED tells the engine that the remote took the host's ABTS for
-the write (section 5.4).
+or when its context is not waiting for a status. A COMMAND counts as sent when its ``eop``
+beat leaves ``wan_tx`` without ``abort``. Its context waits for a status from the cycle
+after that beat left until its first STATUS is taken. The remote sends no GRANT or STATUS
+for a context before it has the context's whole COMMAND (integration notes, section 3.3),
+so none can arrive while the COMMAND is still on ``wan_tx``. A GRANT for a context that is
+not open (closed after a failure, for example) is dropped without being counted. ABORTED
+tells the engine that the remote took the host's ABTS for the write (section 5.4).
 
 5 Exchanges
 ===========
@@ -313,38 +334,56 @@ An FCP_CMND frame of four beats or more with WRDATA set is a write for a listed 
 when CONTROL.enable is 1, the frame's CRC is good and the MAC's error flag is clear, a
 valid login entry matches its FC port, S_ID and D_ID, its LUN is below the entry's LUN
 count, and the volume entry at the entry's base plus the LUN is valid with a group below
-GROUPS (16). The lowest matching login entry wins. Such a write is accelerated when its
-frame is exactly 60 + 4L bytes long (section 1.2) and RDDATA is clear, for every L from 0
-to 63, and it is refused otherwise. Any other FCP_CMND passes east as a FRAME.
+GROUPS (16). The lowest matching login entry wins. A base plus LUN above 511 names no
+volume entry, so such a command is not for a listed volume. An FCP_CMND whose frame is
+exactly 60 + 4L bytes long (section 1.2), whose RDDATA is clear and whose FCP_DL is 0
+carries no data and is not a write for a listed volume either. A write for a listed
+volume is accelerated when its frame is exactly 60 + 4L bytes long and RDDATA is clear,
+for every L from 0 to 63, and it is refused otherwise. Any other FCP_CMND passes east as a
+FRAME, so a command with FCP_DL 0 takes no context and the remote's target answers it. CONTROL.enable decides only whether a new FCP_CMND
+can be a write for a listed volume. Data frames and ABTS frames that match an open
+context are handled as below and in section 5.4, whatever CONTROL.enable reads.
 
 A write for a listed volume never leaves east as a FRAME, because the remote would apply
 it outside its group's order. A write of the wrong length (a frame that is padded or cut
 short, or a bidirectional command with FCP_BIDIRECTIONAL_READ_DL) and a write with RDDATA
-set are therefore refused with CHECK CONDITION, as a write to an inactive group is, and the
-host can reissue it as a plain write. A command with a bad CRC or the MAC's error flag
-leaves as a FRAME with ``abort`` set, which the remote discards. A command frame of two or
-three beats (28 to 48 bytes) holds less than the 32 bytes of the shortest FCP_CMND
-payload, so it is no command. It passes east as a FRAME, which the remote's target must
-reject as a malformed command, and its volume lookup is overridden by that of any command
-behind it.
+set are therefore refused with CHECK CONDITION, as a write to an inactive group is, and
+the host can reissue it as a plain write. Such a write is refused whatever its FCP_DL
+reads, because that field may not be where L places it. A command with a bad CRC or the MAC's error flag leaves as a FRAME with ``abort``
+set, which the remote discards. A command frame of two or three beats (28 to 48 bytes)
+holds less than the 32 bytes of the shortest FCP_CMND payload, so it is no command. It
+passes east as a FRAME, which the remote's target must reject as a malformed command, and
+its volume lookup is overridden by that of any command behind it.
 
 An accelerated command takes a context. It leaves east as a COMMAND message, and the
 engine answers the host at once with an XFER_RDY for relative offset 0 and a burst of
 FCP_DL or BURST bytes, whichever is smaller. Later XFER_RDY frames come from GRANT
 messages. Each FCP_DATA frame whose RX_ID names an open context with the same login entry
 and OX_ID leaves as a DATA message. The first one is stamped with the group's next
-sequence number. A STATUS then ends the exchange, and the engine sends the host an FCP_RSP.
+sequence number. A data frame for a context that is closed or responding is dropped, and
+one that names a free context passes east as a FRAME. A STATUS then ends the exchange, and
+the engine sends the host an FCP_RSP.
 
 A command is refused with an FCP_RSP when its length does not follow its L, RDDATA is set,
-its group is not active or the engine is stopped (CHECK CONDITION), or when no context is
-free (TASK SET FULL). CHECK CONDITION takes precedence. A refused command does not leave
-east. Its response carries the command's addresses swapped, its OX_ID and RX_ID
-``0xFFFF``. Refusals wait in a queue of two entries, and the framer takes the oldest
-whenever it can build a frame. A refusal that finds both entries taken is dropped without a
-response, and the host's command timer recovers the exchange. This happens only while
-``mac_tx`` is held back or busy with other frames. How many refusals of a burst are
-answered then depends on what the framer and ``mac_tx`` already hold, and the answered
-ones leave in command order.
+its group is not active or the engine is stopped (CHECK CONDITION), or
+when no context is free (TASK SET FULL). CHECK CONDITION takes precedence. A refused
+command takes no context and does not leave east. Its response carries the command's
+addresses swapped, its OX_ID and RX_ID ``0xFFFF``.
+
+The framer builds one frame at a time for ``mac_tx`` from three kinds of result: refusals,
+first transfer-readies, and events (responses to statuses and the transfer-readies of
+GRANT messages). Among the kinds that have a frame ready it takes them in turn (round
+robin), so responses and grants do not wait for the end of a burst of commands, and
+``mac_tx`` does not idle while a frame is ready. A context's own first transfer-ready
+still leads its later frames, and the events of one context keep their order. Refusals
+wait in a queue of two entries and are taken oldest first. A refusal that finds both
+entries taken is dropped without a response, and the host's command timer recovers the
+exchange. This happens only while ``mac_tx`` is held back or busy with other frames, or
+while the other kinds of result take their turns. In a burst of refused commands at the
+full command rate while events also wait (the failure walk's answers, for example), the
+framer answers one refusal in every two frames that it builds, or in every three while
+first transfer-readies wait too, so refusals that arrive faster are dropped. How many refusals of a burst are answered depends on what the
+framer and ``mac_tx`` already hold, and the answered ones leave in command order.
 
 The COMMAND message carries the whole command frame, so the remote finds FCP_DL as
 section 1.2 gives it, from the L in byte 11 of the payload.
@@ -383,18 +422,43 @@ ABORTED, or any STATUS for a context that the host has aborted, gives no respons
 5.3 Failure and resume
 ----------------------
 
-A STATUS with code FAILED, or a mismatched APPLIED, sets ENGINE.stop. From the next cycle
-no write is stamped and no COMMAND or DATA message begins on ``wan_tx``. The message in
-flight, whose first beat left by the cycle in which ENGINE.stop is set, ends with a beat
-that has ``eop`` and ``abort`` set unless it has already ended, and its last valid beat
-leaves at most four cycles after the failing STATUS is accepted at ``wan_rx``. A FRAME or
-CONTROL message may begin from the next cycle and runs to its end (specification, section
-4.2). A FAILED status sets ENGINE.stop two cycles after it is accepted. A mismatch is
-found only after the scoreboard read and sets it one cycle later, which still meets the
-bound. The engine then answers every open exchange with CHECK CONDITION, discards the
-COMMAND and DATA frames left in the ring, and refuses new writes. A context whose COMMAND
-never left is freed at once. Every other one stays closed and gets one CANCEL message, and
-it is freed without a response when its STATUS arrives.
+A STATUS with code FAILED, or a mismatched APPLIED, sets ENGINE.stop. Let edge e0 be the
+core_clk edge at which ``wan_rx`` accepts the failing STATUS. The failure is decoded while
+the STATUS is held in the ``wan_rx`` port register, whatever waits ahead of it in the
+status handler or meets it there. ENGINE.stop loads at edge e0+1 for FAILED. A mismatch is
+found by the scoreboard read, which is made from the port register for every STATUS, and
+ENGINE.stop loads at edge e0+2. Every STATUS keeps its other effects (its response, the
+freeing of its context, and the counts in STRAY and MISMATCH) in order behind whatever
+waits ahead of it. The failure walk (below) begins only once every beat that ``wan_rx``
+accepted before the edge that loads ENGINE.stop has left the status handler and the
+splitter has taken the result or grant of each such message, so a STATUS accepted before
+the failing one keeps its outcome while ENGINE.stop reads high. The stop's cycle is the first cycle in which ENGINE.stop reads high. No
+write is stamped while ENGINE.stop reads high.
+
+The stop is counted at the port, where a beat leaves when ``wan_tx_valid`` and
+``wan_tx_ready`` are both high (section 3.2). While ``wan_tx_ready`` is low, up to three
+built beats wait in the egress's output stage, which is its output register and a
+two-entry skid buffer. The stop acts on the messages at ``wan_tx`` as follows:
+
+- The message in flight is the one whose first beat left by the end of the stop's cycle
+  and whose ``eop`` beat had not left by then. Its next beat to leave is its abort beat,
+  with ``eop`` and ``abort`` set and ``bytes`` 0, and none of its other waiting beats
+  leaves. The abort beat is the first waiting beat of the message, changed in place where
+  it is already presented, or a new beat where none waits, and its data is not defined. A
+  built last beat that has not left does not end the message.
+- No COMMAND or DATA message whose first beat had not left by the end of the stop's cycle
+  begins. Its waiting beats are withdrawn, and a beat presented but not taken may be
+  withdrawn by dropping ``wan_tx_valid``.
+- A FRAME or CONTROL message that had not begun keeps its place and runs to its end
+  (specification, section 4.2).
+
+With ``wan_tx_ready`` high, the last beat of the message in flight leaves by edge e0+4.
+The engine then answers every open exchange with CHECK CONDITION, discards the COMMAND and
+DATA frames left in the ring, and refuses new writes. A context whose COMMAND was not
+sent (section 4.2), one cut at the stop included, is freed at once and gets no CANCEL,
+because the remote answers a CANCEL only for a write that it holds (integration notes,
+section 3.3). Every other one stays closed and gets one CANCEL message, and it is freed
+without a response when its STATUS arrives.
 
 Every group in the active mode becomes draining, and a draining group becomes suspended
 when its outstanding count reaches zero. Software resumes by writing each group's next
@@ -405,6 +469,11 @@ the stop has had its abort beat, and no COMMAND or DATA frame from before the st
 in the ring. A resume written in the first cycle of the stop is ignored too. Draining can
 wait for WAN credit, because the abort beat and any frames ahead of the discarded ones need
 credit to leave.
+
+ENGINE.stop raises the failure interrupt. Where core_clk edge s loads ENGINE.stop,
+IRQ_STATUS.failure (bit 0) is set at the second cfg_clk edge after edge s+1, and a set
+wins over a clear of bit 0 written at that edge. ``cfg_irq`` rises one cfg_clk edge later
+if IRQ_ENABLE[0] is set.
 
 From release 3.2 (ECO 2) the drain raises an interrupt. Call the engine *drained* after a
 core_clk edge d when, after that edge, ENGINE.stop has been set for at least one cycle, no
@@ -466,16 +535,18 @@ While the aborted flag is set, the engine handles the exchange as follows:
 - a STATUS of the current session frees the context and gives no response. A FAILED
   status still sets ENGINE.stop, and a mismatched APPLIED still raises the failure;
 - at a failure, the context gets no CHECK CONDITION. It is closed and gets a CANCEL if its
-  COMMAND has left, and is freed at once otherwise.
+  COMMAND was sent (section 4.2), and is freed at once otherwise.
 
-An ABTS that waits in the ring at a failure is a FRAME, so it is not discarded and leaves
-after the stop. Where it and the walk's CANCEL for its context both wait at the egress,
-the CANCEL leaves first, because a CONTROL message goes ahead of the next frame (Table 5). An
-ABTS that is leaving on ``wan_tx`` when the egress stops is cut with the abort beat, and
-the remote discards it like any FRAME that ends with abort. It is not sent again, so the
-host gets no BA_ACC for it. The walk's CANCEL then settles the write at the remote, and
-the host's next ABTS, sent after its own time-out, passes east behind the CANCEL and is
-answered with the BA_ACC alone.
+An ABTS that has not begun at a failure is a FRAME, so it is not discarded and leaves
+after the stop (section 5.3). An ABTS that the egress has begun to read from the ring when
+the walk's CANCEL for its context reaches the egress, whose beats may be presented on
+``wan_tx`` or wait in the output stage, leaves before the CANCEL. An ABTS still in the
+ring leaves after the CANCEL, because a CONTROL message goes ahead of every frame that the
+egress has not begun (Table 5). An ABTS that is
+in flight at the stop is cut with the abort beat, and the remote discards it like any
+FRAME that ends with abort. It is not sent again, so the host gets no BA_ACC for it. The
+walk's CANCEL then settles the write at the remote, and the host's next ABTS, sent after
+its own time-out, passes east behind the CANCEL and is answered with the BA_ACC alone.
 
 A STATUS with code ABORTED frees an open context with no response whether or not the
 flag is set. The host's answer to its ABTS is the remote's BA_ACC, which arrives as a
@@ -526,6 +597,15 @@ Table 5 gives the outcome where two requests meet on one resource in one cycle.
    * - a failure and a stamp
      - a stamp made before ENGINE.stop reads high keeps its number, and its data message is
        discarded with the ring. No stamp is made while ENGINE.stop is high
+   * - a stamp's scoreboard write and the scoreboard read of a STATUS
+     - the read goes first, and the stamp waits in a buffer of two entries. A STATUS spends
+       exactly one cycle, the one after edge e0, in the ``wan_rx`` port register. A stamp of
+       its context made by the end of that cycle, in the same cycle included, is merged into
+       the read: it is compared, returned with the STATUS once and counted off its own
+       group. A later one is returned with the STATUS but not compared
+   * - a STATUS and a data frame of its context
+     - a data frame of a context whose STATUS ``wan_rx`` has taken may still leave as DATA
+       until the status handler takes that STATUS. The remote drops it
    * - two first data frames of one group, back to back
      - numbered in frame order with consecutive numbers
    * - a software table write and a volume lookup on one volume macro
@@ -533,16 +613,19 @@ Table 5 gives the outcome where two requests meet on one resource in one cycle.
        entry, the lookup may return either value (the order is free)
    * - a software write to a group's number or mode while the group is active
      - ignored, with an OKAY response
-   * - a software write to a volume entry or a group's mode and a command for that volume
+   * - a software write to a volume entry, a group's mode or CONTROL and a command for that volume
      - the command sees the entry as read 4 cycles and the mode as read 5 cycles after its
-       beat 1 is accepted, and ENGINE.stop as read at its decision, 5 cycles after its last
-       beat. A write that lands in between is not seen by that command
+       beat 1 is accepted, CONTROL.enable as read 4 cycles after its last beat, and
+       ENGINE.stop as read at its decision, 5 cycles after its last beat. A write that
+       lands in between is not seen by that command
    * - a refusal and a full refusal queue
      - the refusal is dropped without a response (section 5.1)
    * - local frames and relayed frames at ``mac_tx``
      - sources alternate at frame boundaries while both wait. The order is free otherwise
    * - a CONTROL message and a frame at ``wan_tx``
-     - the CONTROL message goes out between frames, ahead of the next frame
+     - the CONTROL message goes out between frames, ahead of every frame that the egress
+       has not begun to read from the ring. A frame that it has begun, which may still wait
+       in the output stage (section 5.3), goes first
    * - an ABTS and a STATUS for one context, close together
      - the order is free, and exactly one of the two outcomes occurs. If the STATUS is taken
        first, the response is sent and the ABTS passes without setting the flag or counting
@@ -582,9 +665,9 @@ the registers.
    * - 0x0004
      - IRQ_STATUS
      - W1C
-     - [0] failure, set when ENGINE.stop rises. [1] drained, set in every cfg_clk cycle
-       in which the engine is stopped and drained (section 5.3; from release 3.2).
-       Reset 0
+     - [0] failure, set when ENGINE.stop rises, at the cfg_clk edge that section 5.3
+       gives. [1] drained, set in every cfg_clk cycle in which the engine is stopped and
+       drained (section 5.3; from release 3.2). Reset 0
    * - 0x0008
      - IRQ_ENABLE
      - RW
@@ -596,7 +679,9 @@ the registers.
    * - 0x0100
      - CONTROL
      - RW
-     - [0] enable acceleration, reset 0
+     - [0] enable acceleration of new writes, reset 0. It decides only whether a new
+       FCP_CMND can be a write for a listed volume. Data and ABTS frames that match an
+       open context are handled whatever it reads (section 5.1)
    * - 0x0104
      - SESSION
      - RW
@@ -645,7 +730,8 @@ the registers.
    * - 0x1008 + 16 *i*
      - LOGIN\_\ *i* word 2
      - RW
-     - [8:0] volume base, [24:16] LUN count
+     - [8:0] volume base, [24:16] LUN count. A base plus LUN above 511 names no volume
+       entry (section 5.1)
    * - 0x1200
      - CONTEXTS
      - RO
@@ -691,11 +777,14 @@ together, and at power-up both must be held together for at least 8 core_clk cyc
 may be released in either order.
 
 A core reset reaches the units two cycles after it is asserted at its pin, because it is
-registered twice on its way, and it ends there two cycles after it is released. A transfer
+registered twice on its way, and it ends there two cycles after it is released. Where edge
+r is the first core_clk edge that samples core_rst_n released, the units run from edge
+r+2, ``wan_link_up`` rises after edge r+2 and ``mac_link_up`` after edge r+3. A transfer
 accepted in the first two cycles is lost with the rest of the state. A cfg reset is taken
 at the first cfg_clk edge at which the pin is asserted and reaches the control registers
 at the next cfg_clk edge. It ends at the first cfg_clk edge at which the pin is sampled
-released, unless both resets held the divider open (below).
+released, unless both resets held the divider open (below). Where that is core_clk edge
+c, the AXI4-Lite slave raises its ready outputs after edge c+2, the next cfg_clk edge.
 
 While both resets are asserted the cfg_clk divider is held open. Let edge 0 be the first
 core_clk edge at which both are sampled asserted. From edge 2 on, ``core_cfg_phase`` is
@@ -711,8 +800,8 @@ A reset of the core domain alone returns every core-side unit to its reset state
 contexts are free, every group is suspended with its next number 0, the ring is empty, the
 credit count is zero, ENGINE.stop is clear, the login table is invalid, and CONTROL,
 SESSION and BURST hold their reset values. ``mac_rx_tready`` and ``wan_rx_ready`` stay low,
-and ``mac_link_up`` and ``wan_link_up`` stay low until two cycles after the reset ends. The
-cfg_clk phase is kept. Software must configure the core again and write a new SESSION.
+and ``mac_link_up`` and ``wan_link_up`` stay low until the edges given above. The cfg_clk
+phase is kept. Software must configure the core again and write a new SESSION.
 
 A reset of the control domain alone returns the AXI4-Lite slave and the registers below
 0x0100 to their reset values. While it lasts, the slave accepts nothing and gives no

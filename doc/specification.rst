@@ -22,8 +22,10 @@ The block is one flat level on ASAP7 with twelve SRAM macros and about 50,000 in
 Its main clock, core_clk, runs at 1.2 GHz (0.833 ns) at the SS corner (0.63 V, 100 C)
 with the long-life aging derate. Release 3.0 is this speed grade. Release 3.1 is the same
 RTL laid out again with spare cells, and release 3.2 adds the drained interrupt to it as a
-change of the metal layers alone (ECO 2). Release 2.0 is the 1.0 GHz grade of the same
-RTL, outline and pins. The engine moves one 128-bit beat a cycle
+change of the metal layers alone (ECO 2). Release 3.3 is laid out anew from RTL that
+carries the drained interrupt and repairs the failure stop, the order of results at the
+framer, the CONTROL.enable match and the rule for FCP_DL 0, on the same outline, pins and
+spare plan. Release 2.0 is the 1.0 GHz grade of the same RTL, outline and pins. The engine moves one 128-bit beat a cycle
 in each direction, or 19.2 GB/s of bus rate at 1.2 GHz. The requirement is 16.0 GB/s in
 each direction, which covers two 64GFC ports at line rate (2 x 6.4 GB/s of payload). The
 interface document gives the ports, messages and registers.
@@ -161,16 +163,18 @@ samples, which are known after the first edge, so cfg_clk has clean edges from e
 
 While a domain is in reset none of its ports accepts a transfer and none of its outputs is
 valid, apart from ``core_cfg_phase``. ``mac_link_up`` and ``wan_link_up`` are low during a
-core reset and for two cycles after it. While they are low, the MAC and the transport
-engine discard any frame or message left open and send no credits, and once
-``wan_link_up`` rises the transport engine grants the full credit window again. The
-configuration that the core uses is held in core_clk registers, so a reset of cfg_clk
-alone leaves traffic running on the last configuration. While the core is in reset, the
-AXI4-Lite slave holds any access to core-side registers and tables until two cycles after
-the reset ends. The two halves of the configuration bridge never act on a handshake level
-that the other half's reset produced, so a reset of either domain alone neither repeats
-nor invents an access. A reset of one domain alone never holds the divider's gate open.
-The interface document, section 7, gives what each reset alone does at the ports.
+core reset. Where edge r is the first core_clk edge that samples core_rst_n released, the
+units run from edge r+2, ``wan_link_up`` rises after edge r+2 and ``mac_link_up`` after
+edge r+3. While they are low, the MAC and the transport engine discard any frame or
+message left open and send no credits, and once ``wan_link_up`` rises the transport engine
+grants the full credit window again. The configuration that the core uses is held in
+core_clk registers, so a reset of cfg_clk alone leaves traffic running on the last
+configuration. While the core is in reset, the AXI4-Lite slave holds any access to
+core-side registers and tables until two cycles after the reset ends. The two halves of
+the configuration bridge never act on a handshake level that the other half's reset
+produced, so a reset of either domain alone neither repeats nor invents an access. A reset
+of one domain alone never holds the divider's gate open. The interface document, section
+7, gives what each reset alone does at the ports.
 
 2.3 Modes
 ---------
@@ -192,19 +196,24 @@ Two modes are signed off. Table 4 lists them.
    * - shift
      - constraints/wae_shift.sdc
      - core_clk 10.0 ns (scan shift, 100 MHz)
-     - scan_en = 1, test_mode = 1
+     - test_mode = 1, scan_en free
 
-In shift mode the divider's clock gate is held open through its test enable, so the
-cfg_clk registers shift on core_clk and no cfg_clk is created.
+In shift mode test_mode holds the divider's clock gate open through its test enable, so
+the cfg_clk registers shift on core_clk and no cfg_clk is created. scan_en is left free,
+so sign-off times every path from it, through its buffer tree to the registers' scan
+enables and the clock gates' test enables, for setup and hold against the 100 MHz shift
+clock with the tester's input delay of 3 ns (0 ns minimum). That leaves the tree about
+7 ns of the shift cycle.
 
 The layout flow reads constraints of its own (``constraints/wae_layout.sdc``), which
 sign-off never reads. They take the functional clocks and port budgets with scan_en and
-test_mode left free, because a clock gate whose test enable is held at 1 passes no edge in
-the timer and the shift paths behind it would get no hold repair. From release 3.0 they
-add one exception. The setup of paths from scan_en is not timed in layout, because
-scan_en is held low in functional mode and moves only in shift mode. Sign-off times it
-there against the 100 MHz shift clock with its 3 ns input delay, which leaves about 7 ns
-of slack. Hold from scan_en stays timed.
+test_mode left free. Held low, scan_en would leave the shift links between registers
+untimed. Held high, test_mode would hold the divider's gate open through its test enable,
+and with the kit's Liberty as read in layout such a gate passes no edge in the timer
+(integration notes, section 2.4), so the shift links behind it would get no hold repair.
+From release 3.0 they add one exception. The setup of paths from scan_en is not timed in
+layout, because scan_en is held low in functional mode and moves only in shift mode.
+Hold from scan_en stays timed in layout, and sign-off times both in shift mode.
 
 The routed block gets one ECO round of repair. From release 3.0 it times both modes in
 one session, with a scene for each mode and corner: the functional scenes under the layout
@@ -309,9 +318,11 @@ so every unit registers it there.
 
 A login table of 32 entries in flops holds each host-target pair (FC port, host S_ID,
 target D_ID) with its volume base and LUN count, written by software. The volume index is
-the base plus the LUN, below the entry's LUN count. Each context holds one open exchange.
-Its 64-bit entry in ``u_ctx_ram`` holds the fields that the responses need, and flops hold
-its state, so that a reset frees every context at once. Table 6 gives the entry.
+the base plus the LUN, below the entry's LUN count. A sum above 511 names no volume entry,
+so the command is not for a listed volume and passes east as a FRAME. Each context holds
+one open exchange. Its 64-bit entry in ``u_ctx_ram`` holds the fields that the responses
+need, and flops hold its state, so that a reset frees every context at once. Table 6 gives
+the entry.
 
 .. table:: Table 6. Context entry
 
@@ -330,28 +341,54 @@ A context is free, open, closed or responding. It is open from its command until
 status. It responds while the framer builds its FCP_RSP, and it returns to the free list
 only after the framer has read it. It is closed after a failure has answered its host
 while the remote still owes a status. Three flags per context record whether its first
-data frame was stamped, whether its COMMAND message has left ``wan_tx``, and whether the
-host has aborted the exchange (section 3.6).
+data frame was stamped, whether its COMMAND message was sent (its ``eop`` beat left
+``wan_tx`` without abort), and whether the host has aborted the exchange (section 3.6).
+The context waits for a status from the cycle after that ``eop`` beat left.
 
-The ingress reads a command by the additional CDB length *L* that FCP_CNTL carries in
-beat 2 (interface, section 1.2). It takes FCP_DL from word 13 + L of the frame, and at the
+The framer builds the XFER_RDY and FCP_RSP frames with their CRC, one frame at a time, for
+the westbound merge. It takes three kinds of result: refusals from a two-entry queue, the
+first transfer-readies of contexts that wait for one, and events, which are the responses
+that statuses ask for and the transfer-readies of GRANT messages. Among the kinds that have
+a frame ready it takes them in turn (round robin), starting after the kind taken last, so
+responses and grants do not wait for the end of a burst of commands, the status handler's
+event queue keeps draining, and ``mac_tx`` is not left idle while a frame is ready. The
+choice is registered a cycle ahead of the take, and a kind still being read from the
+context RAM is passed over for that turn.
+
+Events wait in four slots, which empty in any order and are taken oldest first. An event
+whose context's first transfer-ready is still queued is marked waiting when it arrives,
+is not read from the context RAM, and is taken only after that first transfer-ready, so a
+context's own first transfer-ready still leads its later frames. Events of other contexts
+pass a waiting one while a slot is free. First transfer-readies are taken in the order of
+the lowest-index search over the contexts that wait for one. With ``mac_tx_tready`` high
+and no relayed frame waiting, an event at the front of the slots and not waiting is taken
+within 12 cycles, behind at most one refusal and one first transfer-ready besides the
+frame in the merge and the one being built. Relayed frames that wait add their turns at
+the merge (interface, Table 5). A waiting event has no bound of its own, because it
+follows its context's first transfer-ready through that search.
+
+The ingress reads a command by the additional CDB length *L* that FCP_CNTL carries in beat
+2 (interface, section 1.2). It takes FCP_DL from word 13 + L of the frame, and at the
 frame's last beat it checks that the CRC ends the frame at word 14 + L. Its beat counter
-holds at 31, so a command of up to 20 beats (L = 63) is read whole. The splitter decides at
-the command's last beat, so a longer CDB delays the decision and the first XFER_RDY by its
-extra beats only. A write whose length does not follow its L is refused, because passed
-east it would reach the remote's target unstamped. A command frame of three beats enters
-the class pipeline as a frame of another kind. The splitter holds a command's fields for
-four cycles after its record, and a command record three beats behind would overwrite
-them before the decision. Such a frame still starts a volume lookup at beat 1, and its
-answer can meet the start of the lookup of a command right behind it, so the newer lookup
-wins. The volume entry is read 4 cycles and the group's mode 5 cycles after a command's
-beat 1, and ENGINE.stop at its decision.
+holds at 31, so a command of up to 20 beats (L = 63) is read whole. The splitter decides
+at the command's last beat, so a longer CDB delays the decision and the first XFER_RDY by
+its extra beats only. A write whose length does not follow its L is refused, because
+passed east it would reach the remote's target unstamped. A command of the right length
+with RDDATA clear and FCP_DL 0 carries no data, so it is no write for a listed volume and
+passes east as a FRAME, for the remote's target to answer.
+A command frame of three beats enters the class pipeline as a frame of another kind. The
+splitter holds a command's fields for four cycles after its record, and a command record
+three beats behind would overwrite them before the decision. Such a frame still starts a
+volume lookup at beat 1, and its answer can meet the start of the lookup of a command
+right behind it, so the newer lookup wins. The volume entry is read 4 cycles and the
+group's mode 5 cycles after a command's beat 1, and ENGINE.stop at its decision.
 
 The group of each write is read from the volume table when its command arrives and kept
 in the context, so a data frame needs only the context read. A data frame is the
 engine's when its RX_ID names an open context whose login index and OX_ID match the
 frame, which keeps data frames of passed-through exchanges that reuse a small RX_ID from
-being taken.
+being taken. CONTROL.enable plays no part in that match, nor in that of an ABTS, so
+clearing it stops only new writes from being accelerated.
 
 First burst is not used, so a host must not send data before its first transfer-ready.
 Data for an accelerated exchange that arrives with an RX_ID of ``0xFFFF`` names no context
@@ -547,24 +584,53 @@ an FCP_RSP. A STATUS that matches no waiting context, or carries an older sessio
 counted and dropped, so late statuses never fail the engine again. A mismatch on a waiting
 context raises the failure.
 
-A failure status decoded at the ``wan_rx`` register sets the stop register. From the next
-cycle the egress sends no new beat and ends a message in flight with abort, and no write
-is stamped. The engine then answers every open exchange that the host has not aborted with
-CHECK CONDITION, discards the
-COMMAND and DATA frames in the ring, and refuses new writes, while passed frames keep
-flowing. A context whose COMMAND never left is freed at once. Every other closed context
-gets a CANCEL message, which the remote answers with a status that frees it. Software
-resumes only when no context is closed, after it has written each group's next sequence
-number from the remote's next expected one, so a number stamped but never sent leaves no
-gap.
+The failure is decoded while the STATUS is held in the ``wan_rx`` port register, whatever
+waits ahead of it in the status handler, and a FAILED status loads the stop register at
+the next edge. The scoreboard is read from the port register for every STATUS, and a
+mismatched APPLIED loads the stop register one edge later, once the read data is valid.
+Every STATUS keeps its other effects (response, freeing, STRAY and MISMATCH) in order
+behind whatever waits ahead of it. Section 4.2 gives the edges.
+
+The early decode uses the conditions of the in-order decode: the session equals SESSION,
+the context waits for a status, and no status of the same session and context waits ahead
+of it in the handler's two-entry skid buffer, since that one would take the context. It
+relies on two rules that software and the remote keep: SESSION is not written while
+statuses of the session can still arrive, and no STATUS for a context comes before its
+COMMAND was sent (integration notes, section 3.3). Where the second is broken, the
+in-order decode takes the status and sets the stop late, once. A stamp that meets a read
+waits in a two-entry buffer, from which a later read of the same context takes it in
+place of the macro's word. Between messages ``wan_rx_ready`` is held low while the
+buffer holds a stamp or the release queue a release, so no accepted STATUS waits for its
+read. Inside a FRAME, from the cycle that takes its first beat, it stays high for these
+reasons, because frame beats make no read and both drain meanwhile. The splitter's stamps
+are at least two cycles apart, so the buffer holds at most one stamp when a FRAME begins
+and ready falls for up to three cycles. The failure walk's stamp releases read the
+scoreboard only in a cycle without a status read, and wait in a two-entry queue
+otherwise.
+
+No write is stamped while the stop register reads high. The egress counts the stop at the
+``wan_tx`` port (interface, section 5.3), where a beat that waits in its output register
+or skid buffer has not yet left. The message in flight at the stop gets its abort beat as
+its next beat to leave. A COMMAND or DATA message whose first beat had not left by the end
+of the stop's cycle does not begin, and its waiting beats are withdrawn. FRAME and CONTROL
+messages keep their place and run to their end. The engine then answers every open
+exchange that the host has not aborted with CHECK CONDITION, discards the COMMAND and DATA
+frames in the ring, and refuses new writes, while passed frames keep flowing. A context
+whose COMMAND was not sent, one cut at the stop included, is freed at once and gets no
+CANCEL, because the remote holds no write for it. Every other closed context gets a CANCEL
+message, which the remote answers with a status that frees it. Software resumes only when
+no context is closed, after it has written each group's next sequence number from the
+remote's next expected one, so a number stamped but never sent leaves no gap.
 
 The protocol models settled these rules, which the RTL keeps:
 
 - Every accepted stamp is returned exactly once, with the status of its context or, where
-  the failure walk frees a stamped context whose COMMAND never left, by a release that the
-  splitter sends the status handler, which reads the group from the scoreboard.
+  the failure walk frees a stamped context whose COMMAND was not sent, by a release that
+  the splitter sends the status handler, which reads the group from the scoreboard.
 - The walk starts after the last command-sent pulse that the egress can give after the
-  stop, and status results and walk steps share one event pipeline, results first.
+  stop, and once the status handler has handed the splitter every status and grant
+  accepted before the failing STATUS. Status results and walk steps share one event
+  pipeline, results first. With nothing waiting, the walk starts at edge e0+4 for FAILED.
 - A stamp refused after the stop only drops its frame, and the walk answers the context.
 - A CANCEL is sent only for a context that is still closed. One still waiting in the
   splitter is withdrawn when the context's status frees it, and one handed to the egress
@@ -653,17 +719,17 @@ remote sends one STATUS for the write, which frees the context. A second ABTS fr
 host finds the context aborted or no longer open, passes east, and is answered with
 BA_ACC again.
 
-A context is freed only by its STATUS, or by the failure walk where its COMMAND never left.
-The host sends nothing after its ABTS, and the remote sends nothing after the STATUS, so
-nothing more can arrive for the context once it is free. The STATUS of an aborted context
-is taken into the framer as a silent entry, which sends nothing and frees the context in
-framer order, so a transfer-ready queued for the context is read before the context
-returns to the free list. After a failure, the walk closes an aborted open context whose
-COMMAND left and sends it a CANCEL, and frees one whose COMMAND never left, returning its
-stamp. The remote answers whichever of the CANCEL and the ABTS reaches it first, and the
-other finds no held write. An ABTS that the stop cuts on ``wan_tx`` never reaches the
-remote and is not sent again, so the host gets no BA_ACC for it until it sends the ABTS
-again after its own time-out (interface, section 5.4).
+A context is freed only by its STATUS, or by the failure walk where its COMMAND was not
+sent. The host sends nothing after its ABTS, and the remote sends nothing after the
+STATUS, so nothing more can arrive for the context once it is free. The STATUS of an
+aborted context is taken into the framer as a silent entry, which sends nothing and frees
+the context in framer order, so a transfer-ready queued for the context is read before the
+context returns to the free list. After a failure, the walk closes an aborted open context
+whose COMMAND was sent and sends it a CANCEL, and frees one whose COMMAND was not sent,
+returning its stamp. The remote answers whichever of the CANCEL and the ABTS reaches it
+first, and the other finds no held write. An ABTS that the stop cuts on ``wan_tx`` never
+reaches the remote and is not sent again, so the host gets no BA_ACC for it until it sends
+the ABTS again after its own time-out (interface, section 5.4).
 
 The match adds no cycle to a data frame's latency. An ABTS is two beats long, so it reads
 the context RAM at beat 1 like a data frame, and a frame that follows it reaches the match
@@ -736,18 +802,55 @@ bound.
 4.2 Failure stop
 ----------------
 
-A failure status at the east port must stop egress within 4 cycles. The status is accepted
-at ``wan_rx`` in cycle 0, held in the port register in cycle 1 and decoded into the stop
-register in cycle 2. The east port register then sends the abort beat of the message in
-flight, or drops valid, in cycle 3, so no beat of that message leaves after cycle 3. From
-cycle 3 no COMMAND or DATA message begins until the engine resumes. A mismatched APPLIED
-sets the stop register a cycle later, in cycle 3, which still meets the bound.
+A failure status at the east port must stop egress within 4 cycles. The cycles are
+counted from edge e0, at which ``wan_rx`` accepts the failing STATUS, and cycle k ends at
+edge e0+k. Table 10a gives the steps with ``wan_tx_ready`` high.
+
+.. list-table:: Table 10a. Failure stop
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Step
+     - Unit
+     - FAILED
+     - Mismatched APPLIED
+   * - STATUS accepted at ``wan_rx``
+     - status handler
+     - edge e0
+     - edge e0
+   * - Failure decoded and scoreboard read from the port register
+     - status handler
+     - cycle 1
+     - cycle 1
+   * - Scoreboard entry compared with the STATUS
+     - status handler
+     -
+     - cycle 2
+   * - Stop register loaded
+     - status handler
+     - edge e0+1
+     - edge e0+2
+   * - Stop's cycle, the first with ENGINE.stop high
+     - egress
+     - cycle 2
+     - cycle 3
+   * - Last beat of the message in flight leaves
+     - egress
+     - by edge e0+4
+     - by edge e0+4
+
+The failure is decoded at the port register whatever waits ahead of the STATUS in the
+status handler: relayed frames that wait for ``mac_tx``, results that wait for room in the
+event queue, or a stamp's scoreboard write that meets the read. The bound therefore holds
+whatever the westbound traffic. The message in flight is the one whose first beat left by
+the end of the stop's cycle, and its abort beat is the next beat to leave. No COMMAND or
+DATA message whose first beat had not left by then begins until the engine resumes.
 
 The stop ends the groups' write stream. A FRAME carries no write of a group (interface,
 section 5.1), and the drain needs the failure walk's CANCEL messages and the relayed frames
-of host aborts, so FRAME and CONTROL messages may begin on ``wan_tx`` from cycle 3 and run
-to their end. They are not part of the stop, and the bound and the figure
-latency_fail_stop_cycles count only the message in flight at the stop.
+of host aborts, so FRAME and CONTROL messages that had not begun at the stop keep their
+place on ``wan_tx`` and run to their end. They are not part of the stop, and the bound and
+the figure latency_fail_stop_cycles count only the message in flight at the stop.
 
 5 Floorplan
 ===========
@@ -1046,7 +1149,10 @@ The release's RTL, scripts and database stay as they are, so that ``make`` rebui
 The RTL, reference model and testbench changes are patches in ``eco/NAME/``, which
 ``make`` applies to a copy (``make eco-gds ECO=NAME``). Release 1.1 was such a change with
 new cells (ECO 1). From release 3.1 an ECO is a metal-only change on the spare cells of
-section 5.6, so that the base layers of a released die stay as they are:
+section 5.6, so that the base layers of a released die stay as they are. Release 3.3 is a
+new layout instead, because its repairs rebuild the egress output stage, the status
+handler's decode and the framer's choice, far beyond what the spares hold. An ECO takes
+these steps:
 
 1. The patched RTL is synthesized whole. Synthesis draws some logic anew that the patch
    does not change (its clock gating and names differ from one build to the next), so the
