@@ -28,6 +28,16 @@ order, outline and LEF abstract are release 3.1's (the LEF equals release 3.0's 
 netlist, SPEF and Liberty views change where the ECO's nets run, and software sees the
 new interrupt bit (section 4).
 
+Release 3.3 is laid out anew from RTL that carries release 3.2's interrupt and the
+repairs of the failure stop, the result order, the CONTROL.enable match and the rule for
+FCP_DL 0 (interface, sections 5.1 and 5.3). It keeps release 3.1's outline, pins, pin
+order and spare plan, and its LEF abstract equals release 3.1's byte for byte (release
+3.1's view was rebuilt from its commit and compared), so the chip's abstract and
+floorplan can stay as they are. Its Liberty views, netlist and SPEF are those of the new
+layout, and its shift-mode SDC view holds test_mode alone, leaving scan_en free
+(specification, section 2.3). The transport engine must accept the stop's withdrawn and
+changed beats (section 3.2).
+
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
    :widths: 14 24 62

@@ -1136,7 +1136,8 @@ workload and eleven others fill them.
 Sign-off is the ``signoff`` command with ``signoff/wae.toml``, which includes the locked
 limits and the settings in ``signoff/wae.common.toml``, and adds the goals of the 1.2 GHz
 grade: a period of 0.833 ns, power of 61.0 mW and standard-cell area of 13,440 um2.
-ECO 2's sign-off configuration is ``signoff/wae_eco2.toml`` (section 7.4). The project's own
+ECO 2's sign-off configuration ``signoff/wae_eco2.toml`` (section 7.4) applies to release
+3.1's tree, and release 3.3 carries its change in the mainline. The project's own
 scripts measure utilization, skew, insertion delay, the clock layers and clock transition,
 the SLVT share, the scan chains and the four-state reset check, and
 ``scripts/power_breakdown.py`` splits a sign-off run's power and area by group.

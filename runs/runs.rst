@@ -604,3 +604,63 @@ Table 1 lists every run with its figures and the title of its record.
      - 12,271
      - 76,907
      - Release 3.2: ECO 2
+   * - T5
+     - release 3.1's RTL with scan_en free in the shift SDC; sign-off slack group 48 of 48, scan_en's paths timed
+     - +17.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 12,271
+     - 76,907
+     - Release 3.3: failure stop and result arbitration repairs
+   * - T1
+     - release 3.3 repair before its review, routed
+     - +30.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 12,477
+     - 78,933
+     - Release 3.3: failure stop and result arbitration repairs
+   * - T4
+     - sign-off of T1 in the working tree: design failed (17 bench runs), bench failed (zero_length changing); stopped before mutants and rtl
+     - +30.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 12,477
+     - 78,933
+     - Release 3.3: failure stop and result arbitration repairs
+   * - T2
+     - review fixes F1, F2, F10: stopped after global-route repair
+     - -12.1
+     - -12.1
+     - +10.0
+     - 1
+     - -
+     - 12,528
+     - 79,065
+     - Release 3.3: failure stop and result arbitration repairs
+   * - T3
+     - port register without clock gate: routed; kept
+     - +20.2
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12,540
+     - 78,511
+     - Release 3.3: failure stop and result arbitration repairs
+   * - SO15
+     - make signoff, clean checkout of 31173fc: release 3.3, SIGNOFF PASS (28 passed) and every own check, recorded
+     - +17.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 12,540
+     - 78,511
+     - Release 3.3: failure stop and result arbitration repairs
